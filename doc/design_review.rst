@@ -1,0 +1,59 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by reviewers who had no
+part in it. Each finding below is a concrete case that failed on the plan,
+with the fix that the specification now carries and the run that covers it.
+Bench runs are named by their case (``+case=NAME``); model tests are in
+``model/``.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+R1     high      Block sums cleared only in the last line of a   The first line of each block row writes its     bench ``core_reset`` (reset mid-frame),
+                 block row, so a reset or an early start of      runs without reading.                           ``early_sof``; gate-level runs from random
+                 frame left stale sums (flat 1,000 read as                                                       and all-ones starts
+                 1,625).
+R2     high      Settings copy raced the solver; an update in    Copy only at step 2 of a sequence or when the   bench ``update_solve``, ``cfg_reset``,
+                 blanking landed mid-solve; a configuration      core is idle; handshake halves drop while the   ``phase_a`` and ``phase_b`` (same expected
+                 reset during a copy completed it later with     other domain's reset is asserted.               output at two cfg_clk phases)
+                 reset values.
+R3     high      Block size changed between frames, so the       A geometry change invalidates the grid; the     bench ``geometry``
+                 solve mixed geometries and the temporal blend   next frame passes at unity while it collects
+                 mixed places.                                   statistics, and the next solve skips the
+                                                                 blend.
+R4     high      Stages cut by operation left 340 to 460 ps of   Stages cut by synthesized delay; latency set    trial synthesis stage table
+                 slack, outside the 0 to 222 ps window.          once at trial synthesis (12 cycles).            (``doc/plan.rst``, Pipeline stages);
+                                                                                                                 per-stage slack table of the routed
+                                                                                                                 database
+R5     high      Variance from the 12-bit sum against squared    Variance about the mean of the same 10-bit      model tests (flat 0, 2050, 4095; noisy);
+                 10-bit values went negative (flat 4095 gave     values, using the low-bit sums, exact for flat  bench ``variance``
+                 -1,535).                                        blocks by the 2^40 reciprocal.
+R6     high      Overshoot below zero wrapped to 15.78 when      Vertical and horizontal sums signed s5.12;      model tests; bench ``overshoot``
+                 rounded to u4.12 before the clamp.              clamp before narrowing.
+R7     medium    Separately rounded weights summed to 1,023 or   Three weights rounded, the fourth is 1,024      model test of all 1,024 fractions;
+                 1,025, so a flat grid shifted pixels.           less their sum, in both passes.                 bench ``overshoot`` (flat unity grid)
+R8     medium    A 377-pixel line with 8-pixel blocks finished   Two-entry queue ahead of the reciprocal         bench ``edge_377``
+                 two blocks one cycle apart and lost one.        multiplier; the solve waits for the drain.
+R9     medium    Early start of frame found no line 0; short     Overrun frames at unity gain; sequence length   bench ``early_sof``; bench ``workload``
+                 blanking left the solve unfinished; the         stated as a formula and bounded at              prints ``solver_cycles``
+                 schedule overran at 56 columns.                 GRID_COLS x 32 cells and 8 passes.
+R10    medium    Synchronous reset behind a clock gate never     Every clock gate's enable includes its          four-state reset simulation; gate-level
+                 acted, so ``irq`` was unknown after reset.      domain's reset.                                 runs from all-ones starts
+S1     high      Frames shorter than the programmed height made  Copies are also taken when the core is idle,    bench ``early_sof`` (short frames, then
+                 every frame an overrun, and no copy point ever  including during overrun frames, and a frame    HEIGHT reprogrammed)
+                 came, so a new HEIGHT could not be applied.     cut short runs the short sequence, which also
+                                                                 rewrites line 0 of the line buffer.
+S2     high      The widened lower bound (0.25 - 0.5) let a      Bounds are saturated to 0 and 65,535 before     model test; bench ``overshoot``
+                 negative gain through the clamp, which then     they are stored, and the clamp acts on the
+                 wrapped to almost 16.                           signed sum.
+S3     medium    Settings written after CTRL.UPDATE either       While UPDATE reads 1 settings writes are        bench ``update_solve``
+                 mixed into the copy or stalled the port for a   acknowledged, discarded and flagged
+                 frame.                                          (DISCARDED); the port never stalls.
+S4     high      A configuration reset during the copy cleared   The request drops at once, the settings clear   bench ``cfg_reset`` (reset with an update
+                 the settings while the core could still         two cycles later, and the port stays closed     pending during a solve); the sub-cycle
+                 sample them.                                    until then.                                     race itself is not reached by simulation
+S5     medium    A core reset alone cleared the applied          A core reset leaves the core disabled until     bench ``core_reset``
+                 settings with nothing to restore or report      the next copy, sets CORE_RESET, and a pending
+                 them.                                           update is taken as soon as the core is idle.
+=====  ========  ==============================================  ==============================================  ==========================================

@@ -1,0 +1,391 @@
+Concarneau-LTM specification
+============================
+
+Concarneau-LTM is the local tone-mapping engine of the phone ISP. It measures
+the mean and variance of luma in a grid of blocks over each frame, solves a
+grid of gains from those statistics once the frame has ended, and applies the
+grid to the following frames by bicubic (Catmull-Rom) interpolation, one RGB
+pixel per clock at 1.125 GHz. It is one flat ASAP7 macro, ``ltm``, with four
+256x128 SRAMs and two 1R1W register files. The application processor carries
+two instances, one per ISP pipe.
+
+This document is the specification that the RTL, the reference model
+(``model/ltm_model.py``) and the testbench are written from. Ports, the pixel
+and register protocols and the register map are in *Concarneau-LTM interface*
+(``doc/interface.rst``). Where the statement of work, *Statement of work:
+Concarneau-LTM*, gives a limit, this document names it as the specification's
+limit.
+
+Units
+-----
+
+=====================  ============  ==========================================  ==============================
+Unit                   Module        Job                                         Memory
+=====================  ============  ==========================================  ==============================
+Statistics             ltm_stats     Luma, block sums, block mean and variance   ``u_sums``, ``u_mean``, ``u_var``
+Solver                 ltm_solver    Gain grid from the statistics               ``u_grid0``, ``u_grid1``
+Vertical interpolator  ltm_vinterp   One line of column gains per line           writes ``u_lbuf``
+Pixel pipeline         ltm_pixel     Horizontal interpolation, clamp, gain       reads ``u_lbuf``
+Frame control          ltm_frame     Counters, frame kinds, sequencer, derive    none
+Registers              ltm_regs      Register port, settings, events, ``irq``    flip-flops
+Settings crossing      ltm_cfg_cdc   Handshakes between ``cfg_clk`` and ``clk``  flip-flops
+=====================  ============  ==========================================  ==============================
+
+Every technology cell stands behind a wrapper: ``ltm_sram_256x128``
+(fakeram_256x128), ``ltm_rf_64x64`` (fakeregfile_64x64), ``ltm_rf_128x64``
+(fakeregfile_128x64), ``ltm_clock_gate`` (ICG), ``ltm_sync`` (two-flop
+synchronizer) and ``ltm_reset_sync``. The SRAMs and register files have one
+cycle of read latency and no write mask in use, so words are assembled in
+staging registers and written whole. Read data is valid only in the cycle
+after a read.
+
+Sizes
+-----
+
+============================  =====================================================
+Item                          Value
+============================  =====================================================
+``GRID_COLS``                 48 (top-level parameter, accepted range 40 to 56)
+Grid rows                     at most 32
+Words per grid row (``WPR``)  ceil(GRID_COLS / 8), 6 at 48 columns
+Line width                    1 to 4,096 pixels
+Frame height                  1 to 4,096 lines
+Block width and height        8 to 128 pixels, programmed
+Pixel latency ``L``           12 cycles, constant
+============================  =====================================================
+
+Formats
+-------
+
+All rounding is half up: a value x narrowed by k bits becomes
+``(x + 2^(k-1)) >> k`` with an arithmetic shift for signed values.
+
+====================  ==========================  ===================================
+Quantity              Format                      Notes
+====================  ==========================  ===================================
+Pixel channel         u12                         0 to 4,095
+Luma                  u12                         (1225R + 2404G + 467B + 2048) >> 12
+Gain                  u4.12                       4096 is unity, 65,535 the largest
+Tone table point      u4.12                       33 points
+Strength point        u1.8                        17 points, 0 to 256
+Interpolation weight  s1.10                       -76 to 1,024
+Vertical result       s5.12                       18 bits, two's complement
+Block mean            u12 in a 16-bit cell        0 to 4,095
+Block variance        u12.4 in a 16-bit cell      saturated at 65,535
+Margin                u4.12
+====================  ==========================  ===================================
+
+Derived geometry
+----------------
+
+When the core takes a copy of the settings (see *Settings copy*), it derives
+the grid geometry from ``WIDTH``, ``HEIGHT``, ``BLOCK_W`` and ``BLOCK_H``:
+
+==================  ==============================================================
+Derived value       Definition
+==================  ==============================================================
+``cols``            ceil(WIDTH / BLOCK_W)
+``rows``            ceil(HEIGHT / BLOCK_H)
+``last_w``          WIDTH - (cols - 1) * BLOCK_W, the width of the last block column
+``last_h``          HEIGHT - (rows - 1) * BLOCK_H, the height of the last block row
+``hstep``           round(65536 / BLOCK_W)
+``hstart``          round(32768 / BLOCK_W)
+``vstep``           round(65536 / BLOCK_H)
+``vstart``          round(32768 / BLOCK_H)
+``recip(n)``        round(2^40 / n) for the four block pixel counts
+                    n = {BLOCK_W, last_w} x {BLOCK_H, last_h}
+==================  ==============================================================
+
+The geometry is valid when 1 <= WIDTH <= 4096, 1 <= HEIGHT <= 4096,
+8 <= BLOCK_W <= 128, 8 <= BLOCK_H <= 128, cols <= GRID_COLS and rows <= 32.
+A copy with an invalid geometry sets the GEOMETRY event and leaves the core
+disabled until the next valid copy.
+
+The geometry settings are ``WIDTH``, ``HEIGHT``, ``BLOCK_W`` and ``BLOCK_H``.
+A copy that changes any of them, or that changes ``ENABLE``, is a geometry
+change.
+
+Statistics
+----------
+
+Each pixel that a statistics frame counts (see *Frames*) contributes its luma
+``Y`` and ``q = Y >> 2``, the top ten bits. Pixel ``(x, y)`` belongs to block
+``(bc, br) = (x / BLOCK_W, y / BLOCK_H)``. Pixels with ``x >= WIDTH`` are not
+counted. For each block the unit forms
+
+* ``S``, the sum of ``Y`` (at most 26 bits),
+* ``Q2``, the sum of ``q * q`` (at most 34 bits),
+* ``L2``, the sum of ``Y & 3`` (at most 16 bits).
+
+``S`` and ``Q2`` of the current block row live in ``u_sums``, one 64-bit word
+per block column (``S`` in bits 25:0, ``Q2`` in bits 59:26). ``L2`` lives in
+flip-flops, one 16-bit counter per block column. In the first line of a block
+row each run of pixels is written without reading the old word, so nothing
+from power-up, a reset or an earlier frame survives. In the other lines the
+run is added to the word read back.
+
+In the last line of a block row each finished block gives, with
+``n`` its pixel count and ``R = recip(n)``:
+
+* ``Sq = (S - L2) >> 2``, the exact sum of ``q``,
+* ``mean = (S * R + 2^39) >> 40``,
+* ``m1 = (Sq * R + 2^31) >> 32``, the mean of ``q`` in u10.8,
+* ``m2 = (Q2 * R + 2^35) >> 36``, the mean of ``q * q`` in u20.4,
+* ``var = clamp(m2 - ((m1 * m1 + 2^11) >> 12), 0, 65535)``, the variance of
+  ``q`` in u12.4.
+
+A flat block gives ``var = 0`` and its exact mean for every value and size.
+Means and variances are written to ``u_mean`` and ``u_var`` at word
+``br * WPR + bc / 8``, cell ``bc % 8`` in bits ``16 * (bc % 8) + 15 : 16 * (bc % 8)``.
+Eight cells are assembled in a staging word and written whole; the last word
+of a row is written with its unused cells at zero. Two blocks can finish in
+consecutive cycles when the last block column is one pixel wide, so a
+two-entry queue stands ahead of the reciprocal multiplier. The statistics are
+drained when that queue and the staging word are empty.
+
+Solver
+------
+
+The solver runs in the end-of-frame sequence. It reads the statistics of the
+frame that has just ended, writes the new grid into the back grid (the grid
+SRAM that is not the front grid), and the sequence then swaps the two. Cell
+``(r, c)`` of a grid is at word ``r * WPR + c / 8``, bits
+``16 * (c % 8) + 15 : 16 * (c % 8)``. Only cells with ``r < rows`` and
+``c < cols`` are defined; other cells of a written word are zero.
+
+Target gain, for each cell, from its ``mean`` and ``var``::
+
+    seg    = mean >> 7            f  = mean & 127
+    target = TONE[seg] + (((TONE[seg+1] - TONE[seg]) * f + 64) >> 7)
+    sseg   = var >> 12            sf = var & 4095
+    s      = STRENGTH[sseg] + (((STRENGTH[sseg+1] - STRENGTH[sseg]) * sf + 2048) >> 12)
+    g0     = 4096 + (((target - 4096) * s + 128) >> 8)
+
+Differences are signed and shifts are arithmetic. ``g0`` lies between 4096 and
+``target``, so it is always a valid u4.12 gain.
+
+Smoothing, ``PASSES`` times (1 to 8). Each pass computes every cell from the
+values of the previous pass, with edges replicated (a neighbour outside the
+grid is the cell itself)::
+
+    avg = (N + S + W + E + 2) >> 2
+    g   = g + (((avg - g) * SMOOTH + 128) >> 8)
+
+Temporal blend, when the front grid is valid for the same geometry (see
+*Frames*), against the same cell ``p`` of the front grid::
+
+    g = p + (((g - p) * TEMPORAL + 128) >> 8)
+
+Otherwise the blend is skipped and ``g`` is written as it is. ``SMOOTH``,
+``TEMPORAL`` and the strength points range from 0 to 256, so a weight of 256
+takes the new value whole.
+
+The solver has one pipelined multiplier shared by all products and a fixed
+schedule. The smoothing pass holds the previous pass's values of rows ``r-1``
+and ``r`` in flip-flops (2 x GRID_COLS x 16 bits), because row ``r-1`` is
+already overwritten in the SRAM. Its duration in cycles is a function of
+``rows``, ``cols`` and ``PASSES`` alone, given in *Sequence timing*. At
+``GRID_COLS`` x 32 cells and 8 passes it stays within the specification's
+limit of 100,000 cycles.
+
+Vertical interpolator
+---------------------
+
+For line ``k`` the vertical position, in units of 1/65536 of a grid row, is
+``py = vstart - 32768 + k * vstep``. It is rounded to 10 fractional bits,
+``p10 = (py + 32) >> 6``, and split into ``iy = p10 >> 10`` (which can be -1)
+and ``ty = p10 & 1023``. The four rows are ``iy - 1 + j`` for ``j = 0..3``,
+each clamped to ``0 .. rows - 1``.
+
+The Catmull-Rom weights of a fraction ``t`` (0 to 1,023) are::
+
+    w0 = (-t^3 + 2048 t^2 - 1048576 t + 2^20) >> 21
+    w2 = (-3 t^3 + 4096 t^2 + 1048576 t + 2^20) >> 21
+    w3 = (t^3 - 1024 t^2 + 2^20) >> 21
+    w1 = 1024 - w0 - w2 - w3
+
+with arithmetic shifts. Three weights are rounded and ``w1`` makes their sum
+exactly 1,024, so a flat grid gives exactly its own gain.
+
+For every column ``c < cols`` the pass computes from the front grid ``G``:
+
+* ``V = (sum_j w_j * G[row_j][c] + 512) >> 10``, an s5.12 value,
+* ``lo = max(0, min(G[iy0][c], G[iy1][c]) - MARGIN)``,
+* ``hi = min(65535, max(G[iy0][c], G[iy1][c]) + MARGIN)``,
+
+where ``iy0`` and ``iy1`` are ``iy`` and ``iy + 1`` clamped to
+``0 .. rows - 1``. The entry is written to ``u_lbuf`` at ``64 * (k & 1) + c``
+as ``{14'b0, hi, lo, V}`` (``V`` in bits 17:0, ``lo`` in 33:18, ``hi`` in
+49:34). Because the bounds are saturated before they are stored, the clamp in
+the pixel pipeline can never produce a gain outside u4.12.
+
+The pass for line ``k + 1`` starts with the first pixel of line ``k`` of a
+frame that applies the grid, and the pass for line 0 runs at the end of every
+sequence that leaves the grid valid. A pass takes at most 128 cycles (see
+*Sequence timing*), so the minimum line period, from the first pixel of one
+line to the first pixel of the next, is 128 cycles.
+
+Pixel pipeline
+--------------
+
+For pixel ``x`` of a line the horizontal position is
+``px = hstart - 32768 + x * hstep``, rounded and split like the vertical one
+into ``ix`` and ``tx``. The window columns are ``ix - 1 + j``, clamped to
+``0 .. cols - 1``, and the weights ``w_j`` are those of ``tx``. With ``V_j``,
+``lo_j`` and ``hi_j`` the entries of the window columns for the pixel's line::
+
+    h    = (sum_j w_j * V_j + 512) >> 10            signed, before any clamp
+    gain = clamp(h, min(lo_1, lo_2), max(hi_1, hi_2))
+    out  = min(4095, (in * gain + 2048) >> 12)      for each channel
+
+``lo_1``, ``lo_2``, ``hi_1`` and ``hi_2`` belong to columns ``ix`` and
+``ix + 1`` (clamped), so the bounds span the nearest 2x2 grid gains widened by
+the margin. The sum is clamped before it is narrowed to u4.12. Pixels that
+are passed at unity gain leave with ``gain = 4096`` and so equal their input.
+
+The pipeline is a fixed shift of ``L`` = 12 stages with a valid bit in each. A
+pixel sampled at the input port on rising edge ``t`` is presented on the
+output port after edge ``t + L - 1``, so the next stage samples it at edge
+``t + L``. Latency never depends on data, mode, settings or gaps in the
+stream. Every arithmetic stage is cut by synthesized delay to hold 510 to 720
+ps of logic at the slow corner. The stage table is in *Pipeline stages*.
+
+Frames
+------
+
+The stream carries ``pix_in_sof`` on the first pixel of a frame and
+``pix_in_eol`` on the last pixel of each line. Line ``y`` of a frame counts
+from 0 at the start of frame; pixel ``x`` counts from 0 at the first pixel
+after a start of frame or an end of line. The end of a frame is the end of
+line ``HEIGHT - 1``. Lines that follow it, before the next start of frame,
+are outside any frame and are passed at unity gain.
+
+Each start of frame begins one of these kinds of frame:
+
+===========  ==============================================  ======================  ==========
+Kind         When                                            Gain                    Statistics
+===========  ==============================================  ======================  ==========
+disabled     the core is disabled                            unity                   no
+overrun      a sequence is running, or the start of frame    unity                   no
+             cuts short a statistics frame
+statistics   otherwise                                       the grid if valid,      yes
+                                                             otherwise unity
+===========  ==============================================  ======================  ==========
+
+An overrun sets the OVERRUN event. A statistics frame that is cut short by a
+start of frame is dropped: its statistics are not solved, and the short
+sequence runs (see below) so that line 0 of the line buffer is right for the
+next frame.
+
+A line of a statistics frame that ends (``pix_in_eol``) at ``x != WIDTH - 1``
+sets the LINE_LENGTH event, and the frame's statistics are not solved. A line
+of a frame that applies the grid whose first pixel arrives while its
+vertical pass is still running sets the SHORT_LINE event; that line and the
+rest of the frame are passed at unity gain. Statistics are unaffected.
+
+After a core reset, pixels are ignored, with no output, until the next start
+of frame.
+
+Sequences
+---------
+
+The end of a statistics frame starts the end-of-frame sequence:
+
+1. Drain: wait until the statistics are drained.
+2. Copy: take a pending settings copy, if there is one.
+3. Derive: after a copy, derive the geometry (at most 600 cycles).
+4. Solve: if the frame's statistics are valid and the copy (if any) was not a
+   geometry change, run the solver. Otherwise skip to 6.
+5. Swap: the back grid becomes the front grid. The grid is now valid, and the
+   next solve blends against it. The FRAME_DONE event is set.
+6. Line 0: if the grid is valid, run the vertical pass for line 0.
+
+The short sequence is steps 2, 3 and 6. It runs when a statistics frame is
+cut short, and whenever the core is idle with a settings copy pending. The
+core is idle when no sequence is running and no statistics frame is in
+progress, that is between frames, during an overrun or disabled frame, and
+while the core is disabled.
+
+A geometry change, an invalid geometry, or a copy that disables the core
+makes the grid invalid. The next statistics frame is then passed at unity
+gain while it collects statistics, and its solve skips the temporal blend.
+
+Settings copy
+-------------
+
+Software writes settings in the configuration domain and then sets
+CTRL.UPDATE. The core takes a copy of all settings only at step 2 of a
+sequence, or when idle. While CTRL.UPDATE reads 1 the settings are held
+stable: a settings write in that time is acknowledged, discarded, and sets
+the DISCARDED event. Register writes are never stalled. The copy is a
+four-phase handshake on stable data, so it is a qualified crossing. When the
+core has taken the copy, CTRL.UPDATE reads 0 and the UPDATE_DONE event is
+set.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``cfg_rst_n`` for ``cfg_clk``. Each is asserted asynchronously at the pin
+and released through a two-flop reset synchronizer. All other flip-flops
+reset synchronously. Every clock gate's enable includes its domain's reset,
+so synchronous resets reach gated registers.
+
+A core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
+
+* drops ``pix_out_valid`` from the first ``clk`` edge after ``rst_n`` falls,
+  and flushes the pipeline,
+* clears the core's copy of the settings, so the core is disabled and the
+  grid invalid, and aborts any sequence,
+* sets the CORE_RESET event in the configuration domain,
+* leaves the registers, including a pending CTRL.UPDATE, as they are. A
+  pending update is taken as soon as the core is out of reset and idle.
+  Otherwise the core stays disabled until the next CTRL.UPDATE.
+
+The core leaves reset at the third rising ``clk`` edge after ``rst_n``
+rises. The first pixel that it can accept is a start of frame sampled at
+that edge.
+
+A configuration reset alone (``cfg_rst_n`` low, ``rst_n`` high):
+
+* holds ``reg_ack`` low, so the register port accepts no transfer,
+* drops the settings handshake at once and clears the settings registers two
+  ``cfg_clk`` cycles later, so a copy in progress is either taken whole
+  before the request drops or not at all,
+* leaves the core running with its applied settings and grid,
+* clears EVENTS, IRQ_ENABLE and ``irq``.
+
+The first request that the register port can take after a configuration
+reset is sampled at the fifth rising ``cfg_clk`` edge after ``cfg_rst_n``
+rises. Each side of every handshake drops its half while a synchronized copy
+of the other domain's reset is asserted, so a reset of one domain alone never
+creates, completes or loses a transfer.
+
+Clocks and modes
+----------------
+
+=========  ========  ========  ==================================================
+Clock      Port      Period    Notes
+=========  ========  ========  ==================================================
+Core       clk       0.889 ns  pixel, statistics, solver, interpolation, SRAMs
+Config     cfg_clk   5.0 ns    asynchronous to clk; register port and irq
+Shift      both      10 ns     mode ``shift``, driven by the tester
+=========  ========  ========  ==================================================
+
+The modes are ``func`` and ``shift``. Clock gates (``ltm_clock_gate``, test
+enable on ``scan_en``) gate every register group that has an enable. Full
+scan uses nine chains: eight balanced chains in the ``clk`` domain and one in
+the ``cfg_clk`` domain, with no chain crossing domains. No chain ends on a
+synchronizer's first stage.
+
+Sequence timing
+---------------
+
+To be completed from the RTL's schedule: the solver's duration as a formula of
+``rows``, ``cols`` and ``PASSES``, the drain, derive and line-0 times, and
+the resulting minimum vertical blanking.
+
+Pipeline stages
+---------------
+
+To be completed from trial synthesis.
