@@ -139,7 +139,7 @@ CTRL
 
 ENABLE is a setting. Writing 1 to UPDATE requests a settings copy; writing 0
 to it has no effect. UPDATE reads 1 from the write that sets it until the
-core has taken the copy. A write to CTRL while UPDATE reads 1 changes nothing
+core has taken the copy, and reads 0 within 40 ``cfg_clk`` cycles after that. A write to CTRL while UPDATE reads 1 changes nothing
 and sets DISCARDED.
 
 STATUS
@@ -200,5 +200,5 @@ First pixel after the core reset                ignored until a start of frame s
                                                 third rising clk edge after rst_n rises
 Start of frame during a sequence                overrun frame, OVERRUN set
 Start of frame before the frame's last line     the cut frame's statistics are dropped; overrun frame
-Settings copy during a solve                    impossible: the copy waits for the next end of frame
+Settings copy during a solve                    impossible: the copy is taken when the sequence ends
 ==============================================  ===========================================================

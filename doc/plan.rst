@@ -129,12 +129,15 @@ In the last line of a block row each finished block gives, with
 
 * ``Sq = (S - L2) >> 2``, the exact sum of ``q``,
 * ``mean = (S * R + 2^39) >> 40``,
-* ``m1 = (Sq * R + 2^31) >> 32``, the mean of ``q`` in u10.8,
+* ``m1 = (Sq * R + 2^23) >> 24``, the mean of ``q`` in u10.16,
 * ``m2 = (Q2 * R + 2^35) >> 36``, the mean of ``q * q`` in u20.4,
-* ``var = clamp(m2 - ((m1 * m1 + 2^11) >> 12), 0, 65535)``, the variance of
+* ``var = clamp(m2 - ((m1 * m1 + 2^27) >> 28), 0, 65535)``, the variance of
   ``q`` in u12.4.
 
 A flat block gives ``var = 0`` and its exact mean for every value and size.
+The mean of ``q`` keeps 16 fractional bits because its square is subtracted
+from ``m2``: with 8 bits the variance of a block at luma 3,300 would be off by
+up to 2.5 (in units of ``q`` squared), against a true 4 for a noise of sigma 8.
 Means and variances are written to ``u_mean`` and ``u_var`` at word
 ``br * WPR + bc / 8``, cell ``bc % 8`` in bits ``16 * (bc % 8) + 15 : 16 * (bc % 8)``.
 Eight cells are assembled in a staging word and written whole; the last word
@@ -272,7 +275,9 @@ statistics   otherwise                                       the grid if valid, 
                                                              otherwise unity
 ===========  ==============================================  ======================  ==========
 
-An overrun sets the OVERRUN event. A statistics frame that is cut short by a
+The kind is decided with the settings in force in the cycle of the start of
+frame, in the order of the table, so a disabled core gives a disabled frame
+even while a short sequence runs. An overrun sets the OVERRUN event. A statistics frame that is cut short by a
 start of frame is dropped: its statistics are not solved, and the short
 sequence runs (see below) so that line 0 of the line buffer is right for the
 next frame.
@@ -337,7 +342,9 @@ A core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
   and flushes the pipeline,
 * clears the core's copy of the settings, so the core is disabled and the
   grid invalid, and aborts any sequence,
-* sets the CORE_RESET event in the configuration domain,
+* sets the CORE_RESET event in the configuration domain (after a reset of
+  both domains the bit may be set or not, depending on which reset is released
+  first),
 * leaves the registers, including a pending CTRL.UPDATE, as they are. A
   pending update is taken as soon as the core is out of reset and idle.
   Otherwise the core stays disabled until the next CTRL.UPDATE.
@@ -381,9 +388,17 @@ synchronizer's first stage.
 Sequence timing
 ---------------
 
-To be completed from the RTL's schedule: the solver's duration as a formula of
-``rows``, ``cols`` and ``PASSES``, the drain, derive and line-0 times, and
-the resulting minimum vertical blanking.
+The solver works on whole 8-cell words, so its duration depends on
+``W8 = 8 * ceil(cols / 8)`` rather than on ``cols``. With ``P`` passes, a
+solve started on clock edge ``t`` reports done on edge ``t + D``::
+
+    D = W8 * (4 * rows + P * (rows + 1)) + 6 * P + 19
+
+The target sweep takes three cycles a cell, each smoothing pass one cycle a
+cell plus one row to fill the row buffers, and the blend sweep one cycle a
+cell, whether it blends or not. D does not depend on the data. At 48 x 32
+cells and 8 passes it is 18,883 cycles, and at 56 x 32 cells and 8 passes
+22,019 cycles, well inside the specification's limit of 100,000.
 
 Pipeline stages
 ---------------
