@@ -1,0 +1,84 @@
+# Tool command lines
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_EFFORT ?= medium
+EQUIV_WALL_S ?= 1500
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Slow-corner libraries, macros last
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_LIBS := $(foreach vt,LVT SLVT RVT,$(sort $(wildcard \
+	$(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeregfile_64x64.lib fakeregfile_128x64.lib)
+
+# Synthesis
+SYNTH_INPUTS := tools/synth.tcl
+SYNTH = env TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_THREADS=$(NUM_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	gatesyn tools/synth.tcl
+
+# Synthesis summary: log
+synth_summary = grep -h -e 'FLOW-040' $(1) | cut -c1-200 || true
+
+# Layout stages
+PNR_INPUTS := tools/hooks/stage_check.tcl
+PNR = env NETLIST=$(BUILD)/1_synth.v SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_THREADS=$(PLACE_THREADS) \
+	laypnr -no_init -no_splash -threads $(PLACE_THREADS) -exit
+
+# Stage check: database, checks
+stage_check = env STAGE_DB=$(1) STAGE_CHECKS="$(2)" SDC_FILE=$(FUNC_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS) \
+	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit tools/hooks/stage_check.tcl
+
+# Pixel pipeline slack: database or netlist
+pipeline_slack = env DESIGN_FILE=$(1) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/pipeline_slack.tcl
+
+# Layout picture: DEF, image
+picture = env QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_init -no_splash -exit scripts/picture.tcl
+
+# Equivalence
+EQUIV_INPUTS := tools/eqcheck.yaml scripts/strip_ports.py
+EQUIV = eqcheck --config job.yaml
+EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	--remove-port scan_out --threads $(NUM_THREADS)
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))
+
+# Equivalence check: netlist, log
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved build folder with its inputs in in/.
+define equivalence_check
+dir=$$(realpath -m $(BUILD))/eqcheck; \
+rm -rf "$$dir"; mkdir -p "$$dir/in"; \
+echo "eqcheck: writing the reference"; \
+$(EQUIV_REFERENCE) --findings "$$dir/in/ref.findings" -o "$$dir/in/ref.v" $(RTL_FILES) > $(2) 2>&1 \
+	|| { tail -n 20 $(2); exit 1; }; \
+python3 scripts/strip_ports.py scan_out < $(1) > "$$dir/in/net.v"; \
+cp -r $(BUILD)/1_stages "$$dir/in/stages"; \
+sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(EQUIV_LIBS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	-e 's|@THREADS@|$(NUM_THREADS)|' tools/eqcheck.yaml > "$$dir/job.yaml"; \
+echo "eqcheck: proving $(1) against the RTL, log in $(2)"; \
+start=$$(date +%s); \
+status=0; \
+(cd "$$dir" && $(EQUIV)) >> $(2) 2>&1 || status=$$?; \
+echo "eqcheck: exit code $$status after $$(( $$(date +%s) - start )) s"; \
+grep -o 'Verdict: .*' $(2) | cut -c1-200 || true; \
+test $$status -eq 0
+endef
+
+# Simulation checks
+# The kit's Verilog covers one threshold voltage only, so the gate-level
+# checks take cell models written from the slow Liberty files. The simulator
+# command is followed by the top module, then sources and plusargs.
+SIM_THREADS ?= 4
+CELL_MODELS = gatesyn models $(addprefix --lib ,$(SLOW_LIBS)) -o
+FOUR_STATE_SIM = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify --top
