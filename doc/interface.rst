@@ -61,9 +61,9 @@ with ``pix_in_valid``. Lines have 1 to 4,096 pixels, and the line period,
 from the first pixel of one line to the first pixel of the next, must be at
 least 128 cycles for lines that apply the grid (see SHORT_LINE).
 
-Every input pixel that is accepted leaves exactly 12 cycles later, in order,
+Every input pixel that is accepted leaves exactly 8 cycles later, in order,
 with its ``sof`` and ``eol`` flags: a pixel sampled on rising edge ``t``
-is sampled by the next stage on edge ``t + 12``. When ``pix_out_valid`` is
+is sampled by the next stage on edge ``t + 8``. When ``pix_out_valid`` is
 low, ``pix_out_sof``, ``pix_out_eol`` and the channels are zero. After a core
 reset, input pixels are not accepted, and produce no output, until the next
 ``pix_in_sof``.
@@ -100,7 +100,7 @@ Address     Name          Access  Description
 0x00C       EVENTS        W1C     sticky events
 0x010       IRQ_ENABLE    RW      one enable for each EVENTS bit
 0x014       SEQ_CYCLES    RO      bits 16:0, length of the last end-of-frame sequence
-0x018       PARAMS        RO      bits 5:0 GRID_COLS; bits 13:8 rows (32); bits 20:16 latency (12)
+0x018       PARAMS        RO      bits 5:0 GRID_COLS; bits 13:8 rows (32); bits 20:16 latency (8)
 0x020       IMAGE         RW      bits 12:0 WIDTH; bits 28:16 HEIGHT
 0x024       BLOCK         RW      bits 7:0 BLOCK_W; bits 23:16 BLOCK_H
 0x028       SMOOTH        RW      bits 2:0 PASSES minus one; bits 24:16 SMOOTH

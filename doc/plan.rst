@@ -51,7 +51,7 @@ Words per grid row (``WPR``)  ceil(GRID_COLS / 8), 6 at 48 columns
 Line width                    1 to 4,096 pixels
 Frame height                  1 to 4,096 lines
 Block width and height        8 to 128 pixels, programmed
-Pixel latency ``L``           12 cycles, constant
+Pixel latency ``L``           8 cycles, constant
 ============================  =====================================================
 
 Formats
@@ -246,7 +246,7 @@ into ``ix`` and ``tx``. The window columns are ``ix - 1 + j``, clamped to
 the margin. The sum is clamped before it is narrowed to u4.12. Pixels that
 are passed at unity gain leave with ``gain = 4096`` and so equal their input.
 
-The pipeline is a fixed shift of ``L`` = 12 stages with a valid bit in each. A
+The pipeline is a fixed shift of ``L`` = 8 stages with a valid bit in each. A
 pixel sampled at the input port on rising edge ``t`` is presented on the
 output port after edge ``t + L - 1``, so the next stage samples it at edge
 ``t + L``. Latency never depends on data, mode, settings or gaps in the
@@ -388,19 +388,68 @@ synchronizer's first stage.
 Sequence timing
 ---------------
 
-The solver works on whole 8-cell words, so its duration depends on
-``W8 = 8 * ceil(cols / 8)`` rather than on ``cols``. With ``P`` passes, a
-solve started on clock edge ``t`` reports done on edge ``t + D``::
+The end-of-frame sequence starts in the cycle after the frame's last pixel
+is in the input registers. Its steps take:
+
+=============  ==============================================================
+Step           Cycles
+=============  ==============================================================
+Drain          15, or 17 when the last block column is one pixel wide
+Copy           2
+Derive         352 after a copy (eight divisions of 44 cycles), else none
+Solve          ``D`` below
+Swap           1
+Line 0         ``cols + 15``
+=============  ==============================================================
+
+SEQ_CYCLES reports the length of the last end-of-frame sequence, counted from
+its first cycle through the cycle in which the line-0 pass is seen finished.
+With ``W8 = 8 * ceil(cols / 8)`` and ``P`` passes, a solve started on clock
+edge ``t`` reports done on edge ``t + D``::
 
     D = W8 * (4 * rows + P * (rows + 1)) + 6 * P + 19
 
 The target sweep takes three cycles a cell, each smoothing pass one cycle a
 cell plus one row to fill the row buffers, and the blend sweep one cycle a
 cell, whether it blends or not. D does not depend on the data. At 48 x 32
-cells and 8 passes it is 18,883 cycles, and at 56 x 32 cells and 8 passes
-22,019 cycles, well inside the specification's limit of 100,000.
+cells and 8 passes D is 18,883 cycles and the whole sequence 18,966. At 56 x
+32 cells and 8 passes D is 22,019 cycles, and the sequence, with a copy, at
+most 22,465 cycles (20.0 us), well inside the specification's limit of
+100,000. The vertical blanking, from the last pixel of a frame to the next
+start of frame, must be longer than the sequence, or the next frame is an
+overrun frame.
+
+A vertical pass keeps ``vi_busy`` high for ``cols + 13`` cycles after its
+start, so it takes ``cols + 14`` cycles: 62 at 48 columns and 70 at 56, well
+inside the minimum line period of 128 cycles. The first three columns of the
+pass are also held in head registers, from which the pixel pipeline loads its
+window at the first pixel of a line. A line may apply the grid only if its
+pass has ended when its first pixel is in the input registers. The short
+sequence takes 3 cycles, plus 352 after a copy, plus the line-0 pass.
 
 Pipeline stages
 ---------------
 
-To be completed from trial synthesis.
+The pixel pipeline's arithmetic is cut into six stages. Edge ``En`` is the
+register that ends stage ``n``; the pixel is sampled into the input registers
+at edge 0 and leaves the output registers after edge 7. The delays are from
+trial synthesis of the unit alone at the slow corner with a speed goal (clock
+to output included); they are estimates until the routed table replaces them.
+
+======  ===============================================================  ===========
+Edge    Logic                                                            Arrival ps
+======  ===============================================================  ===========
+E0      input registers                                                  none
+E1      24-bit position accumulator, line-start select, window step      666
+E2      squares of ``t`` and ``1024 - t``, ``4096 - 3t``                 582
+E3      weights ``w0``, ``w2``, ``w3``; window differences, bounds       623
+E4      three weight products, bounds less ``V1``                        607
+E5      sum, rounding constant, shift, clamp, unity select               556
+E6      three 12 x 16 gain products, rounding, saturation                617
+E7      output registers, zero when not valid                            none
+======  ===============================================================  ===========
+
+The sum is formed as ``V1 + sum_j w_j * (V_j - V1)`` over ``j = 0, 2, 3``,
+which equals the specification's sum because the weights add up to 1,024, so
+``w1`` is never formed. The clamp compares the sum against ``lo - V1`` and
+``hi - V1`` in the same way.

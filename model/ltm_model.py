@@ -7,7 +7,7 @@ import numpy as np
 
 GRID_COLS = 48
 GRID_ROWS = 32
-LATENCY = 12
+LATENCY = 8
 CLK_PS = 889
 CFG_PS = 5000
 ID_VALUE = 0x4C544D01

@@ -2,7 +2,7 @@
 package ltm_pkg;
 
   // pixel latency, input port to output port
-  localparam int unsigned LATENCY = 12;
+  localparam int unsigned LATENCY = 8;
 
   localparam int unsigned GRID_ROWS_MAX = 32;
 
