@@ -1,0 +1,355 @@
+Concarneau-LTM floorplan
+========================
+
+``ltm`` is a flat block with four 256x128 SRAMs standing along its south
+edge, two register files above them, both pixel buses on the north edge and
+every other port on the west edge. Signals route on M1 to M7. The power grid
+ends in an M8 and M9 mesh whose M9 straps are the block's supply pins. This
+guide derives the sizes that ``flow/settings.tcl`` holds and shows how to run
+and check the layout up to detailed placement.
+
+Outline
+-------
+
+The core is sized for 53% utilization, counting standard cells and macros,
+with a width of 1.5 times its height. The floorplan stage sums the cell area
+of the synthesized netlist and the macro area, divides by 0.53, and takes the
+width as the square root of 1.5 times that area. Width is rounded up to whole
+sites (0.054 um) and height to whole rows (0.27 um).
+
+The core must also hold the memory stacks at its west and centre columns. A
+stack is an SRAM (84 um), the halos of the SRAM and of the register file on
+it (2.16 um together) and the taller register file (33.6 um), 119.76 um in
+all. The stage stops if the 53% outline is lower than that, which happens
+once the standard cells fall below about 5,270 um2, 3% under the current
+netlist. A larger ``GRID_COLS`` only adds room.
+
+The core margin is 2.16 um on every side. It is a whole number of rows and of
+M4 tracks (0.048 um), so rows, macro pins and tracks all start in step from
+the die origin.
+
+=============================  =====================  ==========================
+Item                           Current synthesis      Note
+=============================  =====================  ==========================
+Standard cells                 35,621, 5,452 um2      ``GRID_COLS`` 48
+Macros                         6,133 um2              4 SRAMs, 2 register files
+Core                           181.116 x 120.690 um   3,354 sites, 447 rows
+Die                            185.436 x 125.010 um
+Utilization at the floorplan   53.0%                  target 53%
+=============================  =====================  ==========================
+
+To freeze the outline, copy the ``core_width`` and ``core_height`` that the
+floorplan stage prints into ``flow/settings.tcl``. The stage then uses them
+as given, and stops if the memory stack no longer fits.
+
+Macros
+------
+
+Each SRAM (16.72 x 84 um) has all its pins on one long side, on M4, at a
+pitch of 0.288 um. The SRAMs stand upright in two facing pairs along the
+south core edge. The west SRAM of each pair is mirrored (MY), so its pins face
+east, and the east SRAM is unmirrored (R0), so its pins face west. Each
+pair's logic sits in the channel between the pins. The statistics pair is
+flush with the west core edge, and the grid pair is centred on the core.
+
+The register files (8.36 um wide) also have their pins on one long side. Each
+stands unmirrored on the east SRAM of its pair, flush with the north core
+edge, with its pins facing west over the north end of the channel. ``u_lbuf``
+thus stands just east of the fold of the pixel pipeline, and ``u_sums`` faces
+the statistics logic and the register logic in the north-west. Laid on their
+side, the register files would present their M4 pins along a horizontal edge,
+0.096 um apart on ``u_sums``. M4 runs horizontally, and its minimum area
+makes every pin's landing grow along the edge into its neighbours, so the
+router could not close the spacing at those pins. Upright, the landings grow
+away from the macro.
+
+Every macro is found by its master and the name of its wrapper instance, so
+the scripts hold no instance paths. Every macro origin lies on the 0.048 um
+M4 grid, so the pins sit on tracks.
+
+==========  ==================  ===========  ================================
+Macro       Master              Orientation  Lower left to upper right (um)
+==========  ==================  ===========  ================================
+u_mean      fakeram_256x128     MY           (2.160, 2.160) (18.880, 86.160)
+u_var       fakeram_256x128     R0           (37.240, 2.160) (53.960, 86.160)
+u_sums      fakeregfile_64x64   R0           (37.240, 94.848) (45.600, 122.848)
+u_grid0     fakeram_256x128     MY           (70.200, 2.160) (86.920, 86.160)
+u_grid1     fakeram_256x128     R0           (105.280, 2.160) (122.000, 86.160)
+u_lbuf      fakeregfile_128x64  R0           (105.280, 89.232) (113.640, 122.832)
+==========  ==================  ===========  ================================
+
+The channel of each pair is 18.36 um wide. Each SRAM has 267 signal pins,
+138 of them inputs other than the clock. About five hold buffers are expected
+on each input, 1,380 BUFx2 cells a pair, plus a register at each data and
+address pin, together about 320 um2. At 40% row density they need about 10 um
+of rows along the 84 um channel. Routing needs more: the pins of a pair bring
+about 534 nets to the channel's north end, and M3, M5 and M7 give 64 vertical
+tracks per um, of which about half remain free after power straps and local
+wiring, so about 17 um. The channel is therefore 16.2 um of rows plus a
+1.08 um halo on each side.
+
+Rows beside a macro must be at least 14 um wide, since narrower rows get no
+taps. The macros are flush with the core edges, and the grid pair is moved
+east whenever centring it would leave less than 14 um of rows beside the
+statistics pair. The halo of 1.08 um (4 rows) is kept free of rows and cells
+around every macro. A stack of SRAM and register file closes its column from
+the south to the north edge for M1 to M4, so wires cross the columns on M6
+(M5 and M7 pass over them north to south).
+
+The channels have no placement blockages. The trial placement below used
+about half of the statistics channel and global routing found no overflow
+there. Add soft blockages over the channel ends if a later netlist fills
+them.
+
+Pins
+----
+
+The north edge holds the two pixel buses, 78 pins on M5, in the order of
+the neighbouring stages given in *Concarneau-LTM interface*, section Pin
+placement. The pitch is the largest whole number of M5 tracks (0.048 um) at
+which the 78 pins fit within the middle 40% of the die width, and the buses
+are centred on the edge.
+
+All other ports lie on the west edge, on M4. The register port and ``irq``
+sit at the north end of the edge, beside the register logic above the
+statistics pair. The clocks, resets and scan ports follow south of them, in
+front of ``u_mean``, and their nets cross the memory on M5 to M7.
+
+==============================  =====  ========  ======================
+Group                           Layer  Pitch     Span (um)
+==============================  =====  ========  ======================
+Pixel input and output buses    M5     0.912 um  x 57.612 to 127.836
+Register port and irq           M4     0.48 um   y 84.204 to 122.124
+clk, rst_n, cfg_clk, cfg_rst_n  M4     0.96 um   y 77.964 to 80.844
+scan_en, scan_in, scan_out      M4     0.96 um   y 56.844 to 74.124
+==============================  =====  ========  ======================
+
+Within a group the order is that of the port table, with buses from the top
+bit down.
+
+Power grid
+----------
+
+=====  =========================  ========  ========  ===========================
+Layer  Shapes                     Width     Pitch     Joined to
+=====  =========================  ========  ========  ===========================
+M1/M2  rails on the cell rows     0.018 um  0.54 um   each other, M5
+M5     vertical straps            0.12 um   5.4 um    rails, M6
+M6     horizontal straps          0.288 um  10.8 um   M5, M7
+M7     vertical straps            0.288 um  10.8 um   M6, M8
+M8     horizontal straps          1.6 um    10.8 um   M7, M9
+M9     vertical straps, pins      1.6 um    21.6 um   M8
+M5     straps over each memory    0.12 um   2.16 um   the memory's M4 pins, M6
+=====  =========================  ========  ========  ===========================
+
+Pitches are those of one net. M6 and M8 both run horizontally, so the M7
+straps join them. The M5 pitch puts three straps of each net into every
+channel. V6 cuts are spaced 0.078 um and V8 cuts 0.114 um apart, because the
+generated arrays break the sign-off deck's spacing rules. The straps over the
+memories stop 0.27 um outside them, so the core straps still reach the rails
+beside each memory.
+
+The grid is sized for the specification's limit of 3% static IR drop per
+rail, with 3 mW for each SRAM and 1 mW for each register file. The cells
+take about 21 mW at a toggle rate of 0.2, so the block draws about 35 mW,
+2.3 uA/um2 on average at 0.63 V. The table adds the worst drop of each level
+at three times that density, where the logic is densest.
+
+==============================  ==========
+Level                           Drop (mV)
+==============================  ==========
+Rails between M5 straps         0.4
+V1 to V4 under each strap       1.3
+M5 between M6 straps            2.1
+V5                              2.3
+M6 between M7 straps            1.4
+V6                              0.6
+M7 between M8 straps            1.5
+V7, M8 and V8                   1.0
+Total                           10.5
+==============================  ==========
+
+That is 1.7% of 0.63 V, and 0.6% at the average density. The detailed
+placement stage repeats the estimate with the memories at their assumed power
+and every net at the same toggle rate. On the trial placements it gave an
+average drop of 0.4% on either rail. The worst drop, 2.8% to 4.0% on VDD and
+about 2% on VSS, lies at single clock gates that drive a whole gated clock
+until the clock tree is built, and it moves with them from run to run. Fewer
+than 20 cells see more than 2%. Repeat the estimate after the clock tree.
+These figures rest on typical-only memory models and an assumed toggle rate,
+so they are estimates. Sign-off uses the workload's activity.
+
+Scan
+----
+
+After the floorplan, every DFFHQNx1 to DFFHQNx3 is replaced by the SDFHx1
+to SDFHx3 of the same Vt, with SE on ``scan_en``. The scan flip-flops have
+only QN, so each chain inverts at every stage. The reset synchronizers'
+flip-flops, which have an asynchronous reset, stay out of the chains, and the
+stage fails on any other flip-flop without a scan equivalent.
+
+After global placement the scan flip-flops are sorted by the clock port that
+reaches their clock pin through clock gates and buffers. Chain 8 takes the
+``cfg_clk`` flip-flops. The ``clk`` flip-flops are cut into eight horizontal
+bands of equal count, chains 0 to 7 from south to north. Each chain runs east
+along the lower half of its band and back west along the upper half, so both
+ends lie near the scan pins. No chain ends on the first stage of an
+``ltm_sync`` instance (a register named ``stage1``), because its captured
+value can be metastable and would go straight to the tester. Where a band
+would end on one, the last flip-flop that may end a chain is moved to the
+end instead.
+The tie cells that drive ``scan_out`` in the RTL are removed and the last QN
+of each chain drives the port.
+
+==========  ========  ======================
+Chains      Domain    Flip-flops each
+==========  ========  ======================
+0 to 7      clk       1,006 or 1,007
+8           cfg_clk   859
+==========  ========  ======================
+
+Running the stages
+------------------
+
+Each stage is a script in ``flow/`` that reads the database of the stage
+before it and writes its own. Run them from the repository root with the
+place-and-route tool, as the Makefile does (``tools/`` names the tool and its
+options). The scripts read these environment variables.
+
+============  ===============================  ======================================
+Variable      Default                          Use
+============  ===============================  ======================================
+NETLIST       ``build/ltm/1_synth.v``          synthesized netlist
+SDC_FILE      ``constraints/func.sdc``         functional constraints
+SHIFT_SDC     ``constraints/shift.sdc``        scan shift constraints, from the tree on
+RESULTS_DIR   ``build/ltm``                    databases, DEF and Verilog
+REPORTS_DIR   ``RESULTS_DIR/reports``          timing and IR reports
+PLATFORM_DIR  ``$FLOW_HOME/platforms/asap7``   ASAP7 views
+NUM_THREADS   4                                threads, 8 for detailed routing
+============  ===============================  ======================================
+
+==================================  ====================================
+Script                              Writes
+==================================  ====================================
+``flow/2_floorplan.tcl``            ``2_floorplan.odb``, ``2_floorplan.def``
+``flow/3_scan_swap.tcl``            ``3_scan_swap.odb``
+``flow/4_pdn.tcl``                  ``4_pdn.odb``
+``flow/5_place_global.tcl``         ``5_place_global.odb``
+``flow/6_scan_stitch.tcl``          ``6_scan_stitch.odb``
+``flow/7_place_detail.tcl``         ``7_place.odb``, ``7_place.def``, ``7_place.v``
+``flow/8_cts.tcl``                  ``8_cts.odb``
+``flow/9_route_global.tcl``         ``9_route_global.odb``
+``flow/10_route_detail.tcl``        ``10_route_detail.odb``, ``final.odb``,
+                                    ``final.def``, ``final.v``, ``final_physical.v``
+``flow/11_gds.tcl``                 ``11_gds.odb``, ``final.gds``, ``final.png``
+==================================  ====================================
+
+``flow/timing.tcl`` holds what stages 8 to 10 share: both corners, both
+modes and the slack report of each.
+
+Global placement is timing driven at the functional clock of 0.889 ns, with a
+target density of 0.60. The standard cells fill about 35% of the area outside
+the macros, and the target lets each unit gather round its memories and pins
+while leaving room for repair buffers and the clock tree.
+
+Clock tree and routing
+----------------------
+
+Stages 8 to 10 time the design at two corners, the slow one (SS, 0.63 V,
+100 C) for setup and the fast one (FF) for hold, and in two modes. The
+functional mode reads ``constraints/func.sdc``, which holds ``scan_en`` at 0.
+The shift mode reads ``constraints/shift.sdc``, where ``scan_en`` is free, so
+the repairs also see hold on the scan paths from each QN to the next SI.
+Repairs aim at 10 ps of setup slack and 5 ps of hold slack.
+
+The clock tree stage first takes the clock pins of the SRAMs and register
+files off the clock ports. Otherwise the tree builder gives them a tree of
+their own, clocked well ahead of the registers, and hold repair at their
+inputs pays for it. Once the register trees stand, each memory gets a
+BUFx12f at its clock pin that shares its input with the nearest leaf buffer,
+so the memory is clocked through as many levels as the registers beside it.
+A memory clock pin loads 25 fF, hence the strong buffer. The tree is
+estimated with the resistance and capacitance of M5, rooted in a BUFx12f,
+built from BUFx4 to BUFx12f, and its skew is bounded at 30 ps. The
+constraints are then read again with ``clock_tree_built`` set, so the port
+budgets count from the mean clock arrival of the built tree, and setup and
+hold are repaired.
+
+Global routing uses M2 to M7 for signals and clocks and stops with an error
+on any overflow. Setup and hold are repaired again on the routed estimate.
+The technology LEF of ASAP7 has no antenna rules, so the antenna repair finds
+nothing. It stays in the stage for a kit that has them. Detailed routing
+follows the global guides, and the violations that the router leaves are
+listed in ``reports/10_route_detail_drc.rpt``. Filler cells of each Vt then
+fill the rows. The stage writes the final database, DEF and netlist
+(``final.v`` without fillers and taps, for simulation, and
+``final_physical.v`` with every cell and supply), and times the layout on
+extracted wires.
+
+The GDS stage streams ``final.def`` with ``scripts/gds_merge.py``. The script
+reads the DEF with the platform's KLayout technology and every LEF named in
+full, fills the cells by name from the kit's GDS of each Vt, and keeps them
+as instances. The SRAMs and register files have no layout and stay empty
+cells. Port shapes are copied from the pin datatype (251) to the drawn one
+(0), which the DRC deck reads. The picture ``final.png`` is drawn from the
+DEF.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.py`` reads ``flow/settings.tcl``,
+``2_floorplan.def`` and ``7_place.def`` from the results folder and checks
+the floorplan and scan targets. Its limits are these:
+
+* utilization at the floorplan within 2 points of 53%,
+* core wider than high, at 1.5 +- 0.05,
+* the six macros fixed in the core, in the orientations, columns and
+  channel widths above, with their pins on M4 tracks, and each register file
+  on the east SRAM of its pair against the north core edge,
+* a halo of at least 1.08 um round every macro, with no cell or row in it,
+  and every row at least 14 um wide,
+* exactly the pixel buses on the north edge, in the neighbours' order and
+  within the middle 40%, all other ports on the west edge, on M5 and M4,
+* signal routing on M2 to M7 at most, and only VDD and VSS on M8 and M9, with
+  the supply pins on M9,
+* every flip-flop scanned, SE reaching ``scan_en``, nine chains from
+  ``scan_in[i]`` to ``scan_out[i]`` in the right domains, the eight ``clk``
+  chains within one flip-flop of each other, every scan flip-flop in one
+  chain, and no chain ending on a synchronizer's first stage.
+
+It prints each result and ends with ``N passed, N failed``, and exits with 1
+on any failure or on an input that it cannot read. Use ``--def`` and
+``--floorplan`` to point it at other files.
+
+To see it fail, swap two north pins with the sed script kept in
+``tests/cases``::
+
+    sed -f tests/cases/floorplan_pins_swapped.sed build/ltm/7_place.def > build/ltm/7_place_swapped.def
+    python3 scripts/check_floorplan.py --def build/ltm/7_place_swapped.def
+
+The pin order check then fails with ``pix_in_sof where pix_in_valid
+belongs``.
+
+Trial placement
+---------------
+
+The flow was run on the current synthesis at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks.
+
+================================  ==========================
+Figure                            Value
+================================  ==========================
+Global placement overflow         0.099 at a density of 0.60
+Routing estimate, top 1%          0.81 of capacity
+Utilization after placement       50.4%, taps included
+Worst setup slack                 +9.5 ps
+Total negative slack              0
+Global route overflow             0, 8.5% of tracks used
+IR drop, average and worst        0.4% and 4.0%
+================================  ==========================
+
+The worst setup paths run through the weight and product stages of
+``u_pixel`` and the weight stage of ``u_vinterp``. The global route is
+tightest over the south end of ``u_grid1``, where only M5 to M7 are free, at
+119% of what detailed routing can fill, and 0.5% of the die is above 100%.
+The utilization check fails at this netlist, as explained under Outline.

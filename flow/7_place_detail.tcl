@@ -1,0 +1,64 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $reports_dir
+
+read_db $results_dir/6_scan_stitch.odb
+foreach lib $liberty_files {
+  read_liberty $lib
+}
+read_sdc $sdc_file
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Repair slew, capacitance and fanout, scan_en included
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Legalize and refine
+detailed_placement
+optimize_mirroring
+improve_placement
+check_placement -verbose
+
+# Report area and timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports_dir/7_place_setup.rpt
+
+write_db $results_dir/7_place.odb
+write_def $results_dir/7_place.def
+write_verilog $results_dir/7_place.v
+
+# Route globally for the congestion figures only
+global_route -allow_congestion -verbose -congestion_report_file $reports_dir/7_place_congestion.rpt
+
+# Give M8 and M9 the resistance that the platform leaves out
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# Take the memories at their assumed power
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $sram_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+  } elseif {$master_name in [list $sums_master $lbuf_master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $regfile_power
+  }
+}
+
+# Estimate static IR drop at a flat toggle rate
+# Propagated activity gives the multipliers' XOR trees more than one toggle a
+# cycle, so a flat rate stands in until the workload's activity is read.
+set_power_activity -global -activity $ir_activity
+set_pdnsim_net_voltage -net VDD -voltage $ir_supply
+report_power
+analyze_power_grid -net VDD -voltage_file $reports_dir/7_place_VDD.csv
+analyze_power_grid -net VSS -voltage_file $reports_dir/7_place_VSS.csv

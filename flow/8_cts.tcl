@@ -1,0 +1,179 @@
+# Clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+set_thread_count $thread_count
+file mkdir $reports_dir
+
+read_corners
+read_db $results_dir/7_place.odb
+read_modes
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+
+# Take the memories off the clock ports
+# The tree builder would give the SRAMs and register files a tree of their
+# own, clocked well ahead of the registers, and hold repair at their inputs
+# would pay for it. They are hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $clock_ports} {
+        lappend macro_clocks [list $iterm [$bterm getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] memory clock pins taken off the clock ports"
+
+# Build the trees, estimating clock wires on M5
+set_wire_rc -clock -layer $clock_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -apply_ndr none
+
+# Trace a net back through buffers to a port, stopping at anything else
+proc source_port {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+# List the buffers that drive register clock pins straight from a port's tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match {[DS]DF*} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {$drives_registers} {
+    set port [source_port [[$inst findITerm A] getNet]]
+    if {$port ne ""} {
+      lassign [$inst getLocation] x y
+      dict lappend leaves $port [list $inst $x $y]
+    }
+  }
+}
+
+# Hang each memory on a buffer beside the nearest leaf of its port's tree
+# The buffer shares the leaf buffer's input, so the memory is clocked through
+# as many levels as the registers beside it. A memory clock pin loads 25 fF,
+# so the buffer is a strong one and stands at the pin.
+set dbu [$block getDbUnitsPerMicron]
+set pins_of {}
+foreach entry $macro_clocks {
+  lassign $entry iterm port
+  dict lappend pins_of [[$iterm getInst] getName] $iterm
+  dict set port_of [[$iterm getInst] getName] $port
+}
+dict for {name iterms} $pins_of {
+  set pin [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  foreach leaf [dict get $leaves [dict get $port_of $name]] {
+    lassign $leaf inst x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance $x $y]
+    }
+  }
+  lassign $best leaf distance
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_clkbuf]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s, its input shared with %s %.1f um away" $name [$buffer getName] \
+    [$leaf getName] [expr {$distance / double($dbu)}]]
+}
+global_connect
+
+# Give a small clock a buffer if the tree builder left it bare
+# The builder may leave a clock of ten registers or fewer without a tree,
+# and a clock without one fails the sign-off's clock check.
+foreach port $clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    puts "cts: $port has no tree, buffering it"
+    insert_buffer -net [$net getName] -buffer_cell $small_clock_buffer \
+      -buffer_name ${port}_root -net_name ${port}_root
+  }
+}
+
+# Time the propagated clocks
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the tree stands.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+foreach clock $clock_ports {
+  foreach corner {slow fast} {
+    puts [format "cts: %s mean register latency at %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+report_scenes cts_built
+
+# Repair setup, then hold at both corners and in both modes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+
+# Report the tree and timing
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup -digits 1
+report_scenes cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_path_reports 8_cts
+
+write_db $results_dir/8_cts.odb

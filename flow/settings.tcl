@@ -1,0 +1,158 @@
+# Layout settings
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Paths and threads
+set design_top ltm
+set repo_dir [file dirname [file dirname [file normalize [info script]]]]
+set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set netlist_file [env_or NETLIST $repo_dir/build/ltm/1_synth.v]
+set sdc_file [env_or SDC_FILE $repo_dir/constraints/func.sdc]
+set shift_sdc_file [env_or SHIFT_SDC $repo_dir/constraints/shift.sdc]
+set results_dir [env_or RESULTS_DIR $repo_dir/build/ltm]
+set reports_dir [env_or REPORTS_DIR $results_dir/reports]
+set thread_count [env_or NUM_THREADS 4]
+
+# Physical libraries
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+
+# Slow corner timing libraries, standard cells first for the ps time unit
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz \
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz \
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
+  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+}
+# The fast corner times hold. The memories have a typical view only, which
+# serves both corners.
+set fast_liberty_files [string map {_SS_nldm_ _FF_nldm_} $liberty_files]
+set rc_file $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 2.16
+# Leave both empty to size the core from the netlist; fill in the printed
+# values to freeze the outline.
+set core_width {}
+set core_height {}
+
+# Macro placement
+set sram_master fakeram_256x128
+set sums_master fakeregfile_64x64
+set lbuf_master fakeregfile_128x64
+set macro_halo 1.08
+set channel_width 18.36
+set min_row_width 14.0
+
+# Pins
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+set north_pin_layer M5
+set west_pin_layer M4
+set north_span_share 0.40
+set west_register_pitch 0.48
+set west_other_pitch 0.96
+set west_group_gap 2.88
+set west_top_margin 2.88
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing layers
+set min_signal_layer M2
+set max_signal_layer M7
+
+# Scan
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(SL|L|R)$}
+set scan_master_format SDFHx%s_ASAP7_75t_%s
+set unscanned_flop_pattern {^DFFASRHQN}
+set scan_enable_port scan_en
+set scan_out_master BUFx4_ASAP7_75t_L
+set clk_chain_count 8
+set cfg_chain_index 8
+set sync_first_stage_pattern {(^|\.)stage1(\\?\[[0-9]+\\?\])?(\$|$)}
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 1.35
+set m6_width 0.288
+set m6_pitch 10.8
+set m6_offset 2.7
+set m7_width 0.288
+set m7_pitch 10.8
+set m7_offset 5.4
+set m8_width 1.6
+set m8_pitch 10.8
+set m8_offset 8.1
+set m9_width 1.6
+set m9_pitch 21.6
+set m9_offset 5.4
+set macro_grid_halo 0.27
+set macro_m5_pitch 2.16
+set macro_m5_offset 1.08
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Global placement
+set placement_density 0.60
+
+# IR drop estimate
+set ir_activity 0.2
+set ir_supply 0.63
+set sram_power 3e-3
+set regfile_power 1e-3
+
+# Clock tree
+set clock_ports {clk cfg_clk}
+set clock_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set small_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set antenna_diode DECAPx1_ASAP7_75t_L
+# Each Vt needs fillers of its own implant.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Layout stream
+set klayout_technology $platform_dir/KLayout/asap7.lyt
+set cell_gds_files {}
+foreach vt {L R SL} {
+  lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set layoutless_cells {fake(ram|regfile)_.*}
