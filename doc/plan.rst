@@ -137,7 +137,7 @@ In the last line of a block row each finished block gives, with
 A flat block gives ``var = 0`` and its exact mean for every value and size.
 The mean of ``q`` keeps 16 fractional bits because its square is subtracted
 from ``m2``: with 8 bits the variance of a block at luma 3,300 would be off by
-up to 2.5 (in units of ``q`` squared), against a true 4 for a noise of sigma 8.
+up to 3.2 (in units of ``q`` squared), against a true 4 for a noise of sigma 8.
 Means and variances are written to ``u_mean`` and ``u_var`` at word
 ``br * WPR + bc / 8``, cell ``bc % 8`` in bits ``16 * (bc % 8) + 15 : 16 * (bc % 8)``.
 Eight cells are assembled in a staging word and written whole; the last word

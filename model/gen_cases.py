@@ -720,7 +720,9 @@ def case_edge_377(grid_cols):
 
 def case_variance(grid_cols):
     case = Case("variance", "flat blocks at 0, 2050 and 4095 and noisy blocks of known sigma; "
-                            "the strength table makes the output depend on the variance", 909)
+                            "the strength table makes the output depend on the variance; "
+                            "then sigma 8 at 3300 and 4000 in 12 x 12 blocks with a steep "
+                            "first strength segment", 909)
     rng = case.rng
     strength = (256, 240, 200, 160, 128, 96, 72, 56, 40, 32, 24, 16, 8, 4, 2, 0, 0)
     settings = small_settings(width=65, height=49, passes=1, smooth=0, temporal=256, margin=1024,
@@ -761,6 +763,25 @@ def case_variance(grid_cols):
             large[ys, xs] = 2048 + 400 * (col - 2) + sigma * rng.normal(0, 1, (24, 24))
     case.frame(gray(large), 72, vblank)
     case.frame(gray(large), 72, vblank)
+
+    # Bright noise of sigma 8 in blocks of 144, 120, 132 and 110 pixels
+    # Only blocks whose size is not a power of two round the mean of q, and
+    # the first strength segment turns each 16 of variance into a gain step.
+    fine = small_settings(width=58, height=23, block_w=12, block_h=12, passes=1, smooth=0,
+                          temporal=256, margin=1024, tone=tone_table(lambda m: 0.25),
+                          strength=(0,) + (256,) * (model.STRENGTH_POINTS - 1))
+    vblank = vblank_after_solve(2, 5)
+    case.program(fine)
+    case.update()
+    settle_update(case)
+    bright = np.zeros((23, 58))
+    for row in range(2):
+        for col in range(5):
+            ys, xs = slice(12 * row, 12 * row + 12), slice(12 * col, 12 * col + 12)
+            base = (3300, 4000)[(row + col) % 2]
+            bright[ys, xs] = base + 8 * rng.normal(0, 1, bright[ys, xs].shape)
+    case.frame(gray(bright), 72, vblank)
+    case.frame(gray(bright), 72, vblank)
     case.end()
     return case
 
