@@ -120,6 +120,7 @@ Reset values
 Register     Reset value
 ===========  ==========================================================
 CTRL         0 (disabled, no update pending)
+SEQ_CYCLES   0
 IRQ_ENABLE   0
 EVENTS       0
 IMAGE        WIDTH 1920, HEIGHT 1080

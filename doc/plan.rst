@@ -45,9 +45,9 @@ Sizes
 ============================  =====================================================
 Item                          Value
 ============================  =====================================================
-``GRID_COLS``                 48 (top-level parameter, accepted range 40 to 56)
+``GRID_COLS``                 56 (top-level parameter, accepted range 40 to 56)
 Grid rows                     at most 32
-Words per grid row (``WPR``)  ceil(GRID_COLS / 8), 6 at 48 columns
+Words per grid row (``WPR``)  ceil(GRID_COLS / 8), 7 at 56 columns
 Line width                    1 to 4,096 pixels
 Frame height                  1 to 4,096 lines
 Block width and height        8 to 128 pixels, programmed
@@ -394,16 +394,20 @@ is in the input registers. Its steps take:
 =============  ==============================================================
 Step           Cycles
 =============  ==============================================================
-Drain          15, or 17 when the last block column is one pixel wide
+Drain          15, or 17 when there are two or more block columns and the
+               last one is one pixel wide
 Copy           2
 Derive         352 after a copy (eight divisions of 44 cycles), else none
-Solve          ``D`` below
+Solve          ``D + 1`` (``D`` below, and one cycle to see it done)
 Swap           1
 Line 0         ``cols + 15``
+End            1
 =============  ==============================================================
 
 SEQ_CYCLES reports the length of the last end-of-frame sequence, counted from
-its first cycle through the cycle in which the line-0 pass is seen finished.
+its first cycle through its end, and reads 0 until the first sequence after a
+core reset. Without a solve the sequence skips the solve and swap rows, and
+without a valid grid the line-0 row.
 With ``W8 = 8 * ceil(cols / 8)`` and ``P`` passes, a solve started on clock
 edge ``t`` reports done on edge ``t + D``::
 
@@ -411,11 +415,10 @@ edge ``t`` reports done on edge ``t + D``::
 
 The target sweep takes three cycles a cell, each smoothing pass one cycle a
 cell plus one row to fill the row buffers, and the blend sweep one cycle a
-cell, whether it blends or not. D does not depend on the data. At 48 x 32
-cells and 8 passes D is 18,883 cycles and the whole sequence 18,966. At 56 x
-32 cells and 8 passes D is 22,019 cycles, and the sequence, with a copy, at
-most 22,465 cycles (20.0 us), well inside the specification's limit of
-100,000. The vertical blanking, from the last pixel of a frame to the next
+cell, whether it blends or not. D does not depend on the data. At 56 x 32
+cells and 8 passes D is 22,019 cycles and the whole sequence 22,110, or
+22,462 cycles (20.0 us) when it takes a copy, well inside the
+specification's limit of 100,000. The vertical blanking, from the last pixel of a frame to the next
 start of frame, must be longer than the sequence, or the next frame is an
 overrun frame.
 

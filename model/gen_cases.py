@@ -284,8 +284,8 @@ def write_case(case, directory, commands, pixels, flags, result, out, grid_cols)
                 | out[kept, 0] << 24 | out[kept, 1] << 12 | out[kept, 2])
     (directory / "expect.hex").write_text(f"// {header}\n" + "".join(f"{w:010x}\n" for w in expected))
 
-    sequences = [{"start_ns": round(start / 1000, 3), "solve": bool(solve)}
-                 for start, _, solve in result.sequences]
+    sequences = [{"start_ns": round(start / 1000, 3), "solve": bool(solve), "cycles": cycles}
+                 for start, _, solve, cycles in result.sequences]
     summary = {
         "generated": f"by {GENERATOR}",
         "case": case.name,
@@ -316,17 +316,39 @@ def settle_update(case, cycles=320):
     case.cfg_idle(cycles)
 
 
-def check_state(case, ctrl=True, status_mask=FULL, events=True):
+def check_state(case, ctrl=True, status_mask=FULL, events=True, seq=True):
     if ctrl:
         case.read(ADDR_CTRL)
     if status_mask:
         case.read(ADDR_STATUS, status_mask)
+    if seq:
+        case.read(ADDR_SEQ_CYCLES)
     if events:
         case.read(ADDR_EVENTS)
 
 
 def vblank_after_solve(rows, cols, passes=8, extra=400):
     return model.sequence_window(rows, cols, passes, True)[1] + model.SHORT_SEQUENCE_CYCLES[1] + extra
+
+
+def line_blank(width):
+    # Keep the line period at the 128 cycles that a vertical pass may take
+    return max(8, 136 - width)
+
+
+def collect_and_apply(case, width, height, block_w, block_h, means, low=300, high=900, seq=True):
+    case.write(ADDR_IMAGE, width | height << 16)
+    case.write(ADDR_BLOCK, block_w | block_h << 16)
+    case.update()
+    settle_update(case)
+    check_state(case)
+    geometry = model.derive_geometry(width, height, block_w, block_h)
+    vblank = vblank_after_solve(geometry.rows, geometry.cols)
+    case.frame(gray(block_pattern(means, block_w, block_h, width, height)), line_blank(width), vblank)
+    if seq:
+        case.read(ADDR_SEQ_CYCLES)
+    case.frame(random_image(width, height, case.rng, low, high), line_blank(width), vblank)
+    check_state(case, ctrl=False, seq=seq)
 
 
 # Cases
@@ -347,11 +369,17 @@ def case_workload(grid_cols):
     case.write(ADDR_IRQ_ENABLE, FRAME_DONE)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
+    busy_read = 3000
     for number in range(3):
         image = scene(width, height, case.rng, shift=5 * number, lift=60 * number)
-        case.frame(image, 8, vblank)
+
+        # Read STATUS while the solve runs
+        case.frame(image, 8, busy_read)
+        case.read(ADDR_STATUS)
+        case.idle(vblank - busy_read)
         case.read(ADDR_EVENTS)
+        case.read(ADDR_SEQ_CYCLES)
         case.irq()
         case.figure_seq()
         case.write(ADDR_EVENTS, ALL_EVENTS)
@@ -373,7 +401,7 @@ def case_core_reset(grid_cols):
     case.write(ADDR_IRQ_ENABLE, CORE_RESET)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
 
     # Solve a grid and apply it once
     case.frame(tinted(block_pattern(rng.integers(200, 3800, (4, 8)), 8, 8, 64, 32), rng), 72, vblank)
@@ -386,7 +414,7 @@ def case_core_reset(grid_cols):
     case.core_reset(20)
     case.wait_pix()
     case.cfg_idle(100)
-    check_state(case, status_mask=model.STATUS_WITHOUT_GEOMETRY)
+    check_state(case, status_mask=model.STATUS_WITHOUT_GEOMETRY, seq=False)
     case.irq()
     case.write(ADDR_EVENTS, ALL_EVENTS)
     case.cfg_idle(2)
@@ -404,10 +432,10 @@ def case_core_reset(grid_cols):
     # Disabled until UPDATE
     case.frame(random_image(64, 32, rng), 72, 2000)
     case.cfg_idle(100)
-    check_state(case, status_mask=model.STATUS_WITHOUT_GEOMETRY)
+    check_state(case, status_mask=model.STATUS_WITHOUT_GEOMETRY, seq=False)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
 
     # Statistics from a darker scene must not hold the bright rows of the cut frame
     case.frame(tinted(block_pattern(rng.integers(100, 1500, (4, 8)), 8, 8, 64, 32), rng), 72, vblank)
@@ -430,7 +458,7 @@ def case_cfg_reset(grid_cols):
     case.program(first)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
     case.frame(tinted(block_pattern(rng.integers(100, 4000, (8, 12)), 8, 8, 96, 64), rng), 72, vblank)
 
     # Reset the register side while a frame applies the grid
@@ -479,7 +507,7 @@ def case_early_sof(grid_cols):
     case.write(ADDR_IRQ_ENABLE, OVERRUN)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
 
     def picture(lines=32):
         return tinted(block_pattern(rng.integers(100, 4000, (4, 8)), 8, 8, 64, lines), rng)
@@ -543,7 +571,7 @@ def case_update_solve(grid_cols):
     case.write(ADDR_IRQ_ENABLE, FRAME_DONE | DISCARDED)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
     case.irq()
 
     def picture():
@@ -568,8 +596,9 @@ def case_update_solve(grid_cols):
     case.idle(vblank)
 
     # This frame applies the grid of the first tables and is solved with the second
+    # Its sequence may or may not include the copy, so SEQ_CYCLES is read after the next.
     case.frame(picture(), 72, vblank)
-    check_state(case)
+    check_state(case, seq=False)
     case.irq()
 
     # Clear one bit at a time
@@ -586,6 +615,7 @@ def case_update_solve(grid_cols):
     case.read(ADDR_EVENTS)
     case.frame(picture(), 72, vblank)
     case.read(ADDR_EVENTS)
+    case.read(ADDR_SEQ_CYCLES)
     case.end()
     return case
 
@@ -601,7 +631,7 @@ def case_phase(grid_cols):
     case.write(ADDR_IRQ_ENABLE, FRAME_DONE | UPDATE_DONE)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
 
     def picture():
         return tinted(block_pattern(rng.integers(100, 4000, (4, 8)), 8, 8, 64, 32), rng)
@@ -636,7 +666,8 @@ def case_phase(grid_cols):
 
 def case_geometry(grid_cols):
     case = Case("geometry", "image and block size changed between frames: unity while "
-                            "collecting, no temporal blend in the next solve", 707)
+                            "collecting, no temporal blend in the next solve; then one-pixel "
+                            "lines in blocks 111 lines high and a line past the only column", 707)
     rng = case.rng
     settings = small_settings(temporal=96)
     vblank = vblank_after_solve(4, 8)
@@ -645,7 +676,7 @@ def case_geometry(grid_cols):
     case.write(ADDR_IRQ_ENABLE, FRAME_DONE)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
 
     def picture(width, height, block_w, block_h):
         cols, rows = -(-width // block_w), -(-height // block_h)
@@ -684,6 +715,16 @@ def case_geometry(grid_cols):
     case.frame(picture(96, 24, 16, 10), 40, vblank, gap=2)
     case.frame(picture(96, 24, 16, 10), 40, vblank, gap=7)
     case.read(ADDR_EVENTS)
+
+    # One column of blocks 111 lines high
+    # Each line has its own vertical fraction, 390 of them in 500 lines.
+    # Leave SEQ_CYCLES unread, because the drain of 17 cycles for a one-pixel
+    # last column is meant for two blocks that end in consecutive cycles.
+    collect_and_apply(case, 1, 500, 8, 111, [[60], [3500]] * 2 + [[60]], seq=False)
+
+    # A line longer than WIDTH walks the window past the only column
+    case.line(random_image(1, 1, rng, 300, 900)[0], 1, 1, 135)
+    case.line(random_image(48, 1, rng, 300, 900)[0], 0, 1, 88)
     case.end()
     return case
 
@@ -695,14 +736,14 @@ def case_edge_377(grid_cols):
                             "edge blocks; the second frame shows its first 16 lines", 808)
     rng = case.rng
     height = 249
-    settings = small_settings(width=width, height=height, passes=2, smooth=64, temporal=128,
+    settings = small_settings(width=width, height=height, passes=3, smooth=64, temporal=128,
                               margin=256)
     vblank = vblank_after_solve(32, cols)
     case.reset()
     case.program(settings)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
 
     # Distinct means in the last three block columns
     values = rng.integers(300, 3600, (32, cols))
@@ -712,7 +753,7 @@ def case_edge_377(grid_cols):
     values[-1, :] = 3900
     image = tinted(block_pattern(values, 8, 8, width, height), rng, chroma=60)
     case.frame(image, 8, vblank)
-    case.read(ADDR_EVENTS)
+    check_state(case, ctrl=False)
     case.frame(random_image(width, 16, rng), 8, 200)
     case.end()
     return case
@@ -745,6 +786,7 @@ def case_variance(grid_cols):
             plane[ys, xs] = patch
     case.notes["sigmas"] = sigmas
     case.frame(gray(plane), 72, vblank)
+    check_state(case, ctrl=False, events=False)
     case.frame(gray(plane[::-1, ::-1]), 72, vblank)
 
     # Larger blocks give the noise more samples
@@ -762,6 +804,7 @@ def case_variance(grid_cols):
             ys, xs = slice(24 * row, 24 * row + 24), slice(24 * col, 24 * col + 24)
             large[ys, xs] = 2048 + 400 * (col - 2) + sigma * rng.normal(0, 1, (24, 24))
     case.frame(gray(large), 72, vblank)
+    check_state(case, ctrl=False, events=False)
     case.frame(gray(large), 72, vblank)
 
     # Bright noise of sigma 8 in blocks of 144, 120, 132 and 110 pixels
@@ -781,6 +824,7 @@ def case_variance(grid_cols):
             base = (3300, 4000)[(row + col) % 2]
             bright[ys, xs] = base + 8 * rng.normal(0, 1, bright[ys, xs].shape)
     case.frame(gray(bright), 72, vblank)
+    check_state(case, ctrl=False, events=False)
     case.frame(gray(bright), 72, vblank)
     case.end()
     return case
@@ -788,7 +832,8 @@ def case_variance(grid_cols):
 
 def case_overshoot(grid_cols):
     case = Case("overshoot", "overshooting windows: gains 4, 0.25, 0.25, 4 and 0.5, 16, 16, 0.5 "
-                             "with margin 0.5, then a flat unity grid", 1010)
+                             "with margin 0.5, then a flat unity grid, then grids of 2 x 2, "
+                             "3 x 1 and 7 x 1 blocks 23, 29 and 107 pixels wide", 1010)
     rng = case.rng
     tone = [4096] * model.TONE_POINTS
     for index, gain in ((0, 65535), (1, 65535), (7, 16384), (8, 16384), (15, 2048), (16, 2048),
@@ -820,6 +865,17 @@ def case_overshoot(grid_cols):
     case.idle(vblank)
     case.frame(random_image(128, 16, rng), 72, vblank)
     case.frame(random_image(128, 16, rng), 72, vblank)
+
+    # Odd block sizes between gains 4 and 0.25
+    # Blocks of 23, 29 and 107 pixels give fractions that power-of-two blocks
+    # never reach, 629 of the 1,024 in a line of 749. Grids of two and three
+    # columns hold the window at the last column for the rest of the line.
+    for index, gain in enumerate(tone):
+        if gain != 4096:
+            case.write(ADDR_TONE + 4 * index, gain)
+    collect_and_apply(case, 40, 24, 23, 23, [[900, 2944], [2944, 900]])
+    collect_and_apply(case, 59, 2, 29, 8, [[900, 2944, 900]])
+    collect_and_apply(case, 749, 2, 107, 8, [[900, 2944] * 3 + [900]])
     case.end()
     return case
 
@@ -841,7 +897,7 @@ def case_errors(grid_cols):
     case.write(ADDR_IRQ_ENABLE, SHORT_LINE | LINE_LENGTH | GEOMETRY)
     case.update()
     settle_update(case)
-    check_state(case)
+    check_state(case, seq=False)
     case.frame(tinted(block_pattern(rng.integers(100, 4000, (1, grid_cols)), 8, 8, width, 8), rng), 8, vblank)
     case.irq()
 
@@ -886,8 +942,8 @@ def case_errors(grid_cols):
     case.write(ADDR_EVENTS, ALL_EVENTS)
     case.frame(random_image(width + 8, 4, rng), 8, 500)
 
-    # A valid geometry with ENABLE 0 stays disabled
-    case.write(ADDR_IMAGE, width | 8 << 16)
+    # A valid geometry of 20 rows with ENABLE 0 stays disabled
+    case.write(ADDR_IMAGE, width | 160 << 16)
     case.update(enable=0)
     settle_update(case)
     check_state(case)
@@ -905,7 +961,7 @@ def case_errors(grid_cols):
     case.write(ADDR_CTRL, 0xFFFFFFFC)
     for address in (ADDR_SMOOTH, ADDR_TEMPORAL, ADDR_STRENGTH + 4 * 16, ADDR_IMAGE, ADDR_BLOCK,
                     ADDR_MARGIN, ADDR_TONE + 4 * 32, ADDR_IRQ_ENABLE, ADDR_CTRL, ADDR_SEQ_CYCLES):
-        case.read(address, 0xFFFE0000 if address == ADDR_SEQ_CYCLES else FULL)
+        case.read(address)
     case.end()
     return case
 

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-GRID_COLS = 48
+GRID_COLS = 56
 GRID_ROWS = 32
 LATENCY = 8
 CLK_PS = 889
@@ -48,6 +48,7 @@ STATUS_BUSY = 1 << 2
 STATUS_FLAGS = 0x7
 STATUS_COLS_ROWS = 0x003F3F00
 STATUS_WITHOUT_GEOMETRY = 0xFFFFFFFF & ~STATUS_COLS_ROWS
+SEQ_CYCLES_FIELD = 0x1FFFF
 
 
 # Rounding and luma
@@ -353,9 +354,36 @@ def solver_cycles(rows, cols, passes):
     return words * (4 * rows + passes * (rows + 1)) + 6 * passes + 19
 
 
+# Exact length of an end-of-frame sequence, as SEQ_CYCLES reports it
+# The step table of Sequence timing sums to two cycles less than the length
+# it states for 48 x 32 cells and 8 passes (18,966). The sequencer spends one
+# cycle seeing the solver's done and one closing cycle in every sequence.
+SEQUENCE_DRAIN = 15
+SEQUENCE_DRAIN_NARROW = 17
+SEQUENCE_COPY = 2
+SEQUENCE_DERIVE = 352
+SEQUENCE_DONE_SEEN = 1
+SEQUENCE_SWAP = 1
+SEQUENCE_LINE0 = 15
+SEQUENCE_CLOSE = 1
+
+
+def sequence_length(frame_geometry, copied, solve, passes, line0_geometry):
+    narrow = frame_geometry.last_w == 1 and frame_geometry.cols > 1
+    cycles = (SEQUENCE_DRAIN_NARROW if narrow else SEQUENCE_DRAIN) + SEQUENCE_COPY
+    if copied:
+        cycles += SEQUENCE_DERIVE
+    if solve:
+        cycles += (solver_cycles(line0_geometry.rows, line0_geometry.cols, passes)
+                   + SEQUENCE_DONE_SEEN + SEQUENCE_SWAP)
+    if line0_geometry is not None:
+        cycles += line0_geometry.cols + SEQUENCE_LINE0
+    return cycles + SEQUENCE_CLOSE
+
+
 def sequence_window(rows, cols, passes, solve):
     # Keep every event 25% away from the solver's duration. The drain, the
-    # derive step and the line-0 pass are known only by their bounds.
+    # derive step and the line-0 pass keep wide bounds.
     overhead = DRAIN_CYCLES[1] + DERIVE_CYCLES + PASS_LONGEST
     if not solve:
         return 1, 5 * overhead // 4
@@ -617,6 +645,7 @@ class Simulator:
         self.copied_serial = 0
         self.sequence = None
         self.sequence_id = 0
+        self.seq_cycles = None
         self.frame = None
         self.last_pixel_time = -10 ** 15
 
@@ -723,14 +752,14 @@ class Simulator:
         elif address == ADDR_CTRL:
             value = registers.enable | int(registers.update) << 1
         elif address == ADDR_STATUS:
-            value, known = self.status_at(time)
+            value, known, _, _ = self.status_at(time)
         elif address == ADDR_EVENTS:
             value = self.events
             known = ~self.unknown_events & 0xFFFFFFFF
         elif address == ADDR_IRQ_ENABLE:
             value = registers.irq_enable
         elif address == ADDR_SEQ_CYCLES:
-            value, known = 0, 0xFFFE0000
+            _, _, value, known = self.status_at(time)
         elif address == ADDR_PARAMS:
             value = self.grid_cols | GRID_ROWS << 8 | LATENCY << 16
         else:
@@ -752,22 +781,28 @@ class Simulator:
             known = 0xFFFFFFFF
         return value, known
 
+    def seq_cycles_word(self):
+        # No reset value is given, so it is known only after a sequence
+        if self.seq_cycles is None:
+            return 0, 0xFFFFFFFF & ~SEQ_CYCLES_FIELD
+        return self.seq_cycles & SEQ_CYCLES_FIELD, 0xFFFFFFFF
+
     def status_changed(self, start, end=None):
-        value, known = self.status_word()
-        self.status_history.append((start, start if end is None else end, value, known))
+        self.status_history.append((start, start if end is None else end)
+                                   + self.status_word() + self.seq_cycles_word())
 
     def status_at(self, time):
-        for start, end, _, _ in self.status_history:
+        for start, end, *_ in self.status_history:
             if start - TIMING_MARGIN_CFG * CFG_PS <= time <= end + STATUS_LAG_CFG * CFG_PS:
                 raise AmbiguousTiming(f"STATUS read at {time} ps while the core state changes")
         for start, end in self.cfg_reset_windows:
             if start <= time <= end + STATUS_LAG_CFG * CFG_PS:
                 raise AmbiguousTiming(f"STATUS read at {time} ps too soon after a configuration reset")
-        value, known = 0, STATUS_WITHOUT_GEOMETRY
-        for start, end, word, word_known in self.status_history:
+        words = (0, STATUS_WITHOUT_GEOMETRY, 0, 0xFFFFFFFF & ~SEQ_CYCLES_FIELD)
+        for start, end, *snapshot in self.status_history:
             if end <= time:
-                value, known = word, word_known
-        return value, known
+                words = tuple(snapshot)
+        return words
 
     # Core reset
 
@@ -790,6 +825,7 @@ class Simulator:
         self.waiting_for_sof = True
         self.sequence = None
         self.sequence_id += 1
+        self.seq_cycles = None
         self.applied = CLEARED_SETTINGS
         self.geometry = None
         self.enabled = False
@@ -868,7 +904,8 @@ class Simulator:
 
     def start_frame_sequence(self, time, statistics):
         self.sequence_id += 1
-        self.sequence = {"kind": "frame", "id": self.sequence_id, "start": time, "statistics": statistics}
+        self.sequence = {"kind": "frame", "id": self.sequence_id, "start": time, "statistics": statistics,
+                         "geometry": self.geometry}
         self.status_changed(time)
         drain = DRAIN_CYCLES[1] if self.corner.core_slow else DRAIN_CYCLES[0]
         self.schedule(time + drain * CLK_PS, "core", self.copy_point, self.sequence_id)
@@ -879,7 +916,8 @@ class Simulator:
             return
         sequence = self.sequence
         geometry_change = False
-        if self.request:
+        copied = self.request
+        if copied:
             geometry_change = self.take_copy(time)
         statistics = sequence["statistics"]
         solve = statistics is not None and not geometry_change and self.enabled
@@ -897,6 +935,9 @@ class Simulator:
         cycles = longest if self.corner.core_slow else shortest
         end = max(sequence["start"] + cycles * CLK_PS, time + CLK_PS)
         sequence["solve"] = solve
+        line0_geometry = geometry if solve or self.grid_valid else None
+        sequence["cycles"] = sequence_length(sequence["geometry"], copied, solve, self.applied.passes,
+                                             line0_geometry)
         self.schedule(end, "core", self.end_sequence, sequence_id)
 
     def end_sequence(self, time, sequence_id):
@@ -910,7 +951,8 @@ class Simulator:
             self.report(time, FRAME_DONE)
             self.note(time, f"swap, blend {int(sequence['blend'])}")
         if sequence["kind"] == "frame":
-            self.sequences.append((sequence["start"], time, sequence.get("solve", False)))
+            self.seq_cycles = sequence["cycles"]
+            self.sequences.append((sequence["start"], time, sequence.get("solve", False), self.seq_cycles))
         self.status_changed(time)
         if self.request and sequence["kind"] == "frame" and self.corner.defer_update_after_solve:
             self.request_deferred = True

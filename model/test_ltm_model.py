@@ -181,7 +181,7 @@ def test_smoothing_replicates_edges():
     ((1920, 1080, 64, 64), (True, 30, 17, 64, 56, 1024, 512, 1024, 512)),
     ((100, 100, 24, 40), (True, 5, 3, 4, 20, 2731, 1365, 1638, 819)),
     ((4096, 4096, 128, 128), (True, 32, 32, 128, 128, 512, 256, 512, 256)),
-    ((392, 16, 8, 8), (False, 49, 2, 0, 8, 8192, 4096, 8192, 4096)),
+    ((456, 16, 8, 8), (False, 57, 2, 0, 8, 8192, 4096, 8192, 4096)),
     ((64, 264, 8, 8), (False, 8, 33, 8, 0, 8192, 4096, 8192, 4096)),
     ((64, 64, 7, 8), (False, 10, 8, 1, 8, 9362, 4681, 8192, 4096)),
     ((4097, 8, 129, 8), (False, 32, 1, 98, 8, 508, 254, 8192, 4096)),
@@ -206,6 +206,45 @@ def test_reciprocals():
 def test_grid_cols_limit_follows_the_parameter():
     assert model.derive_geometry(392, 16, 8, 8, grid_cols=49).valid
     assert not model.derive_geometry(384, 16, 8, 8, grid_cols=40).valid
+    assert model.derive_geometry(448, 16, 8, 8).valid
+    assert not model.derive_geometry(449, 16, 8, 8).valid
+
+
+# Sequence timing
+
+def test_solver_and_sequence_lengths_at_full_size():
+    full = model.derive_geometry(384, 256, 8, 8, grid_cols=48)
+    assert model.solver_cycles(32, 48, 8) == 18883
+    assert model.sequence_length(full, False, True, 8, full) == 18966
+    full = model.derive_geometry(448, 256, 8, 8)
+    assert model.solver_cycles(32, 56, 8) == 22019
+    assert model.sequence_length(full, True, True, 8, full) <= 22465
+
+
+def test_sequence_length_by_steps():
+    geometry = model.derive_geometry(64, 32, 8, 8)
+    solve = model.solver_cycles(4, 8, 4)
+    assert solve == 331
+    assert model.sequence_length(geometry, False, True, 4, geometry) == 15 + 2 + solve + 2 + 23 + 1
+    assert model.sequence_length(geometry, True, True, 4, geometry) == 15 + 2 + 352 + solve + 2 + 23 + 1
+    assert model.sequence_length(geometry, False, False, 4, geometry) == 15 + 2 + 23 + 1
+    assert model.sequence_length(geometry, True, False, 4, None) == 15 + 2 + 352 + 1
+    narrow = model.derive_geometry(65, 32, 8, 8)
+    assert model.sequence_length(narrow, False, False, 4, None) == 17 + 2 + 1
+
+
+def test_seq_cycles_is_read_after_a_frame():
+    geometry = model.derive_geometry(16, 8, 8, 8)
+    settings = model.Settings(enable=1, width=16, height=8, block_w=8, block_h=8)
+    commands = [("reset",), ("cfg_idle", 60), ("rd", model.ADDR_SEQ_CYCLES, None, 0)]
+    commands += [("wr", address, data) for address, data in model.settings_writes(settings)]
+    commands += [("wr", model.ADDR_CTRL, 3), ("cfg_idle", 300), ("frame", 16, 8, 120, 6000, 0),
+                 ("rd", model.ADDR_SEQ_CYCLES, None, 0), ("end",)]
+    pixels = np.zeros((16 * 8, 3), dtype=np.int64)
+    result = model.simulate(commands, pixels)
+    assert result.reads[2] == (0, 0xFFFE0000)
+    cycles = model.sequence_length(geometry, False, True, 1, geometry)
+    assert result.reads[len(commands) - 2] == (cycles, 0xFFFFFFFF)
 
 
 # Frame level

@@ -1,6 +1,6 @@
 // Concarneau-LTM top level
 module ltm #(
-  parameter int unsigned GRID_COLS = 48
+  parameter int unsigned GRID_COLS = 56
 ) (
   input  logic        clk,
   input  logic        rst_n,
