@@ -82,3 +82,16 @@ endef
 SIM_THREADS ?= 4
 CELL_MODELS = gatesyn models $(addprefix --lib ,$(SLOW_LIBS)) -o
 FOUR_STATE_SIM = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify --top
+
+# Hand-off views: database, folder, scratch folder, and the corner of a timing view
+handoff_env = env DESIGN_DB=$(1) HANDOFF_DIR=$(2) WORK_DIR=$(3) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS)
+HANDOFF_PNR = laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit
+handoff_views = $(call handoff_env,$(1),$(2),$(3)) $(HANDOFF_PNR) scripts/handoff.tcl
+handoff_timing = $(call handoff_env,$(1),$(2),$(3)) CORNER=$(4) $(HANDOFF_PNR) scripts/handoff_timing.tcl
+# Read-back check: folder, netlist
+handoff_check = env HANDOFF_DIR=$(1) NETLIST=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/handoff_check.tcl
+
+# Stage slack on the routed database: database, report, window in ps
+stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call pipeline_slack,$(1))
