@@ -2,11 +2,12 @@ Concarneau-LTM floorplan
 ========================
 
 ``ltm`` is a flat block with four 256x128 SRAMs standing along its south
-edge, two register files above them, both pixel buses on the north edge and
-every other port on the west edge. Signals route on M1 to M7. The power grid
-ends in an M8 and M9 mesh whose M9 straps are the block's supply pins. This
-guide derives the sizes that ``flow/settings.tcl`` holds and shows how to run
-and check the layout up to detailed placement.
+edge, two register files standing on two of them against the north edge, both
+pixel buses on the north edge and every other port on the west edge. Signals
+route on M1 to M7. The power grid ends in an M8 and M9 mesh whose M9 straps
+are the block's supply pins. This guide derives the sizes that
+``flow/settings.tcl`` holds and shows how to run and check the layout from the
+floorplan to the GDS.
 
 Outline
 -------
@@ -21,7 +22,7 @@ The core must also hold the memory stacks at its west and centre columns. A
 stack is an SRAM (84 um), the halos of the SRAM and of the register file on
 it (2.16 um together) and the taller register file (33.6 um), 119.76 um in
 all. The stage stops if the 53% outline is lower than that, which happens
-once the standard cells fall below about 5,270 um2, 3% under the current
+once the standard cells fall below about 5,270 um2, 7% under the current
 netlist. A larger ``GRID_COLS`` only adds room.
 
 The core margin is 2.16 um on every side. It is a whole number of rows and of
@@ -31,11 +32,11 @@ the die origin.
 =============================  =====================  ==========================
 Item                           Current synthesis      Note
 =============================  =====================  ==========================
-Standard cells                 35,621, 5,452 um2      ``GRID_COLS`` 48
+Standard cells                 37,099, 5,680 um2      ``GRID_COLS`` 56
 Macros                         6,133 um2              4 SRAMs, 2 register files
-Core                           181.116 x 120.690 um   3,354 sites, 447 rows
-Die                            185.436 x 125.010 um
-Utilization at the floorplan   53.0%                  target 53%
+Core                           182.844 x 122.040 um   3,386 sites, 452 rows
+Die                            187.164 x 126.360 um
+Utilization at the floorplan   52.9%                  target 53%
 =============================  =====================  ==========================
 
 To freeze the outline, copy the ``core_width`` and ``core_height`` that the
@@ -72,10 +73,10 @@ Macro       Master              Orientation  Lower left to upper right (um)
 ==========  ==================  ===========  ================================
 u_mean      fakeram_256x128     MY           (2.160, 2.160) (18.880, 86.160)
 u_var       fakeram_256x128     R0           (37.240, 2.160) (53.960, 86.160)
-u_sums      fakeregfile_64x64   R0           (37.240, 94.848) (45.600, 122.848)
+u_sums      fakeregfile_64x64   R0           (37.240, 96.192) (45.600, 124.192)
 u_grid0     fakeram_256x128     MY           (70.200, 2.160) (86.920, 86.160)
 u_grid1     fakeram_256x128     R0           (105.280, 2.160) (122.000, 86.160)
-u_lbuf      fakeregfile_128x64  R0           (105.280, 89.232) (113.640, 122.832)
+u_lbuf      fakeregfile_128x64  R0           (105.280, 90.576) (113.640, 124.176)
 ==========  ==================  ===========  ================================
 
 The channel of each pair is 18.36 um wide. Each SRAM has 267 signal pins,
@@ -118,10 +119,10 @@ front of ``u_mean``, and their nets cross the memory on M5 to M7.
 ==============================  =====  ========  ======================
 Group                           Layer  Pitch     Span (um)
 ==============================  =====  ========  ======================
-Pixel input and output buses    M5     0.912 um  x 57.612 to 127.836
-Register port and irq           M4     0.48 um   y 84.204 to 122.124
-clk, rst_n, cfg_clk, cfg_rst_n  M4     0.96 um   y 77.964 to 80.844
-scan_en, scan_in, scan_out      M4     0.96 um   y 56.844 to 74.124
+Pixel input and output buses    M5     0.912 um  x 58.476 to 128.700
+Register port and irq           M4     0.48 um   y 85.548 to 123.468
+clk, rst_n, cfg_clk, cfg_rst_n  M4     0.96 um   y 79.308 to 82.188
+scan_en, scan_in, scan_out      M4     0.96 um   y 58.188 to 75.468
 ==============================  =====  ========  ======================
 
 Within a group the order is that of the port table, with buses from the top
@@ -140,6 +141,8 @@ M7     vertical straps            0.288 um  10.8 um   M6, M8
 M8     horizontal straps          1.6 um    10.8 um   M7, M9
 M9     vertical straps, pins      1.6 um    21.6 um   M8
 M5     straps over each memory    0.12 um   2.16 um   the memory's M4 pins, M6
+M6     over each register file    0.288 um  4.32 um   M5, M7
+M7     over each register file    0.288 um  2.16 um   M6, M8
 =====  =========================  ========  ========  ===========================
 
 Pitches are those of one net. M6 and M8 both run horizontally, so the M7
@@ -148,6 +151,13 @@ channel. V6 cuts are spaced 0.078 um and V8 cuts 0.114 um apart, because the
 generated arrays break the sign-off deck's spacing rules. The straps over the
 memories stop 0.27 um outside them, so the core straps still reach the rails
 beside each memory.
+
+The register files get M6 and M7 straps of their own. The sign-off takes
+their power from their Liberty views, about 6 mW each at the workload's
+activity, twice an SRAM's, and a register file only 8.36 um wide meets few
+core straps. With the core straps alone the sign-off found 3.4% of drop at
+``u_sums``, against 1.6% or less at the logic around it. With their own
+straps the worst drop is 1.3%, at ``u_mean``.
 
 The grid is sized for the specification's limit of 3% static IR drop per
 rail, with 3 mW for each SRAM and 1 mW for each register file. The cells
@@ -171,13 +181,13 @@ Total                           10.5
 
 That is 1.7% of 0.63 V, and 0.6% at the average density. The detailed
 placement stage repeats the estimate with the memories at their assumed power
-and every net at the same toggle rate. On the trial placements it gave an
-average drop of 0.4% on either rail. The worst drop, 2.8% to 4.0% on VDD and
-about 2% on VSS, lies at single clock gates that drive a whole gated clock
-until the clock tree is built, and it moves with them from run to run. Fewer
-than 20 cells see more than 2%. Repeat the estimate after the clock tree.
-These figures rest on typical-only memory models and an assumed toggle rate,
-so they are estimates. Sign-off uses the workload's activity.
+and every net at the same toggle rate. On the trial placement it gave an
+average drop of 0.5% on either rail. The worst drop, up to 5.8%, lies at
+single clock gates that drive a whole gated clock until the clock tree is
+built, and it moves with them from run to run. The sign-off, on the routed
+layout with the workload's activity at the typical corner (0.7 V), found
+1.3% on VDD and 1.2% on VSS. These figures rest on typical-only memory
+models, so they are estimates.
 
 Scan
 ----
@@ -204,7 +214,7 @@ of each chain drives the port.
 ==========  ========  ======================
 Chains      Domain    Flip-flops each
 ==========  ========  ======================
-0 to 7      clk       1,006 or 1,007
+0 to 7      clk       1,062
 8           cfg_clk   859
 ==========  ========  ======================
 
@@ -214,7 +224,10 @@ Running the stages
 Each stage is a script in ``flow/`` that reads the database of the stage
 before it and writes its own. Run them from the repository root with the
 place-and-route tool, as the Makefile does (``tools/`` names the tool and its
-options). The scripts read these environment variables.
+options). ``make place``, ``make cts``, ``make route`` and ``make gds`` stop
+after stages 7, 8, 10 and 11, and ``make signoff`` builds the GDS first.
+Detailed routing runs on ``ROUTE_THREADS`` (8) threads. The scripts read
+these environment variables.
 
 ============  ===============================  ======================================
 Variable      Default                          Use
@@ -225,7 +238,7 @@ SHIFT_SDC     ``constraints/shift.sdc``        scan shift constraints, from the 
 RESULTS_DIR   ``build/ltm``                    databases, DEF and Verilog
 REPORTS_DIR   ``RESULTS_DIR/reports``          timing and IR reports
 PLATFORM_DIR  ``$FLOW_HOME/platforms/asap7``   ASAP7 views
-NUM_THREADS   4                                threads, 8 for detailed routing
+NUM_THREADS   4                                threads
 ============  ===============================  ======================================
 
 ==================================  ====================================
@@ -250,7 +263,11 @@ modes and the slack report of each.
 Global placement is timing driven at the functional clock of 0.889 ns, with a
 target density of 0.60. The standard cells fill about 35% of the area outside
 the macros, and the target lets each unit gather round its memories and pins
-while leaving room for repair buffers and the clock tree.
+while leaving room for repair buffers and the clock tree. Detailed placement
+puts a buffer on every port that is neither a clock nor held constant in the
+functional mode (``scan_en`` and ``scan_in``), as the sign-off asks, and then
+holds the net from each port to its buffer, because later timing repair
+takes out buffers that it finds idle.
 
 Clock tree and routing
 ----------------------
@@ -260,7 +277,9 @@ Stages 8 to 10 time the design at two corners, the slow one (SS, 0.63 V,
 functional mode reads ``constraints/func.sdc``, which holds ``scan_en`` at 0.
 The shift mode reads ``constraints/shift.sdc``, where ``scan_en`` is free, so
 the repairs also see hold on the scan paths from each QN to the next SI.
-Repairs aim at 10 ps of setup slack and 5 ps of hold slack.
+Repairs aim at 10 ps of setup slack and 5 ps of hold slack. The route stage
+aims at 12 ps of hold slack, because detailed routing took 9 ps of hold from
+a port path that met on the global routes.
 
 The clock tree stage first takes the clock pins of the SRAMs and register
 files off the clock ports. Otherwise the tree builder gives them a tree of
@@ -276,7 +295,9 @@ budgets count from the mean clock arrival of the built tree, and setup and
 hold are repaired.
 
 Global routing uses M2 to M7 for signals and clocks and stops with an error
-on any overflow. Setup and hold are repaired again on the routed estimate.
+on any overflow. Its log holds the usage of each layer, and
+``reports/9_route_global_congestion.rpt`` lists the overflowing gcells, if
+any. Setup and hold are repaired again on the routed estimate.
 The technology LEF of ASAP7 has no antenna rules, so the antenna repair finds
 nothing. It stays in the stage for a kit that has them. Detailed routing
 follows the global guides, and the violations that the router leaves are
@@ -330,26 +351,49 @@ To see it fail, swap two north pins with the sed script kept in
 The pin order check then fails with ``pix_in_sof where pix_in_valid
 belongs``.
 
-Trial placement
----------------
+Trial run
+---------
 
-The flow was run on the current synthesis at the slow corner (SS, 0.63 V,
-100 C) with ideal clocks.
+The flow was run to the GDS on the synthesis at ``GRID_COLS`` 56. Up to
+detailed placement it times the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks.
 
 ================================  ==========================
 Figure                            Value
 ================================  ==========================
 Global placement overflow         0.099 at a density of 0.60
-Routing estimate, top 1%          0.81 of capacity
-Utilization after placement       50.4%, taps included
-Worst setup slack                 +9.5 ps
-Total negative slack              0
-Global route overflow             0, 8.5% of tracks used
-IR drop, average and worst        0.4% and 4.0%
+Routing estimate, top 1%          0.83 of capacity
+Utilization after placement       57.1%, taps included
+Worst setup slack                 -1.8 ps
+Total negative slack              -1.8 ps
+Global route overflow             0, 10.4% of tracks used
+IR drop, average and worst        0.5% and 5.8%
 ================================  ==========================
 
-The worst setup paths run through the weight and product stages of
-``u_pixel`` and the weight stage of ``u_vinterp``. The global route is
-tightest over the south end of ``u_grid1``, where only M5 to M7 are free, at
-119% of what detailed routing can fill, and 0.5% of the die is above 100%.
-The utilization check fails at this netlist, as explained under Outline.
+The worst drop lies at the clock gate ``u_cdc.u_copy_gate``, which drives its
+whole gated clock until the tree is built. From the clock tree on, the worst
+slack is that of every scene: the slow and fast corners of the functional
+mode and of the shift mode.
+
+================================  =========  =========  ==========
+Stage                             Setup ps   Hold ps    Utilization
+================================  =========  =========  ==========
+Clock tree, placement estimate    +24.5      +5.3       59%
+Global route, route estimate      +20.9      +12.0      60%
+Detailed route, extracted         +24.3      +9.8       60%
+================================  =========  =========  ==========
+
+No stage has negative slack in any scene, global routing has no overflow and
+detailed routing leaves no violation. The sign-off's timing, layout and deck
+checks pass on this layout, with 33.6 ps of setup slack and 5.6 ps of hold
+slack. The register tree of ``clk`` has a
+latency of 235 to 247 ps at the slow corner and 12.8 ps of skew. Hold repair
+adds about 5,100 buffers, most of them on the scan paths of the shift mode.
+The routed design has 44,696 cells, of which 9.6% are SLVT.
+
+The worst setup paths of the routed design run through the weight and
+product stages of ``u_pixel``, from its input registers into the luma of
+``u_stats``, through the weight stage of ``u_vinterp`` and through the
+multiplier of ``u_stats``. The global route is tightest over the south end of
+``u_grid1``, where only M5 to M7 are free, at 119% of what detailed routing
+can fill, and about 1% of the die is above 100%.

@@ -31,18 +31,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# Reach the M4 supply pins of the memories
-set macro_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_cells [[$inst getMaster] getName]
-  }
-}
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_cells] \
+# Reach the M4 supply pins of the SRAMs
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo $macro_grid_halo
+add_pdn_stripe -grid srams -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# Give the register files straps up to M8
+# At the sign-off's activity each register file draws about 6 mW, twice an
+# SRAM, through a macro only 8.36 um wide, so M6 and M7 straps of their own
+# carry it up to the M8 mesh.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells [list $sums_master $lbuf_master] \
   -halo $macro_grid_halo
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid regfiles -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
+add_pdn_stripe -grid regfiles -layer M6 -width $m6_width -pitch $regfile_m6_pitch -offset $regfile_m6_offset
+add_pdn_stripe -grid regfiles -layer M7 -width $m7_width -pitch $regfile_m7_pitch -offset $regfile_m7_offset
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
 

@@ -13,10 +13,30 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# Buffer the ports
+# The sign-off wants a buffer between every switching port and the logic, so
+# that the load seen from outside does not follow the netlist.
+buffer_ports
+
 # Repair slew, capacitance and fanout, scan_en included
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# Keep the port buffers through the later repairs
+# Timing repair removes buffers that it finds idle, a port buffer included,
+# so the net from each port to its one buffer is held. Clock ports are left
+# to the tree, and ports without a buffer to hold repair.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 # Legalize and refine
 detailed_placement

@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] memory clock pins taken off the clock ports"
 
 # Build the trees, estimating clock wires on M5
+# The tree nets get no non-default rule, since timing repair after the tree
+# can stop on one.
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -apply_ndr none
@@ -106,7 +108,7 @@ dict for {name iterms} $pins_of {
     lassign $leaf inst x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $inst $distance $x $y]
+      set best [list $inst $distance]
     }
   }
   lassign $best leaf distance
@@ -167,6 +169,23 @@ global_connect
 # Legalize the repairs
 detailed_placement
 check_placement -verbose
+
+# Report the scan enable tree
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set buffers 0
+set widest 0
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  set widest [expr {max($widest, $loads)}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+puts "cts: $scan_enable_port drives its loads through $buffers buffers and inverters, at most $widest loads a net"
 
 # Report the tree and timing
 estimate_parasitics -placement

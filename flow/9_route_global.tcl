@@ -26,14 +26,18 @@ report_scenes route_global_unrepaired
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/9_route_global_congestion.rpt
 global_connect
 
-# Repair antennas and route the diodes in
+# Repair antennas and route the changes again
+# The technology LEF of ASAP7 has no antenna rules, so nothing is found there.
+global_route -start_incremental
 repair_antennas
+detailed_placement
+global_route -end_incremental
 check_antennas -verbose
 
 # Report timing and area

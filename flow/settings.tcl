@@ -116,6 +116,10 @@ set m9_offset 5.4
 set macro_grid_halo 0.27
 set macro_m5_pitch 2.16
 set macro_m5_offset 1.08
+set regfile_m6_pitch 4.32
+set regfile_m6_offset 1.08
+set regfile_m7_pitch 2.16
+set regfile_m7_offset 1.08
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 set m8_resistance 8.4e-3
@@ -140,9 +144,11 @@ set small_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
+# Detailed routing took up to 9 ps of hold from a port path that met on the
+# global routes, so the route stage keeps more in hand.
+set route_hold_margin 12
 
 # Routing
-set antenna_diode DECAPx1_ASAP7_75t_L
 # Each Vt needs fillers of its own implant.
 set filler_cells {}
 foreach vt {L R SL} {
