@@ -13,6 +13,7 @@ STAMPS := $(BUILD)/stamps
 
 NUM_THREADS ?= 4
 PLACE_THREADS ?= $(NUM_THREADS)
+ROUTE_THREADS ?= 8
 
 # Sources and settings
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -20,13 +21,14 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
 FLOW_DIR ?= flow
-FLOW_SHARED := $(filter-out $(wildcard $(FLOW_DIR)/[0-9]_*.tcl),$(wildcard $(FLOW_DIR)/*.tcl))
+FLOW_STAGES := $(wildcard $(FLOW_DIR)/[0-9]_*.tcl $(FLOW_DIR)/[0-9][0-9]_*.tcl)
+FLOW_SHARED := $(filter-out $(FLOW_STAGES),$(wildcard $(FLOW_DIR)/*.tcl))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CHECK_FLOORPLAN ?= scripts/check_floorplan.py
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts cases test sim bench early equivalence check-floorplan \
+.PHONY: all synth floorplan place cts route gds cases test sim bench early equivalence check-floorplan \
 	check-vt pipeline-slack picture ci signoff clean FORCE
 
 all: place equivalence early check-floorplan check-vt picture
@@ -35,6 +37,8 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/7_place.odb
 cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/10_route_detail.odb
+gds: $(BUILD)/11_gds.odb
 
 $(BUILD) $(LOGS) $(REPORTS) $(STAMPS):
 	mkdir -p $@
@@ -55,12 +59,15 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth | $(LOGS) $(REPORTS)
 # the stage check and the previous database.
 define layout_stage
 $(STAMPS)/$(1): $(3) FORCE | $(STAMPS)
-	@scripts/stamp.sh $$@ $(2) $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS) $(3) -- $(PNR) $(4)
+	@scripts/stamp.sh $$@ $(2) $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS) $(3) -- $$(PNR) $(4)
 
 $(BUILD)/$(1).odb $(5) &: $(STAMPS)/$(1) | $(LOGS) $(REPORTS)
-	@scripts/run_step.sh $(1) $(LOGS)/$(1).log $(PNR) $(2)
+	@scripts/run_step.sh $(1) $(LOGS)/$(1).log $$(PNR) $(2)
 	@scripts/run_step.sh $(1)-check $(LOGS)/$(1).check.log $(call stage_check,$(BUILD)/$(1).odb,$(4))
 endef
+
+ROUTED := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_physical.v
+GDS_INPUTS := scripts/gds_merge.py scripts/picture.tcl
 
 $(eval $(call layout_stage,2_floorplan,$(FLOW_DIR)/2_floorplan.tcl,$(BUILD)/1_synth.v,sdc endpoints macros))
 $(eval $(call layout_stage,3_scan_swap,$(FLOW_DIR)/3_scan_swap.tcl,$(BUILD)/2_floorplan.odb,sdc endpoints macros))
@@ -69,6 +76,12 @@ $(eval $(call layout_stage,5_place_global,$(FLOW_DIR)/5_place_global.tcl,$(BUILD
 $(eval $(call layout_stage,6_scan_stitch,$(FLOW_DIR)/6_scan_stitch.tcl,$(BUILD)/5_place_global.odb,sdc endpoints macros supply))
 $(eval $(call layout_stage,7_place,$(FLOW_DIR)/7_place_detail.tcl,$(BUILD)/6_scan_stitch.odb,sdc endpoints macros supply grid,$(BUILD)/7_place.def $(BUILD)/7_place.v))
 $(eval $(call layout_stage,8_cts,$(FLOW_DIR)/8_cts.tcl,$(BUILD)/7_place.odb,sdc endpoints macros supply grid))
+$(eval $(call layout_stage,9_route_global,$(FLOW_DIR)/9_route_global.tcl,$(BUILD)/8_cts.odb,sdc endpoints macros supply grid))
+$(eval $(call layout_stage,10_route_detail,$(FLOW_DIR)/10_route_detail.tcl,$(BUILD)/9_route_global.odb,sdc endpoints macros supply grid,$(ROUTED)))
+$(eval $(call layout_stage,11_gds,$(FLOW_DIR)/11_gds.tcl,$(BUILD)/10_route_detail.odb $(GDS_INPUTS),macros,$(BUILD)/final.gds $(BUILD)/final.png))
+
+# Detailed routing runs on more threads than the other stages
+$(STAMPS)/10_route_detail $(BUILD)/10_route_detail.odb $(ROUTED): private PLACE_THREADS = $(ROUTE_THREADS)
 
 # Equivalence of the placed netlist with the RTL
 $(STAMPS)/equivalence: $(BUILD)/7_place.v $(BUILD)/1_synth.v FORCE | $(STAMPS)
@@ -111,14 +124,26 @@ test:
 sim:
 	scripts/run_bench.sh
 
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(BUILD)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $<
 
-signoff: $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+# The sign-off command, then the project's own checks; both always run
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-floorplan check-vt-final scan-shift reset-x netlist-latency stage-slack
+
+check-vt-final: $(BUILD)/final.v
+	python3 scripts/vt_share.py $<
 
 # Everything that CI runs, without its installs
 ci:
@@ -128,3 +153,66 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc)
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF_VIEWS) &: $(BUILD)/10_route_detail.odb $(SDC_FILES) $(FLOW_SHARED) scripts/handoff.tcl | $(LOGS)
+	@scripts/run_step.sh handoff $(LOGS)/handoff.log $(call handoff_views,$<,$(HANDOFF),$(HANDOFF_WORK))
+
+# Each corner's view is written in a session of its own
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/10_route_detail.odb $(FUNC_SDC) $(FLOW_SHARED) \
+		scripts/handoff_timing.tcl | $(LOGS)
+	@scripts/run_step.sh handoff-$* $(LOGS)/handoff_$*.log $(call handoff_timing,$<,$(HANDOFF),$(HANDOFF_WORK),$*)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds scripts/handoff_check.tcl scripts/handoff_gds.py
+	@scripts/run_step.sh handoff-check $(LOGS)/handoff_check.log $(call handoff_check,$(HANDOFF),$(DESIGN).v)
+	@scripts/run_step.sh handoff-check-physical $(LOGS)/handoff_check_physical.log \
+		$(call handoff_check,$(HANDOFF),$(DESIGN)_physical.v)
+	@grep -h '^handoff ..: worst' $(addprefix $(LOGS)/handoff_,$(addsuffix .log,$(HANDOFF_CORNERS)))
+	@grep -h '^handoff check' $(LOGS)/handoff_check.log
+	@grep -h '^handoff check: $(DESIGN)_physical.v' $(LOGS)/handoff_check_physical.log
+	@python3 scripts/handoff_gds.py --gds $(HANDOFF)/$(DESIGN).gds --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN)
+
+# Slack of the pixel pipeline by stage on the routed database
+# The specification holds the worst setup slack of every arithmetic stage
+# within this window at the slow corner, in ps.
+STAGE_SLACK_WINDOW := 0 222
+
+stage-slack: $(BUILD)/10_route_detail.odb | $(REPORTS) $(LOGS)
+	@echo "stage-slack: timing $< at the slow corner, log in $(LOGS)/stage_slack.log"
+	@rm -f $(REPORTS)/stage_slack.rpt
+	@status=0; \
+	$(call stage_slack,$<,$(REPORTS)/stage_slack.rpt,$(STAGE_SLACK_WINDOW)) > $(LOGS)/stage_slack.log 2>&1 || status=$$?; \
+	if [[ ! -s $(REPORTS)/stage_slack.rpt ]]; then \
+		tail -n 20 $(LOGS)/stage_slack.log; \
+		echo "stage-slack: no report, exit code $$status"; \
+		exit 1; \
+	fi; \
+	sed -n '/^Pixel pipeline/,/^$$/p' $(REPORTS)/stage_slack.rpt; \
+	grep -E '^(FAIL|stages:)' $(REPORTS)/stage_slack.rpt; \
+	echo "stage-slack: full table in $(REPORTS)/stage_slack.rpt"; \
+	exit $$status
+
+# Simulation checks
+CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_TOOLS = CELL_MODELS="$(CELL_MODELS)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
+
+scan-shift: $(CHECK_NETLIST)
+	$(CHECK_TOOLS) python3 scripts/scan_shift.py --netlist $< --stitch-log $(LOGS)/6_scan_stitch.log
+
+reset-x: $(CHECK_NETLIST)
+	$(CHECK_TOOLS) python3 scripts/reset_x.py --netlist $<
+
+netlist-latency: $(CHECK_NETLIST)
+	$(CHECK_TOOLS) python3 scripts/netlist_latency.py --netlist $<
+
+.PHONY: handoff stage-slack scan-shift reset-x netlist-latency own-checks check-vt-final

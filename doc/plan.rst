@@ -52,7 +52,13 @@ Line width                    1 to 4,096 pixels
 Frame height                  1 to 4,096 lines
 Block width and height        8 to 128 pixels, programmed
 Pixel latency ``L``           8 cycles, constant
+Planned size                  about 37,000 cells (see below)
 ============================  =====================================================
+
+The statement of work estimated about 50,000 cells. Synthesis of the whole
+RTL gave 35,732 cells at 48 grid columns (run r01) and 37,105 at 56 (run r03),
+the end of the accepted range, so ``GRID_COLS`` is 56 and the planned size is
+corrected to about 37,000 cells. No logic is added to reach the estimate.
 
 Formats
 -------
