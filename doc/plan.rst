@@ -462,3 +462,51 @@ The sum is formed as ``V1 + sum_j w_j * (V_j - V1)`` over ``j = 0, 2, 3``,
 which equals the specification's sum because the weights add up to 1,024, so
 ``w1`` is never formed. The clamp compares the sum against ``lo - V1`` and
 ``hi - V1`` in the same way.
+
+Verification
+------------
+
+The reference model (``model/ltm_model.py``) follows this specification bit
+for bit and generates every test case; the testbench (``tb/ltm_tb.sv``)
+replays a case against the design and compares every output pixel, every
+register read and the latency with the model's prediction. The twelve runs
+are listed in ``design.json`` and cover the review findings as
+``doc/design_review.rst`` says. Together they reach 99.8% of the RTL's lines
+and 98.6% of its branches (run r03).
+
+Three mutants of the sign-off command's draw survive, and no test can catch
+them, because each changes only when a clock gate opens:
+
+* ``ltm_stats_multiplier``, the operand-valid term of the partial-product
+  gate stuck at 1: the partial products reload every cycle from operands that
+  only change with a valid input, so they hold the same values.
+* ``ltm_solver``, the reset term of the staging-word gate stuck at 0: the
+  staging word is no longer cleared by a reset, but all 128 bits are shifted
+  in before any grid word is written.
+* ``ltm_solver_rows``, the reset term of word 0's row-buffer gate stuck at 1:
+  the row buffer shifts outside smoothing passes too, but every pass loads a
+  whole row before it reads one.
+
+Freeze and sign-off
+-------------------
+
+The RTL is frozen at commit ``5dbb15a``. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+The outline is frozen with it: a core of 182.844 x 122.040 um (aspect
+1.498, long side north) inside a die of 187.164 x 126.360 um, with a margin
+of 2.16 um on every side. The floorplan stage sized it for 53% starting
+utilization from the synthesis of run r03 (37,105 cells with 5,680 um2 of
+standard cells, and 6,133 um2 of macros; 52.9% at the floorplan).
+``flow/settings.tcl`` holds the two core sizes, and the sign-off
+configuration holds the core and die sizes as goals.
+
+The block is signed off at one level, ``ltm``, by the sign-off command's
+configuration ``signoff/ltm.toml``, which includes the specification's
+limits. There is no hierarchy, so flat timing across levels does not apply.
+The project's own checks cover what the command does not measure: the
+starting utilization, pin sides and order, macro orientation and chains
+(``scripts/check_floorplan.py``), the SLVT share (``scripts/vt_share.py``),
+a scan shift through every chain, a four-state reset simulation, the latency
+on the routed netlist, and the per-stage slack table of the pixel pipeline
+(``make own-checks``).

@@ -54,10 +54,10 @@ set site_width 0.054
 set target_utilization 0.53
 set aspect_ratio 1.5
 set core_margin 2.16
-# Leave both empty to size the core from the netlist; fill in the printed
-# values to freeze the outline.
-set core_width {}
-set core_height {}
+# Frozen outline of the RTL freeze, sized by the floorplan stage for 53%.
+# Empty values make the stage size the core from the netlist again.
+set core_width 182.844
+set core_height 122.040
 
 # Macro placement
 set sram_master fakeram_256x128

@@ -71,3 +71,24 @@ from = ["u_cdc.snapshot_core"]
 to = ["u_cdc.snapshot_cfg"]
 gated_by = ["u_cdc.u_status_gate.u_icg", "u_cfg_rst.stage2"]
 reason = "the status snapshot is loaded before its request rises and held until the acknowledge returns; the configuration copy loads through a clock gate enabled from the synchronized request"
+
+# frozen outline of the RTL freeze: core 182.844 x 122.040 um, die 187.164 x 126.360 um
+[[goal]]
+figure = "core_width_um"
+min = 182.84
+max = 182.85
+
+[[goal]]
+figure = "core_height_um"
+min = 122.03
+max = 122.05
+
+[[goal]]
+figure = "die_width_um"
+min = 187.16
+max = 187.17
+
+[[goal]]
+figure = "die_height_um"
+min = 126.35
+max = 126.37

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is a layout or sign-off run that decided something. Slack is at the
+slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold,
+after the stage named, with 5% derates and the specification's uncertainty.
+Overflow is the global router's, DRC counts the router's markers and the
+deck's markers outside the classes that stock blocks break. The record of
+each run says what failed and what followed.
+
+=====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
+Run    What                                 Stage       WNS ps     TNS ps   Hold ps     Overflow  DRC    Core um           Cells
+=====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
+r01    trial netlist through placement      placement   +13.9      0        not timed   0         --     192.8 x 128.5     38,088
+r02    first routed layout, full sign-off   GDS         +34.3      0        +4.5        0         0      181.1 x 121.0     41,357
+r03    clean build, sign-off pass           GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
+=====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
+
+Records:
+
+* ``r01_trial_placement.rst``
+* ``r02_first_signoff.rst``
+* ``r03_signoff_pass.rst``
+
+``signoff.csv`` holds the main figures of r03, which later sign-off runs are
+held to.
