@@ -39,9 +39,10 @@ Die                            187.164 x 126.360 um
 Utilization at the floorplan   52.9%                  target 53%
 =============================  =====================  ==========================
 
-To freeze the outline, copy the ``core_width`` and ``core_height`` that the
-floorplan stage prints into ``flow/settings.tcl``. The stage then uses them
-as given, and stops if the memory stack no longer fits.
+The outline is frozen at these sizes: ``flow/settings.tcl`` holds the
+``core_width`` and ``core_height`` that the floorplan stage printed, and the
+stage uses them as given. It still stops if the memory stack no longer fits.
+Emptying both values makes the stage size the core from the netlist again.
 
 Macros
 ------
