@@ -14,6 +14,7 @@ Run    What                                 Stage       WNS ps     TNS ps   Hold
 r01    trial netlist through placement      placement   +13.9      0        not timed   0         --     192.8 x 128.5     38,088
 r02    first routed layout, full sign-off   GDS         +34.3      0        +4.5        0         0      181.1 x 121.0     41,357
 r03    clean build, sign-off pass           GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
+r04    frozen outline, make signoff         GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -21,6 +22,7 @@ Records:
 * ``r01_trial_placement.rst``
 * ``r02_first_signoff.rst``
 * ``r03_signoff_pass.rst``
+* ``r04_frozen_signoff.rst``
 
 ``signoff.csv`` holds the main figures of r03, which later sign-off runs are
 held to.
