@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 cells; ceiling at twice the estimate
-cells = 100000
+# planned 37,000 cells after trial synthesis at GRID_COLS 56; ceiling at twice that
+cells = 74000
 
 [limits]
 ir_drop_pct = 3
@@ -106,3 +106,9 @@ max = 0
 [[goal]]
 figure = "bench_max_solver_cycles"
 max = 100000
+
+# outline frozen at RTL freeze: die 187.164 x 126.360 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23649
+max = 23651
