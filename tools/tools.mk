@@ -38,9 +38,9 @@ stage_check = env STAGE_DB=$(1) STAGE_CHECKS="$(2)" SDC_FILE=$(FUNC_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS) \
 	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit tools/hooks/stage_check.tcl
 
-# Pixel pipeline slack: database or netlist
-pipeline_slack = env DESIGN_FILE=$(1) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/pipeline_slack.tcl
+# Stage slack table: database or netlist
+stage_table = env DESIGN_FILE=$(1) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/stage_slack.tcl
 
 # Layout picture: DEF, image
 picture = env QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -94,4 +94,4 @@ handoff_check = env HANDOFF_DIR=$(1) NETLIST=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/handoff_check.tcl
 
 # Stage slack on the routed database: database, report, window in ps
-stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call pipeline_slack,$(1))
+stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call stage_table,$(1))
