@@ -29,7 +29,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.py
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route gds cases test sim bench early equivalence check-floorplan \
-	check-vt pipeline-slack picture ci signoff clean FORCE
+	check-vt stage-slack-early picture ci signoff clean FORCE
 
 all: place equivalence early check-floorplan check-vt picture
 
@@ -97,11 +97,11 @@ equivalence: $(BUILD)/equivalence.pass
 check-vt: $(BUILD)/7_place.v
 	python3 scripts/vt_share.py $<
 
-# Slack of the pixel pipeline by stage, after synthesis and after placement
-pipeline-slack: $(BUILD)/1_synth.v $(BUILD)/7_place.odb | $(REPORTS)
-	$(call pipeline_slack,$(BUILD)/1_synth.v) > $(REPORTS)/1_synth.pipeline.rpt 2> $(LOGS)/1_synth.pipeline.log
-	$(call pipeline_slack,$(BUILD)/7_place.odb) > $(REPORTS)/7_place.pipeline.rpt 2> $(LOGS)/7_place.pipeline.log
-	@sed -n '/^Pixel pipeline/,/^$$/p' $(REPORTS)/1_synth.pipeline.rpt $(REPORTS)/7_place.pipeline.rpt
+# Slack of every stage after synthesis and after placement, for information
+stage-slack-early: $(BUILD)/1_synth.v $(BUILD)/7_place.odb | $(REPORTS)
+	$(call stage_table,$(BUILD)/1_synth.v) > $(REPORTS)/1_synth.stages.rpt 2> $(LOGS)/1_synth.stages.log
+	$(call stage_table,$(BUILD)/7_place.odb) > $(REPORTS)/7_place.stages.rpt 2> $(LOGS)/7_place.stages.log
+	@sed -n '/^stage  *kind/,/^$$/p' $(REPORTS)/1_synth.stages.rpt $(REPORTS)/7_place.stages.rpt
 
 # Picture of the placed design
 $(BUILD)/7_place.png: $(BUILD)/7_place.def scripts/picture.tcl
@@ -182,7 +182,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds scripts/han
 	@grep -h '^handoff check: $(DESIGN)_physical.v' $(LOGS)/handoff_check_physical.log
 	@python3 scripts/handoff_gds.py --gds $(HANDOFF)/$(DESIGN).gds --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN)
 
-# Slack of the pixel pipeline by stage on the routed database
+# Slack of every stage on the routed database
 # The specification holds the worst setup slack of every arithmetic stage
 # within this window at the slow corner, in ps.
 STAGE_SLACK_WINDOW := 0 222
@@ -197,7 +197,7 @@ stage-slack: $(BUILD)/10_route_detail.odb | $(REPORTS) $(LOGS)
 		echo "stage-slack: no report, exit code $$status"; \
 		exit 1; \
 	fi; \
-	sed -n '/^Pixel pipeline/,/^$$/p' $(REPORTS)/stage_slack.rpt; \
+	sed -n '/^stage  *kind/,/^$$/p' $(REPORTS)/stage_slack.rpt; \
 	grep -E '^(FAIL|stages:)' $(REPORTS)/stage_slack.rpt; \
 	echo "stage-slack: full table in $(REPORTS)/stage_slack.rpt"; \
 	exit $$status

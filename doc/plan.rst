@@ -439,6 +439,22 @@ sequence takes 3 cycles, plus 352 after a copy, plus the line-0 pass.
 Pipeline stages
 ---------------
 
+A register is arithmetic when its input cone holds an adder, a multiplier or
+a magnitude compare on data, that is on pixel values, luma, block sums and
+statistics, gains, weights and the derived geometry. Counters, addresses,
+sequence state and settings are control, and a register that only selects,
+holds or shifts a value is storage. A stage is the group of registers that
+one edge loads at the same depth of a unit's pipeline, with its valid bits
+and tags, and it is arithmetic when any of its registers is. The worst setup
+slack of every arithmetic stage must lie between 0 and 222 ps at the slow
+corner, a quarter of the period, so that no stage is short of time and none
+is left nearly empty.
+
+``scripts/stage_slack.tcl`` places every register of the design in a stage by
+its instance name, as the tables below give, and fails when a pattern
+matches no register or a register has no stage. ``make stage-slack`` runs it
+on the routed database and holds the arithmetic stages to the window.
+
 The pixel pipeline's arithmetic is cut into six stages. Edge ``En`` is the
 register that ends stage ``n``; the pixel is sampled into the input registers
 at edge 0 and leaves the output registers after edge 7. The delays are from
@@ -457,6 +473,69 @@ E5      sum, rounding constant, shift, clamp, unity select               556
 E6      three 12 x 16 gain products, rounding, saturation                617
 E7      output registers, zero when not valid                            none
 ======  ===============================================================  ===========
+
+The statistics take luma from the pixel input registers, so their stage 1
+ends at the same edge as the pixel pipeline's:
+
+=============  ===========================================  ==========================================
+Stage          Registers                                    Logic
+=============  ===========================================  ==========================================
+s1             ``luma``                                     weighted sum of R, G and B, rounding
+s2             ``square2``, ``luma2``, position             square of the top ten bits of luma
+s3             run sums, ``low_read``, forwarding selects   run accumulation, column compares
+s4             ``total4``, ``base_held``                    forwarded base select, base plus run
+s5             ``total5``, low sums, block queue            ``S - L2`` for the queue entry
+issue          multiplier operands                          operand select (control)
+partial        three partial products                       34 x 41-bit multiply, first half
+product        ``product``                                  sum of the partial products
+round          ``m1_held``, ``mean_held``                   rounding of m1 and of the mean
+square         six part squares of m1                       8 and 9-bit products
+stage b        ``m2_b``, upper and carry words              rounding of m2, sums of the parts
+stage c        ``m1_square_c``                              carry into the upper parts
+stage d        ``var_d``                                    subtraction and clamp of the variance
+word           staging words, ``mv_addr``                   word assembly (storage)
+=============  ===========================================  ==========================================
+
+The solver's stages follow one request of its sequencer:
+
+=============  ===========================================  ==========================================
+Stage          Registers                                    Logic
+=============  ===========================================  ==========================================
+run            latched run settings                         control
+sequencer      sweep, pass, cell and gain queue             control
+request        memory requests                              control
+fetch          ``fetch``                                    control
+read           cell picks, ``step``, ``smooth_partial``     three taps less four times the centre
+rows           row buffers                                  storage
+operand        table points, ``fraction``, MAC operands     table index, differences, smoothing sum
+partial        three carry-save words, ``partial_tag``      22 x 10-bit products, base, four levels
+result         ``result``, ``write_tag``                    last carry-save level, 28-bit sum
+store          held target and strength, staging word       storage
+=============  ===========================================  ==========================================
+
+The vertical interpolator loads its setup registers in every cycle of the
+first part of a pass, and each settles one cycle after the one before:
+
+=============  ===========================================  ==========================================
+Stage          Registers                                    Logic
+=============  ===========================================  ==========================================
+setup 1        ``line_offset``                              line times ``vstep``
+setup 2        ``iy``, ``ty``                               start offset, rounding
+setup 3        row numbers, squares of ``t`` and ``u``      row plus offset and clamps, squares
+setup 4        row base addresses, ``w0``, ``w2``, ``w3``   rows times WPR, cubic weights
+read           grid address and row                         control
+rows           four row shift registers                     storage
+a              differences to row 1, ``a_min``, ``a_max``   subtractions, compares
+b              three products, bounds                       weight products, margin, saturation
+write          line buffer entry                            sum, rounding, entry word
+head           line head registers                          storage
+=============  ===========================================  ==========================================
+
+Frame control holds two arithmetic stages: the divider, which takes one
+quotient bit a cycle by a trial subtraction, and the derived geometry, which
+adds the rounding bit to each quotient and counts the blocks. Its
+counters, sequencer and event registers are control. The settings crossing,
+the register block and the reset synchronizers hold no arithmetic.
 
 The sum is formed as ``V1 + sum_j w_j * (V_j - V1)`` over ``j = 0, 2, 3``,
 which equals the specification's sum because the weights add up to 1,024, so
@@ -491,7 +570,11 @@ Freeze and sign-off
 -------------------
 
 The RTL is frozen at commit ``5dbb15a``. From then on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+reason from a report, a review or a failing test, named in its commit. One
+change has followed: the stage table of every unit showed the solver's
+result stage 235.2 ps short of filling the period, so the last carry-save
+level of the multiply-accumulate was moved into it (run r05). Its latency,
+the solver's sequence and the pixel latency did not change.
 
 The outline is frozen with it: a core of 182.844 x 122.040 um (aspect
 1.498, long side north) inside a die of 187.164 x 126.360 um, with a margin
@@ -508,5 +591,5 @@ The project's own checks cover what the command does not measure: the
 starting utilization, pin sides and order, macro orientation and chains
 (``scripts/check_floorplan.py``), the SLVT share (``scripts/vt_share.py``),
 a scan shift through every chain, a four-state reset simulation, the latency
-on the routed netlist, and the per-stage slack table of the pixel pipeline
+on the routed netlist, and the per-stage slack table of every unit
 (``make own-checks``).

@@ -18,8 +18,7 @@ module ltm_solver_mac (
   logic signed [21:0] operand_a;
   logic signed [9:0]  operand_b;
   logic [15:0]        operand_base;
-  logic [27:0]        partial_sum;
-  logic [27:0]        partial_carry;
+  logic [27:0]        partial [3];
 
   // stage valid bits
   always_ff @(posedge clk) begin
@@ -46,9 +45,10 @@ module ltm_solver_mac (
     operand_base <= base;
   end
 
-  // Reduce the partial products, the base and the rounding constant to a
-  // sum and a carry word. The tree stays in carry-save form up to the
-  // register so that the stage holds no carry chain.
+  // Reduce the partial products, the base and the rounding constant to
+  // three words. The tree stays in carry-save form up to the register, and
+  // its last level goes after it, beside the carry chain, so that the two
+  // stages take about the same time.
   function automatic logic [55:0] compress(input logic [27:0] x, input logic [27:0] y,
                                            input logic [27:0] z);
     logic [26:0] majority;
@@ -100,12 +100,17 @@ module ltm_solver_mac (
   );
 
   always_ff @(posedge partial_clk) begin
-    {partial_sum, partial_carry} <= compress(level4[0], level4[1], level4[2]);
+    partial <= level4;
   end
 
-  // add the two words
+  // add the three words
   // The sum wraps at 28 bits. Every result lies in 0 to 65535, so bits 27:12
   // are exact.
+  logic [27:0] partial_sum;
+  logic [27:0] partial_carry;
+
+  assign {partial_sum, partial_carry} = compress(partial[0], partial[1], partial[2]);
+
   ltm_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (partial_valid | !rst_n),

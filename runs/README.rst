@@ -15,6 +15,7 @@ r01    trial netlist through placement      placement   +13.9      0        not 
 r02    first routed layout, full sign-off   GDS         +34.3      0        +4.5        0         0      181.1 x 121.0     41,357
 r03    clean build, sign-off pass           GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
 r04    frozen outline, make signoff         GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
+r05    stage table of every unit            route       +25.7      0        +10.1       0         0      182.8 x 122.0     44,730
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -23,6 +24,7 @@ Records:
 * ``r02_first_signoff.rst``
 * ``r03_signoff_pass.rst``
 * ``r04_frozen_signoff.rst``
+* ``r05_stage_table.rst``
 
 ``signoff.csv`` holds the main figures of r03, which later sign-off runs are
 held to.
