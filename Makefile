@@ -38,7 +38,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/7_place.odb
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/10_route_detail.odb
-gds: $(BUILD)/11_gds.odb
+gds: $(BUILD)/12_gds.odb
 
 $(BUILD) $(LOGS) $(REPORTS) $(STAMPS):
 	mkdir -p $@
@@ -77,11 +77,13 @@ $(eval $(call layout_stage,6_scan_stitch,$(FLOW_DIR)/6_scan_stitch.tcl,$(BUILD)/
 $(eval $(call layout_stage,7_place,$(FLOW_DIR)/7_place_detail.tcl,$(BUILD)/6_scan_stitch.odb,sdc endpoints macros supply grid,$(BUILD)/7_place.def $(BUILD)/7_place.v))
 $(eval $(call layout_stage,8_cts,$(FLOW_DIR)/8_cts.tcl,$(BUILD)/7_place.odb,sdc endpoints macros supply grid))
 $(eval $(call layout_stage,9_route_global,$(FLOW_DIR)/9_route_global.tcl,$(BUILD)/8_cts.odb,sdc endpoints macros supply grid))
-$(eval $(call layout_stage,10_route_detail,$(FLOW_DIR)/10_route_detail.tcl,$(BUILD)/9_route_global.odb,sdc endpoints macros supply grid,$(ROUTED)))
-$(eval $(call layout_stage,11_gds,$(FLOW_DIR)/11_gds.tcl,$(BUILD)/10_route_detail.odb $(GDS_INPUTS),macros,$(BUILD)/final.gds $(BUILD)/final.png))
+$(eval $(call layout_stage,10_route_detail,$(FLOW_DIR)/10_route_detail.tcl,$(BUILD)/9_route_global.odb,sdc endpoints macros supply grid))
+$(eval $(call layout_stage,11_eco,$(FLOW_DIR)/11_eco.tcl,$(BUILD)/10_route_detail.odb,sdc endpoints macros supply grid,$(ROUTED)))
+$(eval $(call layout_stage,12_gds,$(FLOW_DIR)/12_gds.tcl,$(BUILD)/11_eco.odb $(GDS_INPUTS),macros,$(BUILD)/final.gds $(BUILD)/final.png))
 
-# Detailed routing runs on more threads than the other stages
-$(STAMPS)/10_route_detail $(BUILD)/10_route_detail.odb $(ROUTED): private PLACE_THREADS = $(ROUTE_THREADS)
+# Detailed routing and the ECO run on more threads than the other stages
+$(STAMPS)/10_route_detail $(BUILD)/10_route_detail.odb $(STAMPS)/11_eco $(BUILD)/11_eco.odb $(ROUTED): \
+	private PLACE_THREADS = $(ROUTE_THREADS)
 
 # Equivalence of the placed netlist with the RTL
 $(STAMPS)/equivalence: $(BUILD)/7_place.v $(BUILD)/1_synth.v FORCE | $(STAMPS)
@@ -187,7 +189,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds scripts/han
 # within this window at the slow corner, in ps.
 STAGE_SLACK_WINDOW := 0 222
 
-stage-slack: $(BUILD)/10_route_detail.odb | $(REPORTS) $(LOGS)
+stage-slack: $(BUILD)/11_eco.odb | $(REPORTS) $(LOGS)
 	@echo "stage-slack: timing $< at the slow corner, log in $(LOGS)/stage_slack.log"
 	@rm -f $(REPORTS)/stage_slack.rpt
 	@status=0; \

@@ -226,9 +226,9 @@ Each stage is a script in ``flow/`` that reads the database of the stage
 before it and writes its own. Run them from the repository root with the
 place-and-route tool, as the Makefile does (``tools/`` names the tool and its
 options). ``make place``, ``make cts``, ``make route`` and ``make gds`` stop
-after stages 7, 8, 10 and 11, and ``make signoff`` builds the GDS first.
-Detailed routing runs on ``ROUTE_THREADS`` (8) threads. The scripts read
-these environment variables.
+after stages 7, 8, 10 and 12, and ``make signoff`` builds the GDS first.
+Detailed routing and the ECO stage run on ``ROUTE_THREADS`` (8) threads.
+The scripts read these environment variables.
 
 ============  ===============================  ======================================
 Variable      Default                          Use
@@ -253,12 +253,13 @@ Script                              Writes
 ``flow/7_place_detail.tcl``         ``7_place.odb``, ``7_place.def``, ``7_place.v``
 ``flow/8_cts.tcl``                  ``8_cts.odb``
 ``flow/9_route_global.tcl``         ``9_route_global.odb``
-``flow/10_route_detail.tcl``        ``10_route_detail.odb``, ``final.odb``,
-                                    ``final.def``, ``final.v``, ``final_physical.v``
-``flow/11_gds.tcl``                 ``11_gds.odb``, ``final.gds``, ``final.png``
+``flow/10_route_detail.tcl``        ``10_route_detail.odb``
+``flow/11_eco.tcl``                 ``11_eco.odb``, ``final.odb``, ``final.def``,
+                                    ``final.v``, ``final_physical.v``
+``flow/12_gds.tcl``                 ``12_gds.odb``, ``final.gds``, ``final.png``
 ==================================  ====================================
 
-``flow/timing.tcl`` holds what stages 8 to 10 share: both corners, both
+``flow/timing.tcl`` holds what stages 8 to 11 share: both corners, both
 modes and the slack report of each.
 
 Global placement is timing driven at the functional clock of 0.889 ns, with a
@@ -273,7 +274,7 @@ takes out buffers that it finds idle.
 Clock tree and routing
 ----------------------
 
-Stages 8 to 10 time the design at two corners, the slow one (SS, 0.63 V,
+Stages 8 to 11 time the design at two corners, the slow one (SS, 0.63 V,
 100 C) for setup and the fast one (FF) for hold, and in two modes. The
 functional mode reads ``constraints/func.sdc``, which holds ``scan_en`` at 0.
 The shift mode reads ``constraints/shift.sdc``, where ``scan_en`` is free, so
@@ -303,10 +304,21 @@ The technology LEF of ASAP7 has no antenna rules, so the antenna repair finds
 nothing. It stays in the stage for a kit that has them. Detailed routing
 follows the global guides, and the violations that the router leaves are
 listed in ``reports/10_route_detail_drc.rpt``. Filler cells of each Vt then
-fill the rows. The stage writes the final database, DEF and netlist
-(``final.v`` without fillers and taps, for simulation, and
-``final_physical.v`` with every cell and supply), and times the layout on
-extracted wires.
+fill the rows, and the stage times the layout on extracted wires.
+
+The ECO stage times the routed layout on extracted wires in all four scenes
+and counts the endpoints that fail setup or hold and the pins over a slew,
+capacitance or fanout limit. If nothing fails, it writes the layout as it
+read it. Otherwise it takes out the fillers, repairs slew and load, then
+setup and hold to the margins of the route stage, and legalizes the new,
+resized and moved cells with every other cell locked. The nets whose pins changed
+or moved lose their wires and are routed again, globally and in detail,
+before the fillers go back. In both cases the stage writes the final
+database, DEF and netlist (``final.v`` without fillers and taps, for
+simulation, and ``final_physical.v`` with every cell and supply). Run
+``grep '^eco' build/ltm/logs/11_eco.log`` to see the violations of each
+scene before and after, the cells added, resized, removed and moved, and
+the number of nets rerouted.
 
 The GDS stage streams ``final.def`` with ``scripts/gds_merge.py``. The script
 reads the DEF with the platform's KLayout technology and every LEF named in

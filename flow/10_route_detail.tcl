@@ -32,16 +32,10 @@ check_placement -verbose
 report_design_area
 
 write_db $results_dir/10_route_detail.odb
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-
-# Write the routed netlist, logic alone and with every cell and supply
-write_verilog -remove_cells [concat $filler_cells $tap_master] $results_dir/final.v
-write_verilog -include_pwr_gnd $results_dir/final_physical.v
 
 # Time the routed layout on extracted wires
 # Extraction drops the router's patches from the database, so it follows
-# the writes above.
+# the write above.
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_scenes route_detail
 report_check_types -max_slew -max_capacitance -max_fanout -violators

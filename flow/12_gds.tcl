@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 file mkdir $reports_dir
 
-read_db $results_dir/10_route_detail.odb
-write_db $results_dir/11_gds.odb
+read_db $results_dir/11_eco.odb
+write_db $results_dir/12_gds.odb
 
 # Stream the routed DEF with the cell layouts
 # The memories ship no layout and stay empty cells, taken as their LEF pins.
@@ -22,5 +22,5 @@ puts [exec {*}$merge 2>@1]
 # Draw the routed layout
 exec env QT_QPA_PLATFORM=offscreen DEF_FILE=$results_dir/final.def IMAGE_FILE=$results_dir/final.png \
   PLATFORM_DIR=$platform_dir openroad -no_init -no_splash -exit $repo_dir/scripts/picture.tcl \
-  > $reports_dir/11_gds_picture.log 2>@1
+  > $reports_dir/12_gds_picture.log 2>@1
 puts "gds: wrote $results_dir/final.gds and $results_dir/final.png"
