@@ -93,5 +93,14 @@ handoff_timing = $(call handoff_env,$(1),$(2),$(3)) CORNER=$(4) $(HANDOFF_PNR) s
 handoff_check = env HANDOFF_DIR=$(1) NETLIST=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/handoff_check.tcl
 
+# Timing view against the database: folder, scratch folder, corner, tolerance in ps
+handoff_model = env HANDOFF_DIR=$(1) WORK_DIR=$(2) CORNER=$(3) TOLERANCE_PS=$(4) \
+	sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/handoff_model.tcl
+
+# Clock insertion delay: database, corner, report, scratch folder
+clock_latency = env DESIGN_DB=$(1) CORNER=$(2) REPORT_FILE=$(3) WORK_DIR=$(4) SDC_FILE=$(FUNC_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
+	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/clock_latency.tcl
+
 # Stage slack on the routed database: database, report, window in ps
 stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call stage_table,$(1))
