@@ -157,32 +157,75 @@ clean:
 FORCE:
 
 # Hand-off views
+# Every view is written from the signed-off database, then read back and
+# compared with the others. Each corner's timing view must give the same
+# figures at the ports as the database, within this tolerance in ps.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_DB := $(BUILD)/final.odb
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_TOLERANCE_PS := 2
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc)
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN)_stage_slack.rpt
+HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN)_$(corner).ports)
+HANDOFF_CHECKS := scripts/handoff_check.tcl scripts/handoff_model.tcl scripts/handoff_gds.py scripts/handoff_ports.py \
+	scripts/handoff_lef.py
 
-$(HANDOFF_VIEWS) &: $(BUILD)/10_route_detail.odb $(SDC_FILES) $(FLOW_SHARED) scripts/handoff.tcl | $(LOGS)
+$(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(SDC_FILES) $(FLOW_SHARED) scripts/handoff.tcl | $(LOGS)
 	@scripts/run_step.sh handoff $(LOGS)/handoff.log $(call handoff_views,$<,$(HANDOFF),$(HANDOFF_WORK))
 
 # Each corner's view is written in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/10_route_detail.odb $(FUNC_SDC) $(FLOW_SHARED) \
-		scripts/handoff_timing.tcl | $(LOGS)
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/$(DESIGN)_%.ports: $(HANDOFF_DB) $(FUNC_SDC) \
+		$(FLOW_SHARED) scripts/handoff_timing.tcl | $(LOGS)
 	@scripts/run_step.sh handoff-$* $(LOGS)/handoff_$*.log $(call handoff_timing,$<,$(HANDOFF),$(HANDOFF_WORK),$*)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds scripts/handoff_check.tcl scripts/handoff_gds.py
-	@scripts/run_step.sh handoff-check $(LOGS)/handoff_check.log $(call handoff_check,$(HANDOFF),$(DESIGN).v)
-	@scripts/run_step.sh handoff-check-physical $(LOGS)/handoff_check_physical.log \
-		$(call handoff_check,$(HANDOFF),$(DESIGN)_physical.v)
+$(HANDOFF)/$(DESIGN)_stage_slack.rpt: stage-slack
+	@mkdir -p $(@D)
+	cp $(REPORTS)/stage_slack.rpt $@
+
+# Hand-off check: log, command
+# The check's own lines are shown, and the end of the log if it fails.
+define handoff_step
+code=0; $(2) > $(1) 2>&1 || code=$$?; \
+grep -h '^handoff check' $(1) || true; \
+if (( code != 0 )); then status=1; tail -n 5 $(1); echo "handoff check: $(1) ended with exit code $$code"; fi
+endef
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_FIGURES) $(HANDOFF_CHECKS)
 	@grep -h '^handoff ..: worst' $(addprefix $(LOGS)/handoff_,$(addsuffix .log,$(HANDOFF_CORNERS)))
-	@grep -h '^handoff check' $(LOGS)/handoff_check.log
-	@grep -h '^handoff check: $(DESIGN)_physical.v' $(LOGS)/handoff_check_physical.log
-	@python3 scripts/handoff_gds.py --gds $(HANDOFF)/$(DESIGN).gds --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN)
+	@status=0; \
+	python3 scripts/handoff_gds.py --gds $(HANDOFF)/$(DESIGN).gds --lef $(HANDOFF)/$(DESIGN).lef \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) || status=1; \
+	python3 scripts/handoff_ports.py --top $(DESIGN) --lef $(HANDOFF)/$(DESIGN).lef --netlist $(HANDOFF)/$(DESIGN).v \
+		--physical $(HANDOFF)/$(DESIGN)_physical.v \
+		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/$(DESIGN)_$(corner).lib) || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_step,$(LOGS)/handoff_model_$$corner.log,$(call handoff_model,$(HANDOFF),$(HANDOFF_WORK),$$corner,$(HANDOFF_TOLERANCE_PS))); \
+	done; \
+	for netlist in $(DESIGN).v $(DESIGN)_physical.v; do \
+		$(call handoff_step,$(LOGS)/handoff_check_$$netlist.log,$(call handoff_check,$(HANDOFF),$$netlist)); \
+	done; \
+	if (( status != 0 )); then echo "handoff: FAILED, the views in $(HANDOFF) are not fit to hand over"; exit 1; fi; \
+	echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), every check passed"
+
+# Clock insertion delay at each corner
+$(REPORTS)/clock_latency.rpt: $(HANDOFF_DB) $(FUNC_SDC) $(FLOW_SHARED) scripts/clock_latency.tcl | $(REPORTS) $(LOGS)
+	@rm -f $@.part
+	@for corner in $(HANDOFF_CORNERS); do \
+		scripts/run_step.sh clock-latency-$$corner $(LOGS)/clock_latency_$$corner.log \
+			$(call clock_latency,$<,$$corner,$@.part,$(HANDOFF_WORK)); \
+	done
+	@mv $@.part $@
+
+clock-latency: $(REPORTS)/clock_latency.rpt
+	@cat $<
+
+.PHONY: clock-latency
 
 # Slack of every stage on the routed database
 # The specification holds the worst setup slack of every arithmetic stage

@@ -54,6 +54,18 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 set ::clock_tree_built 1
 read_modes
 foreach mode {func shift} {
-    write_sdc -mode $mode $handoff_dir/${design_top}_$mode.sdc
-    puts "handoff: wrote $handoff_dir/${design_top}_$mode.sdc"
+    set file $handoff_dir/${design_top}_$mode.sdc
+    write_sdc -mode $mode $file
+
+    # Drop the library from the driving cells
+    # The written lines name the slow library, which a session of another
+    # corner does not hold.
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set count [regsub -all -line {^(set_driving_cell .*)-library \S+ } $text {\1} text]
+    set stream [open $file w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "handoff: wrote $file, $count driving cells without their library"
 }

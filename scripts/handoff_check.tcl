@@ -11,15 +11,21 @@ proc fail {message} {
     incr ::failures
 }
 
-# Names of one list that the other lacks
-proc absent {names from} {
-    set result {}
-    foreach name $names {
-        if {$name ni $from} {
-            lappend result $name
+# Whether a driver pin's net reaches a load
+proc driver_loaded {name} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+        return 0
+    }
+    if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+        return 1
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+            return 1
         }
     }
-    return $result
+    return 0
 }
 
 # Read constraints, counting the names that match nothing
@@ -99,61 +105,22 @@ foreach layer $signal_layers {
     }
 }
 
-# Read each corner's timing view and compare its pins with the abstract
-foreach corner {ss tt ff} {
-    set file $handoff_dir/${design}_$corner.lib
-    read_liberty $file
-    set cell [get_lib_cells -quiet ${design}_$corner/$design]
-    if {$cell eq ""} {
-        fail "[file tail $file] holds no cell $design"
-        continue
-    }
-    set lib_pins {}
-    foreach pin [get_lib_pins -of_objects $cell] {
-        if {![$pin is_bus]} {
-            lappend lib_pins [get_name $pin]
-        }
-    }
-    set missing [absent $signal_pins $lib_pins]
-    set extra [absent $lib_pins $signal_pins]
-    if {[llength $missing] || [llength $extra]} {
-        fail "[file tail $file]: pins missing [llength $missing] ([lrange $missing 0 4]), extra [llength $extra] ([lrange $extra 0 4])"
-    }
-    puts "handoff check: [file tail $file], cell $design with [llength $lib_pins] pins"
-}
-
 # Read the netlist with the slow corner's cells
 set lib_dir $platform_dir/lib/NLDM
+set liberty_files {}
 foreach vt {LVT SLVT RVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_nldm_*.lib*]] {
-        read_liberty $lib
-    }
+    lappend liberty_files {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_nldm_*.lib*]]
 }
 foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-    read_liberty $lib_dir/$macro.lib
+    lappend liberty_files $lib_dir/$macro.lib
+}
+foreach lib $liberty_files {
+    read_liberty $lib
 }
 read_verilog $handoff_dir/$netlist
 link_design $design
 set block [ord::get_db_block]
-set ports [lmap term [$block getBTerms] {$term getName}]
-set missing [absent $signal_pins $ports]
-set extra [absent $ports [concat $signal_pins VDD VSS]]
-if {[llength $missing] || [llength $extra]} {
-    fail "$netlist: ports missing [llength $missing] ([lrange $missing 0 4]), extra [llength $extra] ([lrange $extra 0 4])"
-}
-puts "handoff check: $netlist, [llength [$block getInsts]] instances, [llength $ports] ports"
-
-# Read the slow corner's parasitics
-# Outputs that drive no load have no net in the file, so some drivers
-# stay without parasitics.
-if {[catch {read_spef $handoff_dir/${design}_ss.spef} message]} {
-    fail "${design}_ss.spef: $message"
-}
-utl::teeStringBegin
-report_parasitic_annotation
-set annotation [utl::teeStringEnd]
-regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated
-puts "handoff check: ${design}_ss.spef, $unannotated drivers without parasitics"
+puts "handoff check: $netlist, [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
 # Read each mode's constraints
 read_constraints $handoff_dir/${design}_func.sdc
@@ -161,6 +128,45 @@ puts "handoff check: ${design}_func.sdc, [llength [all_clocks]] clocks"
 set_mode shift
 read_constraints $handoff_dir/${design}_shift.sdc
 puts "handoff check: ${design}_shift.sdc, [llength [all_clocks]] clocks"
+
+# Read each corner's parasitics into a scene of its own
+# Parasitics read into one scene would keep the nets that an earlier file
+# gave. The scenes take the last mode read, which the count does not
+# depend on. Some cell outputs drive no load and have no net in the file,
+# but every driver of a loaded net must have its parasitics.
+foreach corner {ss tt ff} {
+    set file $handoff_dir/${design}_$corner.spef
+    if {![file exists $file] || [file size $file] == 0} {
+        fail "[file tail $file] is missing or empty"
+        continue
+    }
+    if {[catch {read_spef -name $corner $file} message]} {
+        fail "[file tail $file]: $message"
+        continue
+    }
+    define_scene $corner -mode shift -liberty $liberty_files -spef $corner
+    sta::set_cmd_scene $corner
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set annotation [utl::teeStringEnd]
+    set unloaded 0
+    set loaded {}
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        if {[driver_loaded $name]} {
+            lappend loaded $name
+        } else {
+            incr unloaded
+        }
+    }
+    if {[llength $loaded] > 0} {
+        fail "[file tail $file]: [llength $loaded] drivers of loaded nets without parasitics ([lrange $loaded 0 4])"
+    }
+    puts "handoff check: [file tail $file], [llength $loaded] drivers of loaded nets without parasitics,\
+        $unloaded drivers without a load left out"
+}
 
 if {$failures > 0} {
     puts "handoff check: $netlist, $failures failures"
