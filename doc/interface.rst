@@ -2,8 +2,7 @@ Concarneau-LTM interface
 ========================
 
 This document gives everything that is seen at the ports and registers of
-``ltm``. The behaviour behind it is in *Concarneau-LTM specification*
-(``doc/plan.rst``).
+``ltm``. The behaviour behind it is in *Concarneau-LTM specification*.
 
 Ports
 -----
@@ -28,7 +27,7 @@ reg_write          in     1       cfg_clk    1 for a write, 0 for a read
 reg_addr           in     12      cfg_clk    byte address; bits 1:0 are ignored
 reg_wdata          in     32      cfg_clk    write data
 reg_ack            out    1       cfg_clk    one-cycle acknowledge
-reg_rdata          out    32      cfg_clk    read data, valid with reg_ack, else zero
+reg_rdata          out    32      cfg_clk    read data with the acknowledge of a read
 irq                out    1       cfg_clk    interrupt, active high, level
 scan_en            in     1       shift      scan enable; 0 in functional mode
 scan_in            in     9       shift      scan chain inputs, chains 0 to 8
@@ -78,9 +77,9 @@ high for exactly one cycle after it, with the read data on ``reg_rdata``. The
 requester samples ``reg_ack`` on the next edge and then either drops
 ``reg_req`` or presents the next request. The block ignores ``reg_req`` on
 the edge at which ``reg_ack`` is high, so a transfer takes at least two
-cycles. Accesses are always 32 bits. A read of an unused address returns
-zero and a write to it is acknowledged and ignored. Bits outside a register's
-fields read as zero and ignore writes.
+cycles. Accesses are always 32 bits. ``reg_rdata`` carries the read data
+only in the cycle in which ``reg_ack`` acknowledges a read, and is zero in
+every other cycle, including the acknowledge of a write.
 
 The port never stalls a transfer for the core: a transfer is acknowledged on
 the edge after it is sampled, whatever the core does. While the configuration
@@ -91,73 +90,98 @@ that is held through that time is taken at that edge.
 Register map
 ------------
 
-==========  ============  ======  ====================================================
-Address     Name          Access  Description
-==========  ============  ======  ====================================================
-0x000       ID            RO      0x4C544D01
-0x004       CTRL          RW      bit 0 ENABLE; bit 1 UPDATE
-0x008       STATUS        RO      state of the core
-0x00C       EVENTS        W1C     sticky events
-0x010       IRQ_ENABLE    RW      one enable for each EVENTS bit
-0x014       SEQ_CYCLES    RO      bits 16:0, length of the last end-of-frame sequence
-0x018       PARAMS        RO      bits 5:0 GRID_COLS; bits 13:8 rows (32); bits 20:16 latency (8)
-0x020       IMAGE         RW      bits 12:0 WIDTH; bits 28:16 HEIGHT
-0x024       BLOCK         RW      bits 7:0 BLOCK_W; bits 23:16 BLOCK_H
-0x028       SMOOTH        RW      bits 2:0 PASSES minus one; bits 24:16 SMOOTH
-0x02C       TEMPORAL      RW      bits 8:0 TEMPORAL
-0x030       MARGIN        RW      bits 15:0 MARGIN, u4.12
-0x100+4i    TONE[i]       RW      bits 15:0, tone point i = 0 to 32, u4.12
-0x200+4i    STRENGTH[i]   RW      bits 8:0, strength point i = 0 to 16, u1.8
-==========  ============  ======  ====================================================
+Every register is 32 bits wide, and reads have no side effects. Bits outside
+a register's fields read as zero and ignore writes. An unused address reads as
+zero. A write to a read-only register or to an unused address is acknowledged
+and ignored, and it never sets DISCARDED.
 
-Settings are ENABLE and every RW register from 0x020 on. They reach the core
-only through CTRL.UPDATE.
+==========  ============  =======  ==========  ========================================
+Address     Name          Access   Reset       Description
+==========  ============  =======  ==========  ========================================
+0x000       ID            RO       0x4C544D01  identification
+0x004       CTRL          RW, W1S  0x00000000  enable and settings update
+0x008       STATUS        RO       0x00000000  state of the core
+0x00C       EVENTS        W1C      0x00000000  sticky events
+0x010       IRQ_ENABLE    RW       0x00000000  interrupt enable of each event
+0x014       SEQ_CYCLES    RO       0x00000000  length of the last end-of-frame sequence
+0x018       PARAMS        RO       0x00082038  build parameters
+0x020       IMAGE         RW       0x04380780  image size
+0x024       BLOCK         RW       0x00400040  block size
+0x028       SMOOTH        RW       0x00800000  smoothing passes and weight
+0x02C       TEMPORAL      RW       0x00000100  temporal blend weight
+0x030       MARGIN        RW       0x00000000  clamp margin
+0x100+4i    TONE[i]       RW       0x00001000  tone point i, for i = 0 to 32
+0x200+4i    STRENGTH[i]   RW       0x00000100  strength point i, for i = 0 to 16
+==========  ============  =======  ==========  ========================================
 
-Reset values
-~~~~~~~~~~~~
+All other addresses are unused, including 0x184 to 0x1FC after the tone
+table and 0x244 to 0x2FC after the strength table. PARAMS is a constant, and
+its value is given for ``GRID_COLS`` = 56.
 
-===========  ==========================================================
-Register     Reset value
-===========  ==========================================================
-CTRL         0 (disabled, no update pending)
-SEQ_CYCLES   0
-IRQ_ENABLE   0
-EVENTS       0
-IMAGE        WIDTH 1920, HEIGHT 1080
-BLOCK        BLOCK_W 64, BLOCK_H 64
-SMOOTH       PASSES 1 (field 0), SMOOTH 128
-TEMPORAL     256
-MARGIN       0
-TONE[i]      4096 (unity)
-STRENGTH[i]  256
-===========  ==========================================================
+Resets
+~~~~~~
 
-SMOOTH, TEMPORAL and STRENGTH[i] saturate at 256 when written: a larger
-value is stored as 256.
+The reset values in the table are those after a configuration reset.
+CTRL.UPDATE, EVENTS, IRQ_ENABLE, STATUS, SEQ_CYCLES and ``irq`` are cleared
+at the first rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. CTRL.ENABLE
+and the settings are cleared two cycles later, so that a copy in progress is
+taken whole or not at all. An event of the core that occurred before the
+configuration reset is lost with it, even if it had not yet reached EVENTS.
+STATUS and SEQ_CYCLES show the core's state again within the delay given in
+*Core state* after the reset ends.
+
+A core reset leaves every register as it is and sets CORE_RESET. While
+``rst_n`` is low, STATUS and SEQ_CYCLES keep the last state that reached
+them, and a pending CTRL.UPDATE stays pending. Once the core has left reset,
+STATUS and SEQ_CYCLES follow it again, starting from its reset state, in
+which every field is zero.
+
+Core state
+~~~~~~~~~~
+
+STATUS, SEQ_CYCLES and EVENTS bits 4:0 are copied from the core as one
+snapshot. Each snapshot is captured at one ``clk`` edge, so the fields of one
+read always belong together, and the next snapshot is captured as soon as the
+last has crossed. While both domains are out of reset, a change in the core
+reaches these registers within 40 ``cfg_clk`` cycles. The same bound applies
+to CTRL.UPDATE, which clears after the core has taken a copy. No snapshot
+crosses while either domain is in reset.
 
 CTRL
 ~~~~
 
-ENABLE is a setting. Writing 1 to UPDATE requests a settings copy; writing 0
-to it has no effect. UPDATE reads 1 from the write that sets it until the
-core has taken the copy, and reads 0 within 40 ``cfg_clk`` cycles after that. A write to CTRL while UPDATE reads 1 changes nothing
-and sets DISCARDED.
+=====  ======  ======  ===========================================================
+Bits   Field   Access  Meaning
+=====  ======  ======  ===========================================================
+0      ENABLE  RW      enable of the core, applied with the next settings copy
+1      UPDATE  W1S     a settings copy is requested and not yet taken
+=====  ======  ======  ===========================================================
+
+ENABLE reads back the value written. The core applies it only with a copy,
+and STATUS.ENABLED shows the applied value. Writing 1 to UPDATE requests a
+copy of all settings, and writing 0 to it has no effect. UPDATE reads 1 from
+that write until the core has taken the copy. It then clears itself at the
+``cfg_clk`` edge that sets UPDATE_DONE. A write that sets UPDATE also writes
+ENABLE, and the copy carries the new ENABLE.
 
 STATUS
 ~~~~~~
-
-STATUS is a copy of the core's state, refreshed at least every 40 ``cfg_clk``
-cycles while both domains are out of reset.
 
 ======  ==========  ==============================================================
 Bits    Field       Meaning
 ======  ==========  ==============================================================
 0       ENABLED     the core's applied ENABLE, with a valid geometry
 1       GRID_VALID  the front grid is valid for the applied geometry
-2       BUSY        a sequence is running
-13:8    COLS        derived ``cols``
-21:16   ROWS        derived ``rows``
+2       BUSY        an end-of-frame or short sequence is running
+13:8    COLS        derived ``cols``, low six bits
+21:16   ROWS        derived ``rows``, low six bits
 ======  ==========  ==============================================================
+
+Every copy updates COLS and ROWS during its derive step and ENABLED at the
+end of it, whether or not the copy enables the core. After a copy with an invalid geometry,
+COLS and ROWS hold the low six bits of ceil(WIDTH / BLOCK_W) and
+ceil(HEIGHT / BLOCK_H), so 64 block columns read as 0. They are undefined
+when one of the four geometry settings is zero.
 
 EVENTS
 ~~~~~~
@@ -165,8 +189,8 @@ EVENTS
 Each bit is set by its event and cleared by writing 1 to it. An event that
 arrives in the same cycle as the clearing write sets the bit again, so no
 event is lost. A read returns the bits as they were before that cycle's
-update. ``irq`` is high while any bit of EVENTS and IRQ_ENABLE is set in
-both, one ``cfg_clk`` cycle after the bits change.
+update. Bits 4:0 come from the core with the delay given in *Core state*.
+Bits 10:8 are set at the ``cfg_clk`` edge of their cause.
 
 =====  ===========  ======================================================================
 Bit    Name         Set when
@@ -177,29 +201,90 @@ Bit    Name         Set when
 3      LINE_LENGTH  a line of a statistics frame ended at x != WIDTH - 1
 4      GEOMETRY     a settings copy had an invalid geometry
 8      UPDATE_DONE  the core took a settings copy
-9      DISCARDED    a settings write arrived while CTRL.UPDATE read 1
-10     CORE_RESET   the core reset was asserted
+9      DISCARDED    a write to CTRL or to a setting was discarded while UPDATE read 1
+10     CORE_RESET   ``rst_n`` fell while the configuration domain was out of reset
 =====  ===========  ======================================================================
 
-Events of the core domain reach EVENTS within 40 ``cfg_clk`` cycles.
+IRQ_ENABLE
+~~~~~~~~~~
+
+IRQ_ENABLE holds one enable for each EVENTS bit, at the same position (bits
+4:0 and 10:8). ``irq`` is registered. It is high while a bit is set in both
+EVENTS and IRQ_ENABLE, and it follows a change of either register one
+``cfg_clk`` cycle later.
+
+SEQ_CYCLES
+~~~~~~~~~~
+
+SEQ_CYCLES (bits 16:0) gives the length, in ``clk`` cycles, of the last
+end-of-frame sequence, counted as *Concarneau-LTM specification*, section
+Sequence timing, defines it. It is loaded at the end of each end-of-frame
+sequence, and a short sequence leaves it unchanged. A core reset clears it,
+so after a core reset it reads 0 until the next end-of-frame sequence has
+ended. BUSY and SEQ_CYCLES change at the same ``clk`` edge and cross in one
+snapshot. A SEQ_CYCLES read that follows a STATUS read in which BUSY has
+returned to 0 therefore gives the length of the sequence that has just ended.
+
+PARAMS
+~~~~~~
+
+=======  =========  =====  ==========================================
+Bits     Field      Value  Meaning
+=======  =========  =====  ==========================================
+5:0      GRID_COLS  56     largest number of grid columns
+13:8     GRID_ROWS  32     largest number of grid rows
+20:16    LATENCY    8      pixel latency in ``clk`` cycles
+=======  =========  =====  ==========================================
+
+Settings
+~~~~~~~~
+
+The settings are CTRL.ENABLE and every RW register from 0x020 on. They
+reach the core only through a copy that CTRL.UPDATE requests. Each field
+reads back the value that was written, except that SMOOTH, TEMPORAL and
+STRENGTH[i] store a written value above 256 as 256.
+
+============  =======  =========  =====  =======================================
+Register      Bits     Field      Reset  Meaning
+============  =======  =========  =====  =======================================
+IMAGE         12:0     WIDTH      1920   line width in pixels
+IMAGE         28:16    HEIGHT     1080   frame height in lines
+BLOCK         7:0      BLOCK_W    64     block width in pixels
+BLOCK         23:16    BLOCK_H    64     block height in lines
+SMOOTH        2:0      PASSES_M1  0      number of smoothing passes minus one
+SMOOTH        24:16    SMOOTH     128    smoothing weight, 0 to 256
+TEMPORAL      8:0      TEMPORAL   256    temporal blend weight, 0 to 256
+MARGIN        15:0     MARGIN     0      clamp margin, u4.12
+TONE[i]       15:0     TONE       4096   tone point, u4.12
+STRENGTH[i]   8:0      STRENGTH   256    strength point, u1.8, 0 to 256
+============  =======  =========  =====  =======================================
 
 Requests that meet
 ------------------
 
-==============================================  ===========================================================
-Case                                            Outcome
-==============================================  ===========================================================
-Settings write while CTRL.UPDATE reads 1        acknowledged, discarded, DISCARDED set
-CTRL write while UPDATE reads 1                 discarded, DISCARDED set
-Settings write during a copy                    cannot happen: UPDATE reads 1 until the copy is taken
-EVENTS read in the cycle an event sets a bit    the read returns the old value; the bit is set after it
-EVENTS clear in the cycle an event sets a bit   the bit stays set
-Register access during a core reset             served normally; a pending UPDATE waits for the core
-Register access during a configuration reset    not taken; reg_ack stays low
-First cycle after the configuration reset       not taken until the fifth rising cfg_clk edge
-First pixel after the core reset                ignored until a start of frame sampled at or after the
-                                                third rising clk edge after rst_n rises
-Start of frame during a sequence                overrun frame, OVERRUN set
-Start of frame before the frame's last line     the cut frame's statistics are dropped; overrun frame
-Settings copy during a solve                    impossible: the copy is taken when the sequence ends
-==============================================  ===========================================================
+=================================================  ============================================================
+Case                                               Outcome
+=================================================  ============================================================
+CTRL or settings write while UPDATE reads 1        acknowledged and discarded, DISCARDED set
+EVENTS or IRQ_ENABLE write while UPDATE reads 1    performed as usual
+Settings write during a copy                       cannot happen, because UPDATE reads 1 until the copy is
+                                                   taken
+EVENTS read in the cycle an event sets a bit       the read returns the old value, and the bit is set after it
+EVENTS clear in the cycle an event sets a bit      the bit stays set
+STATUS or SEQ_CYCLES read as the core changes      the state before or after the change, never a mix of the
+                                                   two
+Register access during a core reset                served normally, and a pending UPDATE waits for the core
+Configuration reset while CTRL.UPDATE reads 1      the request is dropped at the first edge of the reset. The
+                                                   core has taken either the whole copy or none of it, and no
+                                                   UPDATE_DONE follows.
+Core event during a configuration reset            kept, and set in EVENTS within the delay of *Core state*
+                                                   after the reset ends
+Register access during a configuration reset       not taken, and reg_ack stays low
+First cycle after the configuration reset          not taken until the fifth rising cfg_clk edge
+First pixel after the core reset                   ignored until a start of frame sampled at or after the
+                                                   third rising clk edge after rst_n rises
+Start of frame during a sequence                   overrun frame, OVERRUN set
+Start of frame before the frame's last line        the cut frame's statistics are dropped, overrun frame
+Settings copy during a solve                       impossible, because the copy is taken when the sequence
+                                                   ends
+=================================================  ============================================================

@@ -410,23 +410,26 @@ Line 0         ``cols + 15``
 End            1
 =============  ==============================================================
 
+The drain also waits for a vertical pass that a short last line (see
+*Frames*) has left running, and then lasts until that pass has ended.
 SEQ_CYCLES reports the length of the last end-of-frame sequence, counted from
-its first cycle through its end, and reads 0 until the first sequence after a
-core reset. Without a solve the sequence skips the solve and swap rows, and
-without a valid grid the line-0 row.
-With ``W8 = 8 * ceil(cols / 8)`` and ``P`` passes, a solve started on clock
-edge ``t`` reports done on edge ``t + D``::
+its first cycle through its end. Without a solve the sequence skips the solve
+and swap rows, and without a valid grid the line-0 row. With
+``W8 = 8 * ceil(cols / 8)`` and ``P`` passes, a solve started on clock edge
+``t`` reports done on edge ``t + D``::
 
     D = W8 * (4 * rows + P * (rows + 1)) + 6 * P + 19
 
 The target sweep takes three cycles a cell, each smoothing pass one cycle a
 cell plus one row to fill the row buffers, and the blend sweep one cycle a
 cell, whether it blends or not. D does not depend on the data. At 56 x 32
-cells and 8 passes D is 22,019 cycles and the whole sequence 22,110, or
-22,462 cycles (20.0 us) when it takes a copy, well inside the
-specification's limit of 100,000. The vertical blanking, from the last pixel of a frame to the next
-start of frame, must be longer than the sequence, or the next frame is an
-overrun frame.
+cells and 8 passes D is 22,019 cycles. The longest sequence at that size
+takes a settings copy that keeps the geometry, and its last block column is
+one pixel wide. It lasts 17 + 2 + 352 + 22,020 + 1 + 71 + 1 = 22,464 cycles
+(about 20 us), well inside the specification's limit of 100,000. The
+vertical blanking, from the last pixel of a frame to the next start of
+frame, must be longer than the sequence, or the next frame is an overrun
+frame.
 
 A vertical pass keeps ``vi_busy`` high for ``cols + 13`` cycles after its
 start, so it takes ``cols + 14`` cycles: 62 at 48 columns and 70 at 56, well
@@ -552,6 +555,11 @@ register read and the latency with the model's prediction. The twelve runs
 are listed in ``design.json`` and cover the review findings as
 ``doc/design_review.rst`` says. Together they reach 99.8% of the RTL's lines
 and 98.6% of its branches (run r03).
+
+The model takes the drain of the end-of-frame sequence as 15 or 17 cycles,
+so its SEQ_CYCLES would be short after a short last line has left a vertical
+pass running. The twelve runs pass, so none of them checks SEQ_CYCLES after
+such a sequence, and that case is not verified.
 
 Three mutants of the sign-off command's draw survive, and no test can catch
 them, because each changes only when a clock gate opens:

@@ -355,9 +355,10 @@ def solver_cycles(rows, cols, passes):
 
 
 # Exact length of an end-of-frame sequence, as SEQ_CYCLES reports it
-# The step table of Sequence timing sums to two cycles less than the length
-# it states for 48 x 32 cells and 8 passes (18,966). The sequencer spends one
-# cycle seeing the solver's done and one closing cycle in every sequence.
+# The sequencer spends one cycle seeing the solver's done and one closing
+# cycle in every sequence. The drain is taken as 15 or 17 cycles, so a drain
+# that waits for a vertical pass left running by a short last line is not
+# modelled.
 SEQUENCE_DRAIN = 15
 SEQUENCE_DRAIN_NARROW = 17
 SEQUENCE_COPY = 2
