@@ -104,3 +104,8 @@ clock_latency = env DESIGN_DB=$(1) CORNER=$(2) REPORT_FILE=$(3) WORK_DIR=$(4) SD
 
 # Stage slack on the routed database: database, report, window in ps
 stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call stage_table,$(1))
+
+# Hold buffers of a routed database: database, report
+hold_buffers = env DESIGN_DB=$(1) HOLD_REPORT=$(2) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
+	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/hold_buffers.tcl
