@@ -247,6 +247,24 @@ stage-slack: $(BUILD)/11_eco.odb | $(REPORTS) $(LOGS)
 	echo "stage-slack: full table in $(REPORTS)/stage_slack.rpt"; \
 	exit $$status
 
+# Hold buffers of the routed database by mode and class
+HOLD_DB ?= $(BUILD)/final.odb
+
+hold-buffers: $(HOLD_DB) | $(REPORTS) $(LOGS)
+	@echo "hold-buffers: counting in $<, log in $(LOGS)/hold_buffers.log"
+	@rm -f $(REPORTS)/hold_buffers.rpt
+	@status=0; \
+	$(call hold_buffers,$<,$(REPORTS)/hold_buffers.rpt) > $(LOGS)/hold_buffers.log 2>&1 || status=$$?; \
+	if [[ ! -s $(REPORTS)/hold_buffers.rpt ]]; then \
+		tail -n 20 $(LOGS)/hold_buffers.log; \
+		echo "hold-buffers: no report, exit code $$status"; \
+		exit 1; \
+	fi; \
+	sed -n '/^mode /,/^$$/p;/^Scan pairs/,/^$$/p' $(REPORTS)/hold_buffers.rpt; \
+	grep -E '^(FAIL|hold buffers:)' $(REPORTS)/hold_buffers.rpt; \
+	echo "hold-buffers: full report in $(REPORTS)/hold_buffers.rpt"; \
+	exit $$status
+
 # Simulation checks
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_TOOLS = CELL_MODELS="$(CELL_MODELS)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
@@ -260,4 +278,4 @@ reset-x: $(CHECK_NETLIST)
 netlist-latency: $(CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/netlist_latency.py --netlist $<
 
-.PHONY: handoff stage-slack scan-shift reset-x netlist-latency own-checks check-vt-final
+.PHONY: handoff stage-slack hold-buffers scan-shift reset-x netlist-latency own-checks check-vt-final

@@ -202,9 +202,21 @@ stage fails on any other flip-flop without a scan equivalent.
 After global placement the scan flip-flops are sorted by the clock port that
 reaches their clock pin through clock gates and buffers. Chain 8 takes the
 ``cfg_clk`` flip-flops. The ``clk`` flip-flops are cut into eight horizontal
-bands of equal count, chains 0 to 7 from south to north. Each chain runs east
-along the lower half of its band and back west along the upper half, so both
-ends lie near the scan pins. No chain ends on the first stage of an
+bands of equal count, chains 0 to 7 from south to north. Within a band the
+flip-flops are grouped by the clock gate in front of them, and each group is
+taken nearest first. The groups run east along the lower half of the band
+and back west along the upper half, so both ends lie near the scan pins.
+
+Once the clock tree is built, each chain is reordered by leaf buffer before
+any repair. It keeps its flip-flops and its last flip-flop, and takes them
+leaf by leaf, each next leaf being the nearest of those whose clock path
+parts lowest in the tree from the last one. Scan neighbours then share a
+leaf or a low branch, so the hold check of a QN to SI path sees almost no
+derated clock path that is not common to both ends. Ordered by location
+alone, neighbours on different clock gates needed a hold buffer in 61% of
+cases, and the shift mode took about 2,800 hold buffers. Run
+``make hold-buffers`` to count the hold buffers of the routed layout by mode
+and class. No chain ends on the first stage of an
 ``ltm_sync`` instance (a register named ``stage1``), because its captured
 value can be metastable and would go straight to the tester. Where a band
 would end on one, the last flip-flop that may end a chain is moved to the

@@ -7,14 +7,15 @@ read_db $results_dir/5_place_global.odb
 set block [ord::get_db_block]
 set scan_out_buffer [[ord::get_db] findMaster $scan_out_master]
 
-# Trace a clock net back through gates and buffers to its port
-proc clock_port {net} {
-  global clock_port_of
+# Trace a clock net back through gates and buffers to its port and its first gate
+proc clock_source {net} {
+  global clock_source_of
   set start $net
-  if {[info exists clock_port_of($start)]} {
-    return $clock_port_of($start)
+  if {[info exists clock_source_of($start)]} {
+    return $clock_source_of($start)
   }
   set port {}
+  set gate {}
   while {$net ne "NULL"} {
     set bterms [$net getBTerms]
     if {[llength $bterms] > 0} {
@@ -29,6 +30,9 @@ proc clock_port {net} {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
       if {[string match ICG* $master_name]} {
+        if {$gate eq ""} {
+          set gate [$inst getName]
+        }
         set next [[$inst findITerm CLK] getNet]
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
         set next [[$inst findITerm A] getNet]
@@ -36,8 +40,8 @@ proc clock_port {net} {
     }
     set net $next
   }
-  set clock_port_of($start) $port
-  return $port
+  set clock_source_of($start) [list $port $gate]
+  return $clock_source_of($start)
 }
 
 # Remove a driver, and the drivers behind it, once nothing reads its output
@@ -79,9 +83,12 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] port gate
+  if {$gate eq ""} {
+    set gate $port
+  }
   set location [$inst getLocation]
-  set entry [list $inst [lindex $location 0] [lindex $location 1]]
+  set entry [list $inst [lindex $location 0] [lindex $location 1] $gate]
   switch -- $port {
     clk     { lappend clk_flops $entry }
     cfg_clk { lappend cfg_flops $entry }
@@ -90,15 +97,56 @@ foreach inst [$block getInsts] {
 }
 puts "scan stitch: [llength $clk_flops] flip-flops on clk, [llength $cfg_flops] on cfg_clk"
 
-# Order a band of flip-flops west to east along its lower half and back along its upper half
-proc snake {entries} {
-  set entries [lsort -real -index 2 $entries]
-  set half [expr {[llength $entries] / 2}]
-  set lower [lsort -real -increasing -index 1 [lrange $entries 0 [expr {$half - 1}]]]
-  set upper [lsort -real -decreasing -index 1 [lrange $entries $half end]]
+# Order a band of flip-flops by clock gate
+# Neighbours behind one gate share most of their clock path, so the hold
+# check of the shift mode sees little skew between them. The gates run east
+# along the lower half of the band and back west along the upper half, so
+# both ends lie near the scan pins.
+proc order_band {entries} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+
+  # Snake through the centres of the gates
+  set centres {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach entry $members {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    lappend centres [list $gate [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set centres [lsort -real -index 2 $centres]
+  set half [expr {[llength $centres] / 2}]
+  set lower [lsort -real -increasing -index 1 [lrange $centres 0 [expr {$half - 1}]]]
+  set upper [lsort -real -decreasing -index 1 [lrange $centres $half end]]
+
+  # Take each gate's flip-flops nearest first
   set order {}
-  foreach entry [concat $lower $upper] {
-    lappend order [lindex $entry 0]
+  set centres [concat $lower $upper]
+  set here_x 0
+  set here_y [lindex $centres 0 2]
+  foreach centre $centres {
+    set remaining [dict get $groups [lindex $centre 0]]
+    while {[llength $remaining]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach entry $remaining {
+        set distance [expr {abs([lindex $entry 1] - $here_x) + abs([lindex $entry 2] - $here_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $remaining $best] inst here_x here_y
+      lappend order $inst
+      set remaining [lreplace $remaining $best $best]
+    }
   }
   return $order
 }
@@ -110,9 +158,9 @@ set total [llength $clk_flops]
 for {set chain 0} {$chain < $clk_chain_count} {incr chain} {
   set first [expr {$chain * $total / $clk_chain_count}]
   set last [expr {($chain + 1) * $total / $clk_chain_count - 1}]
-  lappend chains [snake [lrange $clk_flops $first $last]]
+  lappend chains [order_band [lrange $clk_flops $first $last]]
 }
-set chains [linsert $chains $cfg_chain_index [snake $cfg_flops]]
+set chains [linsert $chains $cfg_chain_index [order_band $cfg_flops]]
 
 # Move a flip-flop that may end a chain to its end, since a synchronizer's
 # first stage there would be sampled straight into the tester.

@@ -145,6 +145,191 @@ foreach port $clock_ports {
   }
 }
 
+# Clock cells of a register, from the one below its port down to the one at its clock pin
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set path [linsert $path 0 $driver]
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+# Order flip-flops from a point, each next the nearest one left
+proc nearest_first {insts here} {
+  lassign $here here_x here_y
+  set order {}
+  while {[llength $insts]} {
+    set best 0
+    set best_distance -1
+    set position 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+      incr position
+    }
+    set inst [lindex $insts $best]
+    lassign [$inst getLocation] here_x here_y
+    lappend order $inst
+    set insts [lreplace $insts $best $best]
+  }
+  return [list $order [list $here_x $here_y]]
+}
+
+# Reorder each scan chain by clock path
+# Scan neighbours on two branches of the tree see the variation of both in
+# the shift mode's hold check, and most such pairs needed a hold buffer.
+# Each chain keeps its flip-flops and its last one, and takes the others leaf
+# by leaf, so neighbours share a leaf or part low in the tree.
+for {set index 0} {$index <= $clk_chain_count} {incr index} {
+  set input_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+  # Trace the chain as stitched, through any buffers that repair put on it
+  set chain {}
+  set passed {}
+  set net $input_net
+  while {1} {
+    set next {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets current]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend next $inst
+        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend passed $inst
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1 || [lindex $next 0] in $chain} {
+      error "cts: scan chain $index is not a single path at [$net getName]"
+    }
+    lappend chain [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  if {[llength $chain] == 0} {
+    error "cts: scan_in\[$index\] reaches no scan input"
+  }
+
+  # Group the flip-flops by leaf, the last one's group apart
+  set end [lindex $chain end]
+  set groups {}
+  set path_of {}
+  set leaf_of {}
+  foreach inst $chain {
+    set path [clock_path $inst]
+    set leaf [[lindex $path end] getName]
+    dict set leaf_of $inst $leaf
+    dict set path_of $leaf $path
+    if {$inst ne $end} {
+      dict lappend groups $leaf $inst
+    }
+  }
+  set end_leaf [dict get $leaf_of $end]
+  set end_group {}
+  if {[dict exists $groups $end_leaf]} {
+    set end_group [dict get $groups $end_leaf]
+    dict unset groups $end_leaf
+  }
+  set centre_of {}
+  dict for {leaf members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    dict set centre_of $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+
+  # Take the leaves in turn, each next the nearest of those closest in the tree
+  set order {}
+  set here [[lindex $chain 0] getLocation]
+  set current {}
+  while {[dict size $groups]} {
+    set best {}
+    dict for {leaf members} $groups {
+      set path [dict get $path_of $leaf]
+      set shared 0
+      while {$shared < [llength $path] && [lindex $path $shared] eq [lindex $current $shared]} {
+        incr shared
+      }
+      lassign [dict get $centre_of $leaf] x y
+      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+      if {$best eq "" || $shared > [lindex $best 1] || ($shared == [lindex $best 1] && $distance < [lindex $best 2])} {
+        set best [list $leaf $shared $distance]
+      }
+    }
+    set leaf [lindex $best 0]
+    lassign [nearest_first [dict get $groups $leaf] $here] taken here
+    lappend order {*}$taken
+    set current [dict get $path_of $leaf]
+    dict unset groups $leaf
+  }
+  lassign [nearest_first $end_group $here] taken here
+  lappend order {*}$taken $end
+
+  # Stitch the new order from scan_in through QN and SI
+  set net $input_net
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # Remove the buffers that fed scan inputs alone
+  set removed 0
+  foreach inst [lreverse $passed] {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+
+  # Count the neighbours on two leaves
+  set before 0
+  set after 0
+  foreach old [lrange $chain 0 end-1] next_old [lrange $chain 1 end] new [lrange $order 0 end-1] next_new [lrange $order 1 end] {
+    incr before [expr {[dict get $leaf_of $old] ne [dict get $leaf_of $next_old]}]
+    incr after [expr {[dict get $leaf_of $new] ne [dict get $leaf_of $next_new]}]
+  }
+  puts [format "cts: scan chain %d, %d flip-flops on %d leaves, neighbours on two leaves %d before and %d after reordering, %d buffers removed" \
+    $index [llength $order] [llength [lsort -unique [dict values $leaf_of]]] $before $after $removed]
+}
+
 # Time the propagated clocks
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree stands.

@@ -13,8 +13,9 @@ proc read_corners {} {
 }
 
 # Read the functional and shift constraints, each in its own mode
-# The shift mode leaves scan_en free, so repairs also see hold on the scan
-# paths, which the functional mode holds off by case analysis.
+# The shift mode leaves scan_en free, so repairs see setup and hold on the
+# scan paths. The functional mode holds scan_en at 0, but the hold check at
+# a scan flip-flop's SI has no condition on SE, so it times them too.
 proc read_modes {} {
   global sdc_file shift_sdc_file liberty_files fast_liberty_files
   set_mode func

@@ -16,6 +16,7 @@ r02    first routed layout, full sign-off   GDS         +34.3      0        +4.5
 r03    clean build, sign-off pass           GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
 r04    frozen outline, make signoff         GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
 r05    stage table of every unit            route       +25.7      0        +10.1       0         0      182.8 x 122.0     44,730
+r06    scan chains by clock branch          route       +27.3      0        +10.1       0         0      182.8 x 122.0     41,808
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -25,6 +26,7 @@ Records:
 * ``r03_signoff_pass.rst``
 * ``r04_frozen_signoff.rst``
 * ``r05_stage_table.rst``
+* ``r06_hold_buffers.rst``
 
 ``signoff.csv`` holds the main figures of r03, which later sign-off runs are
 held to.
