@@ -299,9 +299,13 @@ The clock tree stage first takes the clock pins of the SRAMs and register
 files off the clock ports. Otherwise the tree builder gives them a tree of
 their own, clocked well ahead of the registers, and hold repair at their
 inputs pays for it. Once the register trees stand, each memory gets a
-BUFx12f at its clock pin that shares its input with the nearest leaf buffer,
-so the memory is clocked through as many levels as the registers beside it.
-A memory clock pin loads 25 fF, hence the strong buffer. The tree is
+BUFx12f at its clock pin whose input is the input of the buffer that drives
+the nearest leaf buffer, one level above the leaf. The memory is then
+clocked at about the mean arrival of the registers (192.8 against 195.2 ps
+at the slow corner). Sharing the leaf buffer's own input clocked the
+memories 33 ps after the registers, and the 50 ps hold time of their inputs
+then took 2,567 hold buffers, against 1,416 one level up. A memory clock pin
+loads 25 fF, hence the strong buffer. The tree is
 estimated with the resistance and capacitance of M5, rooted in a BUFx12f,
 built from BUFx4 to BUFx12f, and its skew is bounded at 30 ps. The
 constraints are then read again with ``clock_tree_built`` set, so the port

@@ -89,9 +89,11 @@ foreach inst [$block getInsts] {
 }
 
 # Hang each memory on a buffer beside the nearest leaf of its port's tree
-# The buffer shares the leaf buffer's input, so the memory is clocked through
-# as many levels as the registers beside it. A memory clock pin loads 25 fF,
-# so the buffer is a strong one and stands at the pin.
+# The buffer shares the input of the leaf's driver, one level above the
+# leaf, so the memory is clocked at about the mean arrival of the registers.
+# Sharing the leaf's own input clocked it 33 ps late at the slow corner, and
+# the hold time of its inputs then took about 2,500 hold buffers. A memory
+# clock pin loads 25 fF, so the buffer is a strong one and stands at the pin.
 set dbu [$block getDbUnitsPerMicron]
 set pins_of {}
 foreach entry $macro_clocks {
@@ -112,17 +114,23 @@ dict for {name iterms} $pins_of {
     }
   }
   lassign $best leaf distance
+  set source_net [[$leaf findITerm A] getNet]
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set source_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_clkbuf]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s, its input shared with %s %.1f um away" $name [$buffer getName] \
+  puts [format "cts: %s clocked by %s, one level above %s %.1f um away" $name [$buffer getName] \
     [$leaf getName] [expr {$distance / double($dbu)}]]
 }
 global_connect
