@@ -17,6 +17,7 @@ r03    clean build, sign-off pass           GDS         +33.6      0        +5.6
 r04    frozen outline, make signoff         GDS         +33.6      0        +5.6        0         0      182.8 x 122.0     44,696
 r05    stage table of every unit            route       +25.7      0        +10.1       0         0      182.8 x 122.0     44,730
 r06    scan chains by clock branch          route       +27.3      0        +10.1       0         0      182.8 x 122.0     41,808
+r07    updated limits, make signoff         GDS         +33.5      0        +9.9        0         0      182.8 x 122.0     42,536
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -27,6 +28,7 @@ Records:
 * ``r04_frozen_signoff.rst``
 * ``r05_stage_table.rst``
 * ``r06_hold_buffers.rst``
+* ``r07_signoff.rst``
 
 ``signoff.csv`` holds the main figures of r03, which later sign-off runs are
 held to.
