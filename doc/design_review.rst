@@ -23,7 +23,7 @@ R3     high      Block size changed between frames, so the       A geometry chan
                  mixed places.                                   statistics, and the next solve skips the
                                                                  blend.
 R4     high      Stages cut by operation left 340 to 460 ps of   Stages cut by synthesized delay; latency set    trial synthesis stage table
-                 slack, outside the 0 to 222 ps window.          once at trial synthesis (8 cycles).            (``doc/plan.rst``, Pipeline stages);
+                 slack, outside the 0 to 222 ps window.          once at trial synthesis (8 cycles).             (``doc/plan.rst``, Pipeline stages);
                                                                                                                  per-stage slack table of the routed
                                                                                                                  database
 R5     high      Variance from the 12-bit sum against squared    Variance about the mean of the same 10-bit      model tests (flat 0, 2050, 4095; noisy);

@@ -418,7 +418,10 @@ checks pass on this layout, with 33.6 ps of setup slack and 5.6 ps of hold
 slack. The register tree of ``clk`` has a
 latency of 235 to 247 ps at the slow corner and 12.8 ps of skew. Hold repair
 adds about 5,100 buffers, most of them on the scan paths of the shift mode.
-The routed design has 44,696 cells, of which 9.6% are SLVT.
+The routed design has 44,696 cells, of which 9.6% are SLVT. With the chains
+ordered by clock branch and the memories clocked at the register mean, run
+r08 needs 1,885 hold buffers and has 41,376 cells, of which 12.8% are SLVT,
+with 45.3 ps of setup slack and 9.8 ps of hold slack at sign-off.
 
 The worst setup paths of the routed design run through the weight and
 product stages of ``u_pixel``, from its input registers into the luma of

@@ -7,7 +7,7 @@ instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
 (``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
 and compares it with the others. The figures in this guide come from the
-routed database of run r04, whose layout is that of r03.
+routed database of run r08 (commit ``bde6086``).
 
 Hand-off files
 --------------
@@ -79,9 +79,9 @@ x = 17.56 + 21.6k um, and VSS has 9 at x = 6.76 + 21.6k um, from y 2.151 um
 to 124.46 um (124.209 um for VSS). Connect them from horizontal straps of
 the chip grid on the Pad layer, with V9 vias at every crossing.
 
-Sign-off of run r03, whose layout r04 repeated with the same figures, found
-a static drop of 1.31% on VDD (9.15 mV at ``u_mean``) and 1.22% on VSS
-(8.57 mV at ``u_sums``) at 0.7 V, with the workload's 46.1 mW and every M9
+Sign-off of run r08 found
+a static drop of 1.31% on VDD (9.14 mV at ``u_mean``) and 1.22% on VSS
+(8.57 mV at ``u_sums``) at 0.7 V, with the workload's 45.9 mW and every M9
 strap held at the supply along its whole length. The drops of the chip
 grid and of the macro add up within the specification's limit of 3% per
 rail. The chip's grid may therefore drop at most 1.69% on VDD and 1.78% on
@@ -111,27 +111,27 @@ insertion delay, so a tree built against them does so. ``make
 clock-latency`` measures the arrival at every register and memory clock
 pin from an ideal edge at the macro pin. Each arrival is the midpoint of
 its early and late value, which takes out the on-chip derate. On the routed
-database of run r04 it gives:
+database of run r08 it gives:
 
 ======  =========  ==========  =====  ========  =========  ========  ===========
 Corner  Clock      Sinks       Count  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  =========  ==========  =====  ========  =========  ========  ===========
-SS      clk        registers   8,500     177.3      187.3     214.6         37.2
-SS      clk        memories        6     201.2      217.2     234.9         33.7
-SS      cfg_clk    registers     863     108.6      112.6     117.1          8.5
-TT      clk        registers   8,500     134.5      141.0     158.6         24.1
-TT      clk        memories        6     151.1      161.5     173.4         22.3
-TT      cfg_clk    registers     863      82.7       85.6      88.8          6.1
-FF      clk        registers   8,500     108.7      114.6     126.2         17.5
-FF      clk        memories        6     122.5      129.6     138.2         15.7
-FF      cfg_clk    registers     863      67.8       70.6      73.1          5.3
+SS      clk        registers   8,528     185.6      195.2     215.8         30.1
+SS      clk        memories        6     183.6      192.8     201.5         17.8
+SS      cfg_clk    registers     863     118.1      121.8     127.7          9.7
+TT      clk        registers   8,528     138.8      146.6     160.7         21.9
+TT      clk        memories        6     138.3      145.2     151.2         13.0
+TT      cfg_clk    registers     863      88.8       91.9      96.4          7.6
+FF      clk        registers   8,528     112.0      119.3     129.1         17.1
+FF      clk        memories        6     112.6      118.4     123.5         10.9
+FF      cfg_clk    registers     863      71.1       75.2      78.8          7.6
 ======  =========  ==========  =====  ========  =========  ========  ===========
 
-The memories receive the edge about 30 ps after the mean register. A
-driver in front of the pin adds its own delay. Sign-off of run r03, which
-drives each input through a BUFx4 as the constraints do, found a mean
-register arrival of 210.8 ps for ``clk`` and 135.3 ps for ``cfg_clk`` at
-the slow corner.
+The memories receive the edge at about the mean register arrival. A driver
+in front of the pin adds its own delay. Sign-off of run r08, which drives
+each input through a BUFx4 as the constraints do, found a mean register
+arrival of 216.1 ps for ``clk`` and 142.0 ps for ``cfg_clk`` at the slow
+corner.
 
 Timing views
 ------------
@@ -149,10 +149,10 @@ latest and earliest arrival of its data, all counted from the clock edge at
 the macro's clock pin. These figures do not depend on the port budgets. The
 view must match within 2 ps at each of the 306 figures. It is written from
 the same timing graph, so it differs only by table interpolation and
-rounding, 0.5 ps at most on run r04. The faults that matter are larger:
-timed without the derate, the view was 17 ps off at ``reg_rdata[9]``, and a
-view that held the clock uncertainty would be off by 8 ps at every hold
-figure.
+rounding, 0.7 ps at most on run r08. The faults that matter are larger.
+Timed without the derate on run r04, the view was 17 ps off at
+``reg_rdata[9]``, and a view that held the clock uncertainty would be off by
+8 ps at every hold figure.
 
 The views hold the functional mode only. Time scan shift at the chip with
 ``ltm.v``, the SPEF and ``ltm_shift.sdc``.
@@ -160,9 +160,9 @@ The views hold the functional mode only. Time scan shift at the chip with
 The views also leave out the block's maximum-delay exceptions on ``rst_n``
 and ``cfg_rst_n``, which bound each reset by one period of the clock that
 it reaches and ignore clock latency. Their arcs on those pins are far
-tighter than the block itself: at the slow corner the view wants ``rst_n``
-17.6 ps before the clock edge, where the routed database accepts it up to
-861.6 ps after. Time the reset nets into the macro as ``ltm_func.sdc``
+tighter than the block itself. On run r04, at the slow corner, the view
+wanted ``rst_n`` 17.6 ps before the clock edge, where the routed database
+accepted it up to 861.6 ps after. Time the reset nets into the macro as ``ltm_func.sdc``
 does, with a maximum delay of one clock period that ignores clock latency,
 and not against the view's reset arcs. The check compares neither the reset
 pins nor the scan ports, which the functional mode holds or cuts.
@@ -240,7 +240,7 @@ estimates:
 
 * the slack of the paths into and out of the memories inside the macro, at
   SS and FF,
-* the power of 46.1 mW, of which the memories take 39.0 mW (their typical
+* the power of 45.9 mW, of which the memories take 39.0 mW (their typical
   Liberty power plus the specification's assumed 3 mW for each SRAM and
   1 mW for each register file),
 * the static drop, which follows that power.

@@ -18,6 +18,7 @@ r04    frozen outline, make signoff         GDS         +33.6      0        +5.6
 r05    stage table of every unit            route       +25.7      0        +10.1       0         0      182.8 x 122.0     44,730
 r06    scan chains by clock branch          route       +27.3      0        +10.1       0         0      182.8 x 122.0     41,808
 r07    updated limits, make signoff         GDS         +33.5      0        +9.9        0         0      182.8 x 122.0     42,536
+r08    memories at the register mean        GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -29,6 +30,7 @@ Records:
 * ``r05_stage_table.rst``
 * ``r06_hold_buffers.rst``
 * ``r07_signoff.rst``
+* ``r08_signoff.rst``
 
-``signoff.csv`` holds the main figures of r03, which later sign-off runs are
+``signoff.csv`` holds the main figures of r08, which later sign-off runs are
 held to.
