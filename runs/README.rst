@@ -19,6 +19,7 @@ r05    stage table of every unit            route       +25.7      0        +10.
 r06    scan chains by clock branch          route       +27.3      0        +10.1       0         0      182.8 x 122.0     41,808
 r07    updated limits, make signoff         GDS         +33.5      0        +9.9        0         0      182.8 x 122.0     42,536
 r08    memories at the register mean        GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
+r09    release 1.0, make signoff --release  GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -31,6 +32,7 @@ Records:
 * ``r06_hold_buffers.rst``
 * ``r07_signoff.rst``
 * ``r08_signoff.rst``
+* ``r09_release.rst``
 
 ``signoff.csv`` holds the main figures of r08, which later sign-off runs are
 held to.
