@@ -589,8 +589,9 @@ The outline is frozen with it: a core of 182.844 x 122.040 um (aspect
 of 2.16 um on every side. The floorplan stage sized it for 53% starting
 utilization from the synthesis of run r03 (37,105 cells with 5,680 um2 of
 standard cells, and 6,133 um2 of macros; 52.9% at the floorplan).
-``flow/settings.tcl`` holds the two core sizes, and the sign-off
-configuration holds the core and die sizes as goals.
+``flow/settings.tcl`` holds the two core sizes. The specification's limits
+hold the die area of 23,650 um2 and a ceiling of 74,000 cells, and the
+sign-off configuration adds the core and die sizes as goals.
 
 The block is signed off at one level, ``ltm``, by the sign-off command's
 configuration ``signoff/ltm.toml``, which includes the specification's
