@@ -39,6 +39,14 @@ cycle of read latency and no write mask in use, so words are assembled in
 staging registers and written whole. Read data is valid only in the cycle
 after a read.
 
+Each memory is clocked only in the cycles that access it. Its wrapper holds
+a clock gate for each clock pin: an SRAM's gate opens with ``ce``, a register
+file's read gate with ``ren`` and its write gate with ``wen``. The gates'
+test enable is ``scan_en``, as for every other gate, so in scan shift the
+memories are clocked on every edge, exactly as before they were gated. While
+a memory's clock is stopped its read port holds the word of its last clocked
+edge, which the design never uses.
+
 Sizes
 -----
 
@@ -339,8 +347,10 @@ Resets
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``cfg_rst_n`` for ``cfg_clk``. Each is asserted asynchronously at the pin
 and released through a two-flop reset synchronizer. All other flip-flops
-reset synchronously. Every clock gate's enable includes its domain's reset,
-so synchronous resets reach gated registers.
+reset synchronously. The enable of every clock gate in front of registers
+that reset includes its domain's reset, so synchronous resets reach gated
+registers. The memories hold no reset state, and their gates stay shut in
+reset.
 
 A core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 
@@ -386,7 +396,8 @@ Shift      both      10 ns     mode ``shift``, driven by the tester
 =========  ========  ========  ==================================================
 
 The modes are ``func`` and ``shift``. Clock gates (``ltm_clock_gate``, test
-enable on ``scan_en``) gate every register group that has an enable. Full
+enable on ``scan_en``) gate every register group that has an enable, and
+every memory clock pin. Full
 scan uses nine chains: eight balanced chains in the ``clk`` domain and one in
 the ``cfg_clk`` domain, with no chain crossing domains. No chain ends on a
 synchronizer's first stage.

@@ -286,13 +286,14 @@ module ltm #(
   );
 
   ltm_rf_64x64 u_sums (
-    .clk   (clk),
-    .ren   (sums_ren),
-    .raddr (sums_raddr),
-    .rdata (sums_rdata),
-    .wen   (sums_wen),
-    .waddr (sums_waddr),
-    .wdata (sums_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (sums_ren),
+    .raddr   (sums_raddr),
+    .rdata   (sums_rdata),
+    .wen     (sums_wen),
+    .waddr   (sums_waddr),
+    .wdata   (sums_wdata)
   );
 
   // ------------------------------------------------------------------
@@ -349,21 +350,23 @@ module ltm #(
   assign mv_addr  = solver_active ? solver_mv_addr : stats_mv_addr;
 
   ltm_sram_256x128 u_mean (
-    .clk   (clk),
-    .ce    (mv_ce),
-    .we    (mv_write),
-    .addr  (mv_addr),
-    .wdata (mean_wdata),
-    .rdata (mean_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mv_ce),
+    .we      (mv_write),
+    .addr    (mv_addr),
+    .wdata   (mean_wdata),
+    .rdata   (mean_rdata)
   );
 
   ltm_sram_256x128 u_var (
-    .clk   (clk),
-    .ce    (mv_ce),
-    .we    (mv_write),
-    .addr  (mv_addr),
-    .wdata (var_wdata),
-    .rdata (var_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mv_ce),
+    .we      (mv_write),
+    .addr    (mv_addr),
+    .wdata   (var_wdata),
+    .rdata   (var_rdata)
   );
 
   // ------------------------------------------------------------------
@@ -400,21 +403,23 @@ module ltm #(
   assign back_rdata  = front_sel ? grid0_rdata : grid1_rdata;
 
   ltm_sram_256x128 u_grid0 (
-    .clk   (clk),
-    .ce    (grid0_ce),
-    .we    (grid0_we),
-    .addr  (grid0_addr),
-    .wdata (back_wdata),
-    .rdata (grid0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (grid0_ce),
+    .we      (grid0_we),
+    .addr    (grid0_addr),
+    .wdata   (back_wdata),
+    .rdata   (grid0_rdata)
   );
 
   ltm_sram_256x128 u_grid1 (
-    .clk   (clk),
-    .ce    (grid1_ce),
-    .we    (grid1_we),
-    .addr  (grid1_addr),
-    .wdata (back_wdata),
-    .rdata (grid1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (grid1_ce),
+    .we      (grid1_we),
+    .addr    (grid1_addr),
+    .wdata   (back_wdata),
+    .rdata   (grid1_rdata)
   );
 
   // ------------------------------------------------------------------
@@ -449,13 +454,14 @@ module ltm #(
   );
 
   ltm_rf_128x64 u_lbuf (
-    .clk   (clk),
-    .ren   (lbuf_ren),
-    .raddr (lbuf_raddr),
-    .rdata (lbuf_rdata),
-    .wen   (lbuf_wen),
-    .waddr (lbuf_waddr),
-    .wdata (lbuf_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (lbuf_ren),
+    .raddr   (lbuf_raddr),
+    .rdata   (lbuf_rdata),
+    .wen     (lbuf_wen),
+    .waddr   (lbuf_waddr),
+    .wdata   (lbuf_wdata)
   );
 
   // ------------------------------------------------------------------
