@@ -422,7 +422,12 @@ End            1
 =============  ==============================================================
 
 The drain also waits for a vertical pass that a short last line (see
-*Frames*) has left running, and then lasts until that pass has ended.
+*Frames*) has left running, and then lasts until that pass has ended. The
+pass for line ``k + 1`` starts in the cycle after the first pixel of line
+``k`` is in the input registers, and the drain ends in the first cycle after
+the pass. When that first pixel comes ``n`` cycles before the frame's last
+pixel, the drain therefore takes ``cols + 15 - n`` cycles wherever that is
+more than the table gives.
 SEQ_CYCLES reports the length of the last end-of-frame sequence, counted from
 its first cycle through its end. Without a solve the sequence skips the solve
 and swap rows, and without a valid grid the line-0 row. With
@@ -567,10 +572,15 @@ are listed in ``design.json`` and cover the review findings as
 ``doc/design_review.rst`` says. Together they reach 99.8% of the RTL's lines
 and 98.6% of its branches (run r03).
 
-The model takes the drain of the end-of-frame sequence as 15 or 17 cycles,
-so its SEQ_CYCLES would be short after a short last line has left a vertical
-pass running. The twelve runs pass, so none of them checks SEQ_CYCLES after
-such a sequence, and that case is not verified.
+The ``errors`` run checks SEQ_CYCLES after two frames of two lines that end
+while the vertical pass of their short last line runs. After lines of 16
+pixels the drain waits 36 cycles for the pass, and SEQ_CYCLES reads 110.
+After lines of 30 pixels the pass has ended by drain cycle 10, and the drain
+lasts the 15 cycles of the table, so SEQ_CYCLES reads 89. Release 1.0 read
+84 there, because it ended the drain as soon as the statistics were drained
+and no pass ran, and a last line that stops inside a block is drained after 8
+cycles. The drain now lasts at least its table length, and all twelve runs
+pass.
 
 Three mutants of the sign-off command's draw survive, and no test can catch
 them, because each changes only when a clock gate opens:
@@ -589,11 +599,27 @@ Freeze and sign-off
 -------------------
 
 The RTL is frozen at commit ``5dbb15a``. From then on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. One
-change has followed: the stage table of every unit showed the solver's
-result stage 235.2 ps short of filling the period, so the last carry-save
-level of the multiply-accumulate was moved into it (run r05). Its latency,
-the solver's sequence and the pixel latency did not change.
+reason from a report, a review or a failing test, named in its commit.
+Three changes have followed:
+
+======================================  ==============================================
+Reason                                  Change
+======================================  ==============================================
+The stage table of every unit showed    The last carry-save level of the
+the solver's result stage 235.2 ps      multiply-accumulate moved into the result
+short of filling the period (run r05)   stage
+Sign-off's power table of release 1.0   Each memory wrapper gates its memory's clock
+gave 25.0 of the 31.9 mW of the cells   pins by their accesses (release 1.1)
+and memories to the six memories'
+clock pins, clocked in every cycle
+(run r09)
+The ``errors`` run read SEQ_CYCLES 84   The drain lasts at least its table length
+for the table's 89 after a last line    (release 1.1)
+that stopped inside a block
+======================================  ==============================================
+
+None of them changed the pixel latency, the throughput or the solver's
+sequence and cycle counts.
 
 The outline is frozen with it: a core of 182.844 x 122.040 um (aspect
 1.498, long side north) inside a die of 187.164 x 126.360 um, with a margin

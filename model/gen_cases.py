@@ -882,7 +882,8 @@ def case_overshoot(grid_cols):
 
 def case_errors(grid_cols):
     case = Case("errors", "LINE_LENGTH, SHORT_LINE and GEOMETRY with irq; a disabled core "
-                          "passes pixels at unity; register fields and saturation", 1111)
+                          "passes pixels at unity; SEQ_CYCLES after short last lines; register "
+                          "fields and saturation", 1111)
     rng = case.rng
     width = 8 * grid_cols
     settings = small_settings(width=width, height=8, passes=2)
@@ -948,6 +949,32 @@ def case_errors(grid_cols):
     settle_update(case)
     check_state(case)
     case.frame(random_image(width, 8, rng), 8, 500)
+
+    # Solve a grid for frames of two lines
+    case.write(ADDR_IMAGE, width | 2 << 16)
+    case.update()
+    settle_update(case)
+    check_state(case)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.frame(random_image(width, 2, rng), 8, vblank)
+    case.read(ADDR_SEQ_CYCLES)
+    case.cfg_idle(60)
+
+    # End frames while the pass of their short last line runs
+    # Line 0 starts the pass of line 1, which takes 70 cycles. Lines of 30
+    # pixels 32 cycles apart end the frame 61 cycles after that start, so the
+    # pass ends within the drain of 15 cycles. Lines of 16 pixels 20 cycles
+    # apart end it after 35, so the drain waits 36 cycles for the pass.
+    case.frame(random_image(30, 2, rng), 2, vblank)
+    check_state(case)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.cfg_idle(60)
+    case.frame(random_image(16, 2, rng), 4, vblank)
+    check_state(case)
+    case.irq()
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.cfg_idle(2)
+    case.irq()
 
     # Field masks and saturation
     case.write(ADDR_SMOOTH, 0xFFFFFFFF)

@@ -356,11 +356,10 @@ def solver_cycles(rows, cols, passes):
 
 # Exact length of an end-of-frame sequence, as SEQ_CYCLES reports it
 # The sequencer spends one cycle seeing the solver's done and one closing
-# cycle in every sequence. The drain is taken as 15 or 17 cycles, so a drain
-# that waits for a vertical pass left running by a short last line is not
-# modelled.
+# cycle in every sequence.
 SEQUENCE_DRAIN = 15
 SEQUENCE_DRAIN_NARROW = 17
+SEQUENCE_PASS_END = 15
 SEQUENCE_COPY = 2
 SEQUENCE_DERIVE = 352
 SEQUENCE_DONE_SEEN = 1
@@ -369,9 +368,22 @@ SEQUENCE_LINE0 = 15
 SEQUENCE_CLOSE = 1
 
 
-def sequence_length(frame_geometry, copied, solve, passes, line0_geometry):
+def drain_length(frame_geometry, pass_lead=None):
     narrow = frame_geometry.last_w == 1 and frame_geometry.cols > 1
-    cycles = (SEQUENCE_DRAIN_NARROW if narrow else SEQUENCE_DRAIN) + SEQUENCE_COPY
+    cycles = SEQUENCE_DRAIN_NARROW if narrow else SEQUENCE_DRAIN
+
+    # Wait out a pass still running at the end of the frame
+    # pass_lead counts the cycles from the first pixel that started the
+    # frame's last pass to the frame's last pixel. The pass runs from the
+    # cycle after that first pixel for cols + 14 cycles, and the drain ends
+    # in the first cycle after it.
+    if pass_lead is not None:
+        cycles = max(cycles, frame_geometry.cols + SEQUENCE_PASS_END - pass_lead)
+    return cycles
+
+
+def sequence_length(frame_geometry, copied, solve, passes, line0_geometry, pass_lead=None):
+    cycles = drain_length(frame_geometry, pass_lead) + SEQUENCE_COPY
     if copied:
         cycles += SEQUENCE_DERIVE
     if solve:
@@ -903,14 +915,16 @@ class Simulator:
         self.schedule(time + cycles * CLK_PS, "core", self.end_sequence, self.sequence_id)
         self.note(time, "short sequence")
 
-    def start_frame_sequence(self, time, statistics):
+    def start_frame_sequence(self, time, statistics, pass_lead=None):
         self.sequence_id += 1
         self.sequence = {"kind": "frame", "id": self.sequence_id, "start": time, "statistics": statistics,
-                         "geometry": self.geometry}
+                         "geometry": self.geometry, "pass_lead": pass_lead}
         self.status_changed(time)
         drain = DRAIN_CYCLES[1] if self.corner.core_slow else DRAIN_CYCLES[0]
         self.schedule(time + drain * CLK_PS, "core", self.copy_point, self.sequence_id)
         self.note(time, "end of frame")
+        if pass_lead is not None and self.geometry.cols + SEQUENCE_PASS_END - pass_lead > 1:
+            self.note(time, f"pass still running, started {pass_lead} cycles before the end")
 
     def copy_point(self, time, sequence_id):
         if self.sequence is None or self.sequence["id"] != sequence_id:
@@ -938,7 +952,7 @@ class Simulator:
         sequence["solve"] = solve
         line0_geometry = geometry if solve or self.grid_valid else None
         sequence["cycles"] = sequence_length(sequence["geometry"], copied, solve, self.applied.passes,
-                                             line0_geometry)
+                                             line0_geometry, sequence["pass_lead"])
         self.schedule(end, "core", self.end_sequence, sequence_id)
 
     def end_sequence(self, time, sequence_id):
@@ -1001,8 +1015,8 @@ class Simulator:
         height = self.applied.height
         self.frame = {"kind": kind, "y": 0, "x": 0, "height": height, "ended": False,
                       "applies": kind == "stats" and self.grid_valid, "short_line": False,
-                      "length_error": False, "lines": [], "line_start": None, "context": None,
-                      "geometry": self.geometry}
+                      "length_error": False, "lines": [], "line_start": None, "pass_start": None,
+                      "context": None, "geometry": self.geometry}
         if self.frame["applies"]:
             self.contexts.append(FrameContext(self.front, self.geometry, self.applied.margin))
             self.frame["context"] = len(self.contexts) - 1
@@ -1023,6 +1037,10 @@ class Simulator:
                     frame["short_line"] = True
                     self.report(time, SHORT_LINE)
                     self.note(time, f"short line at line {y}")
+
+            # Start the pass of the next line
+            if not frame["short_line"] and y < frame["height"] - 1:
+                frame["pass_start"] = time
         frame["line_start"] = time
 
     def run_end(self, time, run):
@@ -1040,7 +1058,10 @@ class Simulator:
             frame["ended"] = True
             if frame["kind"] == "stats":
                 statistics = None if frame["length_error"] else self.collect_statistics(frame)
-                self.start_frame_sequence(time, statistics)
+                pass_lead = None
+                if frame["pass_start"] is not None:
+                    pass_lead = (time - frame["pass_start"]) // CLK_PS
+                self.start_frame_sequence(time, statistics, pass_lead)
 
     def collect_statistics(self, frame):
         geometry = frame["geometry"]

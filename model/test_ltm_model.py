@@ -233,6 +233,33 @@ def test_sequence_length_by_steps():
     assert model.sequence_length(narrow, False, False, 4, None) == 17 + 2 + 1
 
 
+def test_drain_waits_for_a_running_pass():
+    geometry = model.derive_geometry(448, 2, 8, 8)
+    assert model.drain_length(geometry) == 15
+    leads = (1, 35, 54, 55, 56, 61, 900)
+    assert [model.drain_length(geometry, lead) for lead in leads] == [70, 36, 17, 16, 15, 15, 15]
+    assert model.sequence_length(geometry, False, False, 2, geometry, 35) == 36 + 2 + 71 + 1
+    narrow = model.derive_geometry(65, 2, 8, 8)
+    assert [model.drain_length(narrow, lead) for lead in (None, 7, 6, 5)] == [17, 17, 18, 19]
+
+
+def test_seq_cycles_after_a_short_last_line():
+    settings = model.Settings(enable=1, width=64, height=2, block_w=8, block_h=8)
+    commands = [("reset",), ("cfg_idle", 60)]
+    commands += [("wr", address, data) for address, data in model.settings_writes(settings)]
+    commands += [("wr", model.ADDR_CTRL, 3), ("cfg_idle", 300), ("frame", 64, 2, 120, 3000, 0),
+                 ("frame", 2, 2, 2, 3000, 0), ("rd", model.ADDR_SEQ_CYCLES, None, 0),
+                 ("rd", model.ADDR_EVENTS, None, 0), ("end",)]
+    pixels = np.full((64 * 2 + 2 * 2, 3), 1000, dtype=np.int64)
+    result = model.simulate(commands, pixels)
+
+    # The pass of line 1 starts with line 0 and runs 22 cycles, 5 of them
+    # before the frame ends, so the drain takes 18 cycles
+    assert result.reads[len(commands) - 3] == (18 + 2 + 8 + 15 + 1, 0xFFFFFFFF)
+    assert result.reads[len(commands) - 2][0] & (model.SHORT_LINE | model.LINE_LENGTH) == \
+        model.SHORT_LINE | model.LINE_LENGTH
+
+
 def test_seq_cycles_is_read_after_a_frame():
     geometry = model.derive_geometry(16, 8, 8, 8)
     settings = model.Settings(enable=1, width=16, height=8, block_w=8, block_h=8)

@@ -321,6 +321,17 @@ module ltm_frame #(
     end
   end
 
+  // Hold the drain for its full length
+  // A last line that stops short of the width ends no block, so the
+  // statistics drain early. The drain still lasts 15 cycles, or 17 behind a
+  // last block column one pixel wide, so that SEQ_CYCLES follows the geometry.
+  logic [16:0] sequence_count;
+  logic        drain_long;
+  logic        drain_full;
+
+  assign drain_long = geom_cols >= 6'd2 && geom_last_w == 8'd1;
+  assign drain_full = sequence_count >= (drain_long ? 17'd17 : 17'd15);
+
   // Step the sequence
   // The drain also waits for a vertical pass that a short last line left
   // running, because the solver takes the front grid from it.
@@ -337,7 +348,7 @@ module ltm_frame #(
         end
       end
       SEQ_DRAIN: begin
-        if (st_idle & !pass_running) begin
+        if (st_idle & !pass_running & drain_full) begin
           state_next = SEQ_COPY_OPEN;
         end
       end
@@ -638,7 +649,6 @@ module ltm_frame #(
 
   // Measure the end-of-frame sequence
   logic        count_clk;
-  logic [16:0] sequence_count;
 
   ltm_clock_gate u_count_gate (
     .clk         (clk),
