@@ -109,3 +109,7 @@ stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call stage_table,$(1))
 hold_buffers = env DESIGN_DB=$(1) HOLD_REPORT=$(2) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
 	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/hold_buffers.tcl
+
+# Instance classes for the power groups: database, class file
+power_groups = env DESIGN_DB=$(1) CLASS_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
+	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/power_groups.tcl
