@@ -265,6 +265,35 @@ hold-buffers: $(HOLD_DB) | $(REPORTS) $(LOGS)
 	echo "hold-buffers: full report in $(REPORTS)/hold_buffers.rpt"; \
 	exit $$status
 
+# Power by group from the sign-off power table
+# The table and the activity are read from the sign-off output of the same
+# database. The limits give the power assumed for each memory.
+POWER_DB ?= $(BUILD)/final.odb
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
+
+power: $(POWER_DB) | $(REPORTS) $(LOGS)
+	@echo "power: classing the cells of $<, log in $(LOGS)/power.log"
+	@rm -f $(REPORTS)/power.rpt $(REPORTS)/power_classes.tsv
+	@status=0; \
+	$(call power_groups,$<,$(REPORTS)/power_classes.tsv) > $(LOGS)/power.log 2>&1 || status=$$?; \
+	if (( status == 0 )); then \
+		echo "power: summing $(POWER_SIGNOFF)/power/instances.tsv by group"; \
+		python3 scripts/power_groups.py --classes $(REPORTS)/power_classes.tsv --database $< \
+			--table $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+			--summary $(POWER_SIGNOFF)/report.json --limits $(POWER_LIMITS) \
+			--report $(REPORTS)/power.rpt >> $(LOGS)/power.log 2>&1 || status=$$?; \
+	fi; \
+	if [[ ! -s $(REPORTS)/power.rpt ]]; then \
+		tail -n 20 $(LOGS)/power.log; \
+		echo "power: no report, exit code $$status"; \
+		exit 1; \
+	fi; \
+	sed -n '/^group /,/^$$/p' $(REPORTS)/power.rpt; \
+	grep -E '^(FAIL|power groups:)' $(REPORTS)/power.rpt; \
+	echo "power: full report in $(REPORTS)/power.rpt"; \
+	exit $$status
+
 # Simulation checks
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_TOOLS = CELL_MODELS="$(CELL_MODELS)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
@@ -278,4 +307,4 @@ reset-x: $(CHECK_NETLIST)
 netlist-latency: $(CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/netlist_latency.py --netlist $<
 
-.PHONY: handoff stage-slack hold-buffers scan-shift reset-x netlist-latency own-checks check-vt-final
+.PHONY: handoff stage-slack hold-buffers power scan-shift reset-x netlist-latency own-checks check-vt-final
