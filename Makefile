@@ -28,7 +28,7 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.py
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds cases test sim bench early equivalence check-floorplan \
+.PHONY: all synth floorplan place cts route gds cases test sim gate-checks bench early equivalence check-floorplan \
 	check-vt stage-slack-early picture ci signoff clean FORCE
 
 all: place equivalence early check-floorplan check-vt picture
@@ -125,6 +125,10 @@ test:
 
 sim:
 	scripts/run_bench.sh
+
+# The clock gate checks, each seen to fail on a broken gate
+gate-checks:
+	tests/gate_checks_mutants.sh
 
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=

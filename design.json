@@ -50,7 +50,8 @@
   "bench": {
     "top": "ltm_tb",
     "files": [
-      "tb/ltm_tb.sv"
+      "tb/ltm_tb.sv",
+      "tb/ltm_gate_checks.sv"
     ],
     "inc": [],
     "data": [

@@ -350,7 +350,7 @@ and released through a two-flop reset synchronizer. All other flip-flops
 reset synchronously. The enable of every clock gate in front of registers
 that reset includes its domain's reset, so synchronous resets reach gated
 registers. The memories hold no reset state, and their gates stay shut in
-reset.
+reset, as does the status snapshot's gate (see *Clock gates*).
 
 A core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 
@@ -401,6 +401,61 @@ every memory clock pin. Full
 scan uses nine chains: eight balanced chains in the ``clk`` domain and one in
 the ``cfg_clk`` domain, with no chain crossing domains. No chain ends on a
 synchronizer's first stage.
+
+Clock gates
+-----------
+
+Each ``ltm_clock_gate`` holds the kit's ICG cell (``u_icg``), which latches
+its enable while the clock is low and passes the next rising edge when the
+latched enable or ``scan_en`` is high. A gate opens at an edge when it passes
+that edge. In mode ``func`` the gates open as stated below, and every rule
+can be checked from the pins of the gates and memories and from the ports.
+In scan shift every gate is open.
+
+A memory is clocked only in the cycles that access it:
+
+==================================================  ================  =============================
+Memories and port                                   Gate              Their clock pin rises only if
+==================================================  ================  =============================
+``u_mean``, ``u_var``, ``u_grid0``, ``u_grid1``     ``u_clock_gate``  ``ce_in`` is high
+``u_sums``, ``u_lbuf``, read port                   ``u_read_gate``   ``ren_in`` is high
+``u_sums``, ``u_lbuf``, write port                  ``u_write_gate``  ``wen_in`` is high
+==================================================  ================  =============================
+
+While its clock is stopped, a memory's read port holds the word of its last
+clocked edge. Read data is still used only in the cycle after a read.
+
+The core reset holds from the first rising ``clk`` edge with ``rst_n`` low
+through the second edge after ``rst_n`` rises. At every one of these edges
+every gate of the ``clk`` domain opens, so that synchronous resets reach the
+gated registers, with two exceptions that have no reset term: the memory
+gates above, and ``u_cdc.u_snapshot_gate``, whose snapshot must not change
+while the configuration side may sample it. The gates of the ``cfg_clk``
+domain (in ``u_regs``, and ``u_cdc.u_status_gate``) open at every
+``cfg_clk`` edge from the third edge of a configuration reset until
+``cfg_rst_n`` rises, because the settings registers take that reset two
+cycles late.
+
+Outside the core reset, the pipelines fix the order of their gates. A gate
+in the first column of this table opens at an edge exactly when the gate of
+the same unit in the second column opened at the edge before, provided the
+core reset holds at neither edge:
+
+=========================================  ===========================
+Gate                                       Follows
+=========================================  ===========================
+``u_stats.u_multiplier.u_partial_gate``    ``u_operand_gate``
+``u_stats.u_multiplier.u_product_gate``    ``u_partial_gate``
+``u_solver.u_mac.u_partial_gate``          ``u_operand_gate``
+``u_solver.u_mac.u_result_gate``           ``u_partial_gate``
+=========================================  ===========================
+
+The solver's row buffers shift only in the steps of a smoothing pass, which
+also shift the south word. Outside the core reset, a word gate
+``u_solver.u_rows.g_word[k].u_gate`` therefore opens only at an edge at which
+``u_solver.u_south_gate`` opens, and for ``k > 0`` only where word 0 opens.
+Word 0 opens at every edge after one at which ``u_solver.u_partial_gate``
+(the smoothing sum) opened.
 
 Sequence timing
 ---------------
@@ -582,18 +637,39 @@ and no pass ran, and a last line that stops inside a block is drained after 8
 cycles. The drain now lasts at least its table length, and all twelve runs
 pass.
 
-Three mutants of the sign-off command's draw survive, and no test can catch
-them, because each changes only when a clock gate opens:
+A second bench file, ``tb/ltm_gate_checks.sv``, holds every run to *Clock
+gates*. It binds a probe to each ICG cell and each memory macro by module
+name, and one to ``ltm`` for the ports, so the same file runs on the RTL, on
+the flat netlist of the sign-off command's mutants, and on the netlists. A
+gate counts as open at an edge when its own output rises. The checks start
+at the first core reset and stop the run at the first rule broken, naming the
+gate or memory and the ``clk`` edge. They catch the three mutants of the
+sign-off command's draw that change only when a clock gate opens, which no
+port shows, and a memory gate held open:
 
 * ``ltm_stats_multiplier``, the operand-valid term of the partial-product
-  gate stuck at 1: the partial products reload every cycle from operands that
-  only change with a valid input, so they hold the same values.
+  gate stuck at 1: at the first edge after the core reset, the gate opens
+  without its operand gate at the edge before.
 * ``ltm_solver``, the reset term of the staging-word gate stuck at 0: the
-  staging word is no longer cleared by a reset, but all 128 bits are shifted
-  in before any grid word is written.
+  gate stays closed at the first edge of the core reset.
 * ``ltm_solver_rows``, the reset term of word 0's row-buffer gate stuck at 1:
-  the row buffer shifts outside smoothing passes too, but every pass loads a
-  whole row before it reads one.
+  at the first edge after the core reset, word 0 opens without the south
+  word.
+* any of the eight memory gates held open: during the core reset, the
+  memory's clock pin rises with its access pin low.
+
+Each of these fails all twelve runs. ``tests/gate_checks_mutants.sh``
+repeats the evidence: it applies each change (``tests/cases/gate_*.sed``) to
+a copy of the RTL and requires one short run to fail with the message of the
+expected gate or memory. Four more changes close a gate that must open (the
+solver multiplier's result gate, row-buffer word 0, every row-buffer word,
+and the MARGIN register's gate in a configuration reset), so that every rule
+is seen to fail once, and the unchanged RTL must pass the same run. In the
+sign-off command's gate-level simulation the ICG cells are flattened into
+latches, so only the memory rule applies there, and the file says so at the
+start of each run. The project's latency check replays the bench on the
+routed netlist with this file too, and there the resized ICG cells keep
+their instance names, so every rule applies.
 
 Freeze and sign-off
 -------------------

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# Clock gate checks against broken gates
+set -euo pipefail
+
+if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
+  echo "usage: tests/gate_checks_mutants.sh [CASE ...]"
+  echo "Applies each tests/cases/gate_*.sed to a copy of rtl/ and requires one bench run to fail"
+  echo "with the message of the broken gate. WORK sets the scratch folder (default build/gate_checks)."
+  exit 0
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+work=${WORK:-build/gate_checks}
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+# case, files it changes, run, text of the expected failure
+cases=(
+  "control||errors|"
+  "gate_multiplier_partial_open|rtl/ltm_stats_multiplier.sv|errors|clock gate u_stats.u_multiplier.u_partial_gate"
+  "gate_staging_reset_closed|rtl/ltm_solver.sv|errors|clock gate u_solver.u_staging_gate"
+  "gate_row_word0_open|rtl/ltm_solver_rows.sv|errors|clock gate u_solver.u_rows.g_word[0].u_gate"
+  "gate_mean_open|rtl/ltm_sram_256x128.sv rtl/ltm.sv|errors|memory u_mean.u_ram: clk"
+  "gate_var_open|rtl/ltm_sram_256x128.sv rtl/ltm.sv|errors|memory u_var.u_ram: clk"
+  "gate_grid0_open|rtl/ltm_sram_256x128.sv rtl/ltm.sv|errors|memory u_grid0.u_ram: clk"
+  "gate_grid1_open|rtl/ltm_sram_256x128.sv rtl/ltm.sv|errors|memory u_grid1.u_ram: clk"
+  "gate_sums_read_open|rtl/ltm_rf_64x64.sv|errors|memory u_sums.u_rf: rclk"
+  "gate_sums_write_open|rtl/ltm_rf_64x64.sv|errors|memory u_sums.u_rf: wclk"
+  "gate_lbuf_read_open|rtl/ltm_rf_128x64.sv|errors|memory u_lbuf.u_rf: rclk"
+  "gate_lbuf_write_open|rtl/ltm_rf_128x64.sv|errors|memory u_lbuf.u_rf: wclk"
+  "gate_mac_result_closed|rtl/ltm_solver_mac.sv|errors|clock gate u_solver.u_mac.u_result_gate closed"
+  "gate_row_word0_closed|rtl/ltm_solver_rows.sv|errors|clock gate u_solver.u_rows.g_word[1].u_gate opened"
+  "gate_row_shift_closed|rtl/ltm_solver_rows.sv|errors|clock gate u_solver.u_rows.g_word[0].u_gate closed"
+  "gate_regs_margin_reset_closed|rtl/ltm_regs.sv|errors|clock gate u_regs.u_margin_gate closed at cfg_clk edge"
+)
+
+passed=0
+failed=0
+for entry in "${cases[@]}"; do
+  IFS='|' read -r name files run expected <<< "$entry"
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  echo "== $name"
+
+  # Copy the design and its bench
+  copy="$work/$name"
+  rm -rf "$copy"
+  mkdir -p "$copy/scripts" "$copy/tests"
+  cp -r design.json rtl tb "$copy/"
+  cp scripts/run_bench.sh "$copy/scripts/"
+  ln -s "$root/tests/cases" "$copy/tests/cases"
+
+  # Break the gate, and make sure that every substitution took
+  verdict=""
+  if [ "$name" != control ]; then
+    script="tests/cases/$name.sed"
+    wanted=$(grep -c '^s' "$script")
+    changed=0
+    for file in $files; do
+      sed -i -f "$script" "$copy/$file"
+      changed=$(( changed + $(diff "$file" "$copy/$file" | grep -c '^<' || true) ))
+    done
+    if [ "$changed" -ne "$wanted" ]; then
+      verdict="the script changed $changed lines of $files, expected $wanted"
+    fi
+  fi
+
+  # Replay one run
+  if [ -z "$verdict" ]; then
+    status=0
+    (cd "$copy" && BENCH_JOBS=1 scripts/run_bench.sh "$run") > "$copy/bench.txt" 2>&1 || status=$?
+    result=$(grep -E '^(PASS|FAIL) ' "$copy/bench.txt" || true)
+    echo "   ${result:-no run result, see $copy/bench.txt}"
+    if [ -z "$result" ]; then
+      verdict="the bench did not run"
+    elif [ "$name" = control ]; then
+      [ "$status" -eq 0 ] || verdict="the unchanged design failed"
+    elif [ "$status" -eq 0 ]; then
+      verdict="the broken gate passed"
+    elif ! grep -qF "BENCH FAIL $expected" <<< "$result"; then
+      verdict="the run failed, but not with '$expected'"
+    fi
+  fi
+
+  if [ -z "$verdict" ]; then
+    echo "   ok"
+    passed=$(( passed + 1 ))
+  else
+    echo "   MISS: $verdict"
+    failed=$(( failed + 1 ))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
