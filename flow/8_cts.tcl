@@ -13,29 +13,42 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 
-# Take the memories off the clock ports
-# The tree builder would give the SRAMs and register files a tree of their
-# own, clocked well ahead of the registers, and hold repair at their inputs
-# would pay for it. They are hung on the register tree once it is built.
-set macro_clocks {}
+# Take the memories' clock gates off the clock ports
+# Each memory clock pin is driven by a clock gate of its own. The tree
+# builder clocked ungated memories well ahead of the registers, and hold
+# repair at their inputs paid for it, so the gates are left out of the tree
+# and hung on it once it is built, at an arrival chosen below.
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isSpecial]} {
+    if {$net eq "NULL" || [$iterm isSpecial] || ![$iterm isInputSignal]} {
       continue
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in $clock_ports} {
-        lappend macro_clocks [list $iterm [$bterm getName]]
-        $iterm disconnect
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver getIoType] ne "OUTPUT" || ![string match ICG* [[$gate getMaster] getName]]} {
+        continue
       }
+      set clock_pin [$gate findITerm CLK]
+      set port {}
+      foreach bterm [[$clock_pin getNet] getBTerms] {
+        if {[$bterm getName] in $clock_ports} {
+          set port [$bterm getName]
+        }
+      }
+      if {$port eq ""} {
+        error "cts: [$gate getName] clocks [$inst getName] but not from a clock port"
+      }
+      lappend memory_gates [list $gate $iterm $port]
+      $clock_pin disconnect
     }
   }
 }
-puts "cts: [llength $macro_clocks] memory clock pins taken off the clock ports"
+puts "cts: [llength $memory_gates] memory clock gates taken off the clock ports"
 
 # Build the trees, estimating clock wires on M5
 # The tree nets get no non-default rule, since timing repair after the tree
@@ -88,25 +101,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each memory on a buffer beside the nearest leaf of its port's tree
-# The buffer shares the input of the leaf's driver, one level above the
-# leaf, so the memory is clocked at about the mean arrival of the registers.
-# Sharing the leaf's own input clocked it 33 ps late at the slow corner, and
-# the hold time of its inputs then took about 2,500 hold buffers. A memory
-# clock pin loads 25 fF, so the buffer is a strong one and stands at the pin.
-set dbu [$block getDbUnitsPerMicron]
-set pins_of {}
-foreach entry $macro_clocks {
-  lassign $entry iterm port
-  dict lappend pins_of [[$iterm getInst] getName] $iterm
-  dict set port_of [[$iterm getInst] getName] $port
+# Clock arrival at a pin at one corner, midway between early and late
+proc clock_arrival_ps {iterm port corner} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
+  set head "($port ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts: no $port arrival at $name at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
-dict for {name iterms} $pins_of {
-  set pin [[lindex $iterms 0] getBBox]
+
+# Hang each memory clock gate on the register tree, ahead of the registers
+# The memories' inputs need 50 ps of hold, and a memory clocked at the mean
+# arrival of the registers took 1,416 of release 1.0's 1,885 hold buffers.
+# Their setup has well over 100 ps to spare, so each gate taps the register
+# tree where the memory's edge comes memory_clock_advance before the
+# registers' mean at the slow corner. The taps are tried from the nearest
+# leaf's input upwards. A memory clock pin loads 25 fF, so the gate is a
+# strong one and stands at the pin.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $memory_gates {
+  lassign $entry gate pin_iterm port
+  set target [expr {[mean_clock_arrival $port slow] - $memory_clock_advance}]
+  set pin [$pin_iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best {}
-  foreach leaf [dict get $leaves [dict get $port_of $name]] {
+  foreach leaf [dict get $leaves $port] {
     lassign $leaf inst x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
@@ -114,25 +140,50 @@ dict for {name iterms} $pins_of {
     }
   }
   lassign $best leaf distance
-  set source_net [[$leaf findITerm A] getNet]
-  foreach iterm [$source_net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set source_net [[[$iterm getInst] findITerm A] getNet]
+  $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+
+  # Walk up the leaf's branch until the memory's edge is early enough
+  set net [[$leaf findITerm A] getNet]
+  set tried {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    lappend tried [list $net [clock_arrival_ps $pin_iterm $port slow]]
+    if {[lindex $tried end 1] <= $target} {
+      break
     }
+    [$gate findITerm CLK] disconnect
+    set above NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $above
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_clkbuf]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source_net
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
+  if {[llength $tried] == 0} {
+    error "cts: [$gate getName] finds no tap on the branch of [$leaf getName]"
   }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s, one level above %s %.1f um away" $name [$buffer getName] \
-    [$leaf getName] [expr {$distance / double($dbu)}]]
+
+  # Take the tap nearest the target
+  set chosen [lindex [lsort -real -index 1 [lmap entry $tried {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $target)}] [lindex $entry 1]
+  }]] 0]
+  lassign $chosen net gap arrival
+  set clock_pin [$gate findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect $net
+  puts [format "cts: %s clocks %s/%s from %s, %.1f ps at the slow corner for a target of %.1f ps; taps from %s %.1f um away gave %s ps" \
+    [$gate getName] [[$pin_iterm getInst] getName] [[$pin_iterm getMTerm] getName] [$net getName] \
+    $arrival $target [$leaf getName] [expr {$distance / double($dbu)}] \
+    [join [lmap entry $tried {format %.1f [lindex $entry 1]}] ", "]]
 }
+estimate_parasitics -placement
 global_connect
 
 # Give a small clock a buffer if the tree builder left it bare

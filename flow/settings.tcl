@@ -141,7 +141,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set small_clock_buffer BUFx4_ASAP7_75t_L
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_gate_cell ICGx4_ASAP7_75t_L
+# The memories are clocked this far ahead of the registers' mean at the slow
+# corner, or as near as a tap of the tree allows. Their inputs need 50 ps of
+# hold and have over 100 ps of setup to spare.
+set memory_clock_advance 50
 set setup_margin 10
 set hold_margin 5
 # Detailed routing took up to 9 ps of hold from a port path that met on the
