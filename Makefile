@@ -146,7 +146,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-floorplan check-vt-final scan-shift reset-x netlist-latency stage-slack
+own-checks: check-floorplan check-vt-final scan-shift reset-x netlist-latency stage-slack hold-buffers
 
 check-vt-final: $(BUILD)/final.v
 	python3 scripts/vt_share.py $<
@@ -252,13 +252,15 @@ stage-slack: $(BUILD)/11_eco.odb | $(REPORTS) $(LOGS)
 	exit $$status
 
 # Hold buffers of the routed database by mode and class
+# Release 1.0 (run r08) had 1,885, and no later release may have more.
 HOLD_DB ?= $(BUILD)/final.odb
+HOLD_BUFFER_LIMIT ?= 1885
 
 hold-buffers: $(HOLD_DB) | $(REPORTS) $(LOGS)
 	@echo "hold-buffers: counting in $<, log in $(LOGS)/hold_buffers.log"
 	@rm -f $(REPORTS)/hold_buffers.rpt
 	@status=0; \
-	$(call hold_buffers,$<,$(REPORTS)/hold_buffers.rpt) > $(LOGS)/hold_buffers.log 2>&1 || status=$$?; \
+	HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) $(call hold_buffers,$<,$(REPORTS)/hold_buffers.rpt) > $(LOGS)/hold_buffers.log 2>&1 || status=$$?; \
 	if [[ ! -s $(REPORTS)/hold_buffers.rpt ]]; then \
 		tail -n 20 $(LOGS)/hold_buffers.log; \
 		echo "hold-buffers: no report, exit code $$status"; \

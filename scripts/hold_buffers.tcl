@@ -187,6 +187,13 @@ puts $report [format "Standard cells: %d, of which %.1f%% are hold buffers" $cel
   [expr {100.0 * $total / max($cell_count, 1)}]]
 puts $report "Masters: [join [lmap name [lsort [array names master_count]] {string cat $name " " $master_count($name)}] {, }]"
 
+# Hold the count to its budget
+set limit [env_or HOLD_LIMIT ""]
+if {$limit ne ""} {
+  check [expr {$total <= $limit}] "$total hold buffers, over the budget of $limit"
+  puts $report "Budget: $limit hold buffers"
+}
+
 # Leaf buffer and clock gate of a register
 # The leaf is the cell that drives the clock pin. The gate is the first clock
 # gate above it, or the port for an ungated register.

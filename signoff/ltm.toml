@@ -92,3 +92,12 @@ max = 187.17
 figure = "die_height_um"
 min = 126.35
 max = 126.37
+
+# release 1.1: power on the workload, and no more cells than release 1.0 (run r08)
+[[goal]]
+figure = "power_mw"
+max = 34.0
+
+[[goal]]
+figure = "placed_cells"
+max = 41376
