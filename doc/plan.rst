@@ -425,6 +425,25 @@ Memories and port                                   Gate              Their cloc
 While its clock is stopped, a memory's read port holds the word of its last
 clocked edge. Read data is still used only in the cycle after a read.
 
+The grid SRAMs are accessed by two units only. The vertical interpolator
+reads four rows of ``ceil(cols / 8)`` words from the front grid in each
+pass, and the solver reads the front grid in its blend sweep and reads and
+writes the back grid. Each access is made a fixed number of cycles from an
+edge at which a gate of its unit opens, so the clock pin of ``u_grid0`` or
+``u_grid1`` rises at an edge ``t`` only if one of these gates opens:
+
+=============================  =========  ====================================
+Gate                           Edge       Access at ``t``
+=============================  =========  ====================================
+``u_vinterp.u_read_gate``      ``t - 1``  interpolator read of the front grid
+``u_solver.u_staging_gate``    ``t - 1``  solver write of the back grid
+``u_solver.u_front_gate``      ``t + 1``  solver read of the front grid
+``u_solver.u_south_gate``      ``t + 1``  solver read of the back grid
+=============================  =========  ====================================
+
+The rule also holds in the core reset, where all four gates open at every
+edge.
+
 The core reset holds from the first rising ``clk`` edge with ``rst_n`` low
 through the second edge after ``rst_n`` rises. At every one of these edges
 every gate of the ``clk`` domain opens, so that synchronous resets reach the
@@ -643,9 +662,10 @@ name, and one to ``ltm`` for the ports, so the same file runs on the RTL, on
 the flat netlist of the sign-off command's mutants, and on the netlists. A
 gate counts as open at an edge when its own output rises. The checks start
 at the first core reset and stop the run at the first rule broken, naming the
-gate or memory and the ``clk`` edge. They catch the three mutants of the
-sign-off command's draw that change only when a clock gate opens, which no
-port shows, and a memory gate held open:
+gate or memory and the ``clk`` edge. They catch five mutants of the
+sign-off command's draw that no port shows (three change only when a clock
+gate opens, and two clock a grid SRAM for reads whose data is never used),
+and a memory gate held open:
 
 * ``ltm_stats_multiplier``, the operand-valid term of the partial-product
   gate stuck at 1: at the first edge after the core reset, the gate opens
@@ -655,6 +675,11 @@ port shows, and a memory gate held open:
 * ``ltm_solver_rows``, the reset term of word 0's row-buffer gate stuck at 1:
   at the first edge after the core reset, word 0 opens without the south
   word.
+* ``ltm``, the front grid's access enable ``front_ce`` stuck at 1: at the
+  second edge after the core reset, the front grid's clock pin rises with
+  none of the gates of a grid access open around it.
+* ``ltm_solver``, the front grid read request ``front_re`` stuck at 1: the
+  same happens at the first edge of the first solve.
 * any of the eight memory gates held open: during the core reset, the
   memory's clock pin rises with its access pin low.
 
@@ -666,10 +691,10 @@ solver multiplier's result gate, row-buffer word 0, every row-buffer word,
 and the MARGIN register's gate in a configuration reset), so that every rule
 is seen to fail once, and the unchanged RTL must pass the same run. In the
 sign-off command's gate-level simulation the ICG cells are flattened into
-latches, so only the memory rule applies there, and the file says so at the
-start of each run. The project's latency check replays the bench on the
-routed netlist with this file too, and there the resized ICG cells keep
-their instance names, so every rule applies.
+latches, so only the rule of the memory access pins applies there, and the
+file says so at the start of each run. The project's latency check replays
+the bench on the routed netlist with this file too, and there the resized
+ICG cells keep their instance names, so every rule applies.
 
 Freeze and sign-off
 -------------------

@@ -21,6 +21,7 @@ package ltm_gate_check_pkg;
   int      memory_count = 0;
   string   memory_path[MEMORIES * 2];
   string   memory_name[MEMORIES * 2];
+  longint  memory_access[MEMORIES * 2];
 
   // Published by the rules at falling clk edges
   string   top_path = "";
@@ -49,6 +50,7 @@ package ltm_gate_check_pkg;
       $fatal(1, "gate checks: more than %0d memories", MEMORIES * 2);
     memory_path[memory_count] = path;
     memory_name[memory_count] = path;
+    memory_access[memory_count] = -2;
     memory_count++;
     return memory_count - 1;
   endfunction
@@ -163,6 +165,7 @@ module ltm_sram_probe (
         ltm_gate_check_pkg::fail($sformatf("memory %s: clk rose with ce_in %b at clk edge %0d",
                                            ltm_gate_check_pkg::memory_at(id), ce_in,
                                            ltm_gate_check_pkg::edge_now()));
+      ltm_gate_check_pkg::memory_access[id] = ltm_gate_check_pkg::edge_now();
     end
   end
 
@@ -265,6 +268,15 @@ module ltm_gate_rules (
   int      smooth_gate = -1;
   int      word_gates[$];
 
+  // grid memories and the gates of their accesses
+  localparam int GRIDS = 2;
+  localparam string GRID_MEMORY[GRIDS] = '{"u_grid0.u_ram", "u_grid1.u_ram"};
+  int      grid_memory[GRIDS];
+  longint  grid_pending[GRIDS] = '{-2, -2};
+  int      vinterp_read_gate = -1;
+  int      staging_gate = -1;
+  int      front_gate = -1;
+
   // tallies
   longint  reset_checks = 0;
   longint  cfg_checks = 0;
@@ -272,6 +284,7 @@ module ltm_gate_rules (
   longint  pair_loads = 0;
   longint  row_checks = 0;
   longint  row_shifts = 0;
+  longint  grid_accesses = 0;
   int      core_gates = 0;
   int      cfg_gates = 0;
   int      no_reset_gates = 0;
@@ -331,15 +344,28 @@ module ltm_gate_rules (
     if (south_gate < 0 || smooth_gate < 0 || word_gates.size() == 0
         || gate_name[word_gates[0]] != "u_solver.u_rows.g_word[0].u_gate")
       fail($sformatf("gate checks: the solver's south, partial or row buffer gates not found among %0d", gate_count));
+    vinterp_read_gate = find_gate("u_vinterp.u_read_gate");
+    staging_gate = find_gate("u_solver.u_staging_gate");
+    front_gate = find_gate("u_solver.u_front_gate");
+    if (vinterp_read_gate < 0 || staging_gate < 0 || front_gate < 0)
+      fail($sformatf("gate checks: the gates of the grid accesses not found among %0d", gate_count));
+    foreach (GRID_MEMORY[i]) begin
+      grid_memory[i] = -1;
+      for (int id = 0; id < memory_count; id++)
+        if (memory_name[id] == GRID_MEMORY[i])
+          grid_memory[i] = id;
+      if (grid_memory[i] < 0)
+        fail($sformatf("gate checks: memory %s not found", GRID_MEMORY[i]));
+    end
     $display("%t  gate checks: %0d clock gates (%0d core, %0d configuration, %0d without reset), %0d memories",
              $realtime, gate_count, core_gates, cfg_gates, no_reset_gates, memory_count);
   endfunction
 
   function automatic void progress(string label);
     if (gates_present)
-      $display("%t  gate checks %s: clk edge %0d, %0d gate edges in reset, %0d pipeline pairs (%0d loads), %0d row buffer edges (%0d shifts), %0d memory clock edges",
+      $display("%t  gate checks %s: clk edge %0d, %0d gate edges in reset, %0d pipeline pairs (%0d loads), %0d row buffer edges (%0d shifts), %0d memory clock edges (%0d grid accesses)",
                $realtime, label, core_edges, reset_checks + cfg_checks, pair_checks, pair_loads,
-               row_checks, row_shifts, memory_edges);
+               row_checks, row_shifts, memory_edges, grid_accesses);
     else
       $display("%t  gate checks %s: clk edge %0d, %0d memory clock edges", $realtime, label, core_edges, memory_edges);
   endfunction
@@ -400,6 +426,22 @@ module ltm_gate_rules (
     end
   endfunction
 
+  // Check the grid memories' clock edges against the gates of their accesses
+  // An access that no gate opened at the edge before is held for a cycle,
+  // because the solver's reads open their gate at the edge after.
+  function automatic void check_grid_edge();
+    foreach (grid_memory[i]) begin
+      if (grid_pending[i] == core_edges - 1 && !opened(front_gate, edge_time) && !opened(south_gate, edge_time))
+        fail($sformatf("memory %s: clk rose for no grid access at clk edge %0d (u_vinterp.u_read_gate and u_solver.u_staging_gate closed at the edge before, u_solver.u_front_gate and u_solver.u_south_gate at the edge after)",
+                       GRID_MEMORY[i], core_edges - 1));
+      if (memory_access[grid_memory[i]] != core_edges)
+        continue;
+      grid_accesses++;
+      if (!opened(vinterp_read_gate, edge_time_before) && !opened(staging_gate, edge_time_before))
+        grid_pending[i] = core_edges;
+    end
+  endfunction
+
   // Time the edges
   always @(posedge clk) begin
     edge_time_before = edge_time;
@@ -427,6 +469,8 @@ module ltm_gate_rules (
 
     if (core_armed && gates_present && !scan_seen)
       check_core_edge(since_release, rst_n === 1'b1 && !reset_pulse);
+    if (memory_armed && gates_present && !scan_seen)
+      check_grid_edge();
 
     if (rst_n !== 1'b1 || reset_pulse) begin
       if (since_release != 0)
