@@ -696,6 +696,14 @@ file says so at the start of each run. The project's latency check replays
 the bench on the routed netlist with this file too, and there the resized
 ICG cells keep their instance names, so every rule applies.
 
+The checks have known gaps. The grid rule covers both grid SRAMs together
+and cannot tell a front read from a back read, and the south gate opens at
+every step of the smoothing and blend sweeps, so a stray grid read inside
+those sweeps passes. A memory gate stuck closed is left to the pixel and
+register checks. Outside the core reset only the multipliers', the row
+buffer's and the grid memories' gates are checked, so another gate held
+open outside reset passes.
+
 Freeze and sign-off
 -------------------
 
