@@ -186,6 +186,46 @@ foreach entry $memory_gates {
 estimate_parasitics -placement
 global_connect
 
+# Clock the gates of short stages earlier
+# Each gate listed in early_gates taps the tree the given number of buffers
+# above its own driver, which moves slack from the stage that its registers
+# end to the stages that they start. A buffer left driving nothing is
+# removed.
+foreach {name levels} $early_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate $name"
+  }
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set net $old_net
+  for {set level 0} {$level < $levels} {incr level} {
+    set above NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq "NULL"} {
+      error "cts: $name has fewer than $levels buffers above it"
+    }
+    set net $above
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set removed 0
+  while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr removed
+    set old_net $next
+  }
+  puts "cts: $name clocked from [$net getName], $levels buffers higher, $removed unloaded buffers removed"
+}
+estimate_parasitics -placement
+
 # Give a small clock a buffer if the tree builder left it bare
 # The builder may leave a clock of ten registers or fewer without a tree,
 # and a clock without one fails the sign-off's clock check.
