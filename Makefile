@@ -119,12 +119,16 @@ check-floorplan: $(BUILD)/7_place.def
 cases:
 	python3 model/gen_cases.py --out tests/cases
 
+# The clock gate checks watch the gates and memories inside the design, which
+# the sign-off bench may not do, so the project adds them to its own runs.
+GATE_CHECKS := tb/ltm_gate_checks.sv
+
 test:
 	python3 -m pytest -q model
-	scripts/run_bench.sh
+	BENCH_EXTRA=$(GATE_CHECKS) scripts/run_bench.sh
 
 sim:
-	scripts/run_bench.sh
+	BENCH_EXTRA=$(GATE_CHECKS) scripts/run_bench.sh
 
 # The clock gate checks, each seen to fail on a broken gate
 gate-checks:
@@ -311,6 +315,6 @@ reset-x: $(CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/reset_x.py --netlist $<
 
 netlist-latency: $(CHECK_NETLIST)
-	$(CHECK_TOOLS) python3 scripts/netlist_latency.py --netlist $<
+	$(CHECK_TOOLS) python3 scripts/netlist_latency.py --netlist $< --bench-extra $(GATE_CHECKS)
 
 .PHONY: handoff stage-slack hold-buffers power scan-shift reset-x netlist-latency own-checks check-vt-final

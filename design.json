@@ -50,8 +50,7 @@
   "bench": {
     "top": "ltm_tb",
     "files": [
-      "tb/ltm_tb.sv",
-      "tb/ltm_gate_checks.sv"
+      "tb/ltm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -659,8 +659,14 @@ pass.
 A second bench file, ``tb/ltm_gate_checks.sv``, holds every run to *Clock
 gates*. It binds a probe to each ICG cell and each memory macro by module
 name, and one to ``ltm`` for the ports, so the same file runs on the RTL, on
-the flat netlist of the sign-off command's mutants, and on the netlists. A
-gate counts as open at an edge when its own output rises. The checks start
+a flat netlist as the sign-off command's mutants are written, and on the
+routed netlist. A gate counts as open at an edge when its own output rises.
+The sign-off command's bench may only drive and read the ports, and its
+design check refuses a ``bind``, so this file is the project's own:
+``make test`` adds it to the twelve runs (``BENCH_EXTRA`` of
+``scripts/run_bench.sh``), and the latency check adds it to its runs on the
+routed netlist. The sign-off command's mutant check runs without it and
+still counts the mutants below as survivors, within its bars. The checks start
 at the first core reset and stop the run at the first rule broken, naming the
 gate or memory and the ``clk`` edge. They catch five mutants of the
 sign-off command's draw that no port shows (three change only when a clock
@@ -685,16 +691,16 @@ and a memory gate held open:
 
 Each of these fails all twelve runs. ``tests/gate_checks_mutants.sh``
 repeats the evidence: it applies each change (``tests/cases/gate_*.sed``) to
-a copy of the RTL and requires one short run to fail with the message of the
-expected gate or memory. Four more changes close a gate that must open (the
+a copy of the RTL and requires one short run, with the checks added, to
+fail with the message of the expected gate or memory. Four more changes close a gate that must open (the
 solver multiplier's result gate, row-buffer word 0, every row-buffer word,
 and the MARGIN register's gate in a configuration reset), so that every rule
 is seen to fail once, and the unchanged RTL must pass the same run. In the
 sign-off command's gate-level simulation the ICG cells are flattened into
-latches, so only the rule of the memory access pins applies there, and the
-file says so at the start of each run. The project's latency check replays
-the bench on the routed netlist with this file too, and there the resized
-ICG cells keep their instance names, so every rule applies.
+latches, so only the rule of the memory access pins would apply there.
+The project's latency check replays the bench on the routed netlist with
+this file, and there the resized ICG cells keep their instance names, so
+every rule applies.
 
 The checks have known gaps. The grid rule covers both grid SRAMs together
 and cannot tell a front read from a back read, and the south gate opens at

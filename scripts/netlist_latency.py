@@ -47,6 +47,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare a netlist's pixel latency with the RTL's.")
     parser.add_argument("--netlist", default="build/ltm/7_place.v")
     parser.add_argument("--case", default="workload")
+    parser.add_argument("--bench-extra", action="append", default=[],
+                        help="another bench file, such as the clock gate checks")
     parser.add_argument("--work", default="build/checks/netlist_latency")
     parser.add_argument("--rtl-timeout", type=int, default=300, help="seconds for the RTL run")
     parser.add_argument("--netlist-timeout", type=int, default=1800, help="seconds for the netlist run")
@@ -63,6 +65,10 @@ def main():
         bench = design.get("bench") or {}
         if not bench.get("top") or not bench.get("files"):
             raise CheckError("design.json names no bench")
+        for extra in args.bench_extra:
+            if not os.path.isfile(extra):
+                raise CheckError(f"{extra} not found")
+        bench = dict(bench, files=bench["files"] + args.bench_extra)
 
         # Take the case's plusargs from the design's runs and the first clock's period
         plusargs = [f"+case={args.case}"]

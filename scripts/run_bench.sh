@@ -4,7 +4,8 @@ set -euo pipefail
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "usage: scripts/run_bench.sh [CASE ...]"
-  echo "Replays every run of design.json, or the named cases. BENCH_PLUSARGS adds plusargs."
+  echo "Replays every run of design.json, or the named cases. BENCH_PLUSARGS adds plusargs,"
+  echo "and BENCH_EXTRA more bench files."
   exit 0
 fi
 
@@ -49,6 +50,11 @@ EOF
 }
 mapfile -t rtl_files < <(json files)
 mapfile -t bench_files < <(json bench_files)
+
+# Add the project's own bench files, which the sign-off bench does not take
+for file in ${BENCH_EXTRA:-}; do
+  bench_files+=("$file")
+done
 mapfile -t includes < <(json inc)
 mapfile -t defines < <(json defines)
 top=$(json top)

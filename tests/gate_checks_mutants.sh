@@ -72,7 +72,7 @@ for entry in "${cases[@]}"; do
   # Replay one run
   if [ -z "$verdict" ]; then
     status=0
-    (cd "$copy" && BENCH_JOBS=1 scripts/run_bench.sh "$run") > "$copy/bench.txt" 2>&1 || status=$?
+    (cd "$copy" && BENCH_JOBS=1 BENCH_EXTRA=tb/ltm_gate_checks.sv scripts/run_bench.sh "$run") > "$copy/bench.txt" 2>&1 || status=$?
     result=$(grep -E '^(PASS|FAIL) ' "$copy/bench.txt" || true)
     echo "   ${result:-no run result, see $copy/bench.txt}"
     if [ -z "$result" ]; then
