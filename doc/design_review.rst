@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work by reviewers who had no
-part in it. Each finding below is a concrete case that failed on the plan,
-with the fix that the specification now carries and the run that covers it.
+The plan was reviewed against the statement of work. Each finding below is a
+concrete case that failed on the plan, with the fix that the specification
+now carries and the run that covers it.
 Bench runs are named by their case (``+case=NAME``); model tests are in
 ``model/``.
 
@@ -56,4 +56,32 @@ S4     high      A configuration reset during the copy cleared   The request dro
 S5     medium    A core reset alone cleared the applied          A core reset leaves the core disabled until     bench ``core_reset``
                  settings with nothing to restore or report      the next copy, sets CORE_RESET, and a pending
                  them.                                           update is taken as soon as the core is idle.
+=====  ========  ==============================================  ==============================================  ==========================================
+
+Release 1.1
+-----------
+
+Release 1.0 was reviewed once more, from its sign-off power table and its
+records. These findings are closed in release 1.1.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Finding                                         Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+P1     high      The six memories took 25.0 of the 31.9 mW of    Each memory wrapper gates its clock pins by     sign-off power on the workload, goal of
+                 the cells' and memories' Liberty power, on      their accesses; the tree clocks the gated       34.0 mW; ``make power``; bench
+                 clock pins that toggled in every cycle. No      branches ahead of the registers to spare        ``tb/ltm_gate_checks.sv`` (memory rule)
+                 memory clock was gated.                         memory-input hold buffers.
+F1     medium    Three mutants were listed as uncatchable        *Clock gates* states when every gate opens,     ``tb/ltm_gate_checks.sv`` in every run;
+                 because each changes only when a clock gate     and the bench checks it at the gates' and       ``make gate-checks``
+                 opens, and a memory gate held open would be     memories' pins.
+                 as invisible.
+F2     medium    SEQ_CYCLES after a short last line was neither  The model waits out the running pass; the RTL   bench ``errors`` (frames of 16 and 30-pixel
+                 modelled nor checked, and the RTL ended the     holds the drain for its table length.           lines)
+                 drain early after a last line that stopped
+                 inside a block (84 for 89).
+F3     low       The records named a tag that a copy of the      Each release is named by its commit and its     README, section Releases
+                 repository does not hold.                       record in ``runs/``.
+F4     low       The release run's clone had no locked limits    The release run is made in a clone that has     ``runs/r11_release.rst``
+                 beside it, so the lock check read not           them beside it, and its lock check passes.
+                 applicable.
 =====  ========  ==============================================  ==============================================  ==========================================

@@ -295,17 +295,28 @@ Repairs aim at 10 ps of setup slack and 5 ps of hold slack. The route stage
 aims at 12 ps of hold slack, because detailed routing took 9 ps of hold from
 a port path that met on the global routes.
 
-The clock tree stage first takes the clock pins of the SRAMs and register
-files off the clock ports. Otherwise the tree builder gives them a tree of
-their own, clocked well ahead of the registers, and hold repair at their
-inputs pays for it. Once the register trees stand, each memory gets a
-BUFx12f at its clock pin whose input is the input of the buffer that drives
-the nearest leaf buffer, one level above the leaf. The memory is then
-clocked at about the mean arrival of the registers (192.8 against 195.2 ps
-at the slow corner). Sharing the leaf buffer's own input clocked the
-memories 33 ps after the registers, and the 50 ps hold time of their inputs
-then took 2,567 hold buffers, against 1,416 one level up. A memory clock pin
-loads 25 fF, hence the strong buffer. The tree is
+Each memory clock pin is driven by a clock gate in the memory's wrapper.
+The clock tree stage first takes these eight gates off the clock ports.
+Otherwise the tree builder balances them as sinks of their own, and hold
+repair at the memory inputs pays for where it puts them. Once the register
+trees stand, each gate is resized to ICGx4, placed at its memory's clock
+pin, and walks up the branch of the nearest register leaf: it takes the tap
+where the memory's edge comes nearest 50 ps ahead of the registers' mean
+at the slow corner (``memory_clock_advance``). The memories' inputs need
+50 ps of hold and their setup has over 100 ps to spare. In run r10 the
+memories receive the edge 19 to 75 ps ahead of the registers' mean of
+210.7 ps, since the taps of a branch lie 13 to 56 ps apart, and 625 hold
+buffers stand at memory inputs, against 1,416 in r08 with the memories at
+the mean. Clocked from one buffer above the leaf, as the memories were in
+r08, the gated memories came 20 to 40 ps after the mean, because a gate is
+slower than a buffer.
+
+The stage can also hang a register group's clock gate higher on purpose
+(``early_gates``). The statistics' round stage, one 26-bit add, had 274 ps
+of slack in the first routed layout of the gated RTL, above the 222 ps of
+the stage window. Its gate, ``u_stats.u_m1_gate``, taps the tree three
+buffers higher, which brings the stage to 131.6 ps and leaves 55 ps or more
+to the stages after it. The tree is
 estimated with the resistance and capacitance of M5, rooted in a BUFx12f,
 built from BUFx4 to BUFx12f, and its skew is bounded at 30 ps. The
 constraints are then read again with ``clock_tree_built`` set, so the port
@@ -421,7 +432,10 @@ adds about 5,100 buffers, most of them on the scan paths of the shift mode.
 The routed design has 44,696 cells, of which 9.6% are SLVT. With the chains
 ordered by clock branch and the memories clocked at the register mean, run
 r08 needs 1,885 hold buffers and has 41,376 cells, of which 12.8% are SLVT,
-with 45.3 ps of setup slack and 9.8 ps of hold slack at sign-off.
+with 45.3 ps of setup slack and 9.8 ps of hold slack at sign-off. With the
+memory clocks gated and clocked ahead of the registers, run r10 needs 1,268
+hold buffers and has 41,085 cells, of which 11.4% are SLVT, with 32.8 ps of
+setup slack and 2.3 ps of hold slack at sign-off.
 
 The worst setup paths of the routed design run through the weight and
 product stages of ``u_pixel``, from its input registers into the luma of

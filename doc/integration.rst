@@ -7,7 +7,8 @@ instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
 (``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
 and compares it with the others. The figures in this guide come from the
-routed database of run r08 (commit ``bde6086``).
+routed database of run r10 (commit ``7216b72``), which release 1.1 (run
+r11) rebuilds unchanged.
 
 Hand-off files
 --------------
@@ -79,13 +80,82 @@ x = 17.56 + 21.6k um, and VSS has 9 at x = 6.76 + 21.6k um, from y 2.151 um
 to 124.46 um (124.209 um for VSS). Connect them from horizontal straps of
 the chip grid on the Pad layer, with V9 vias at every crossing.
 
-Sign-off of run r08 found
-a static drop of 1.31% on VDD (9.14 mV at ``u_mean``) and 1.22% on VSS
-(8.57 mV at ``u_sums``) at 0.7 V, with the workload's 45.9 mW and every M9
-strap held at the supply along its whole length. The drops of the chip
-grid and of the macro add up within the specification's limit of 3% per
-rail. The chip's grid may therefore drop at most 1.69% on VDD and 1.78% on
-VSS from the bumps to the worst point on the M9 straps of each instance.
+Sign-off of run r10 found a static drop of 1.20% on VDD (8.43 mV at
+``clkbuf_1_0_0_clk``) and 0.99% on VSS (6.94 mV at ``clkbuf_2_2__f_clk``)
+at 0.7 V, with the workload's 23.1 mW and every M9 strap held at the supply
+along its whole length. The drops of the chip grid and of the macro add up
+within the specification's limit of 3% per rail. The chip's grid may
+therefore drop at most 1.80% on VDD and 2.01% on VSS from the bumps to the
+worst point on the M9 straps of each instance.
+
+Power consumption
+-----------------
+
+Each memory is clocked only in the cycles that access it, through a clock
+gate in its wrapper, so its power follows its duty cycle, the share of
+cycles in which its clock pin rises. A clock edge costs an SRAM port about
+1.35 pJ in the kit's typical view, whatever ``ce_in`` does, and a stopped
+port costs only its leakage. ``make power`` sums the sign-off command's
+power table of the routed database by group and gives each memory's duty
+cycle on the workload.
+
+======================  ======  ==========  ==========
+Group                    Cells   1.0 (r09)   1.1 (r10)
+======================  ======  ==========  ==========
+SRAMs (four)                 4   12.626 mW    0.811 mW
+Register files (two)         2   12.372 mW    1.270 mW
+Flip-flops               9,391    2.602 mW    2.590 mW
+Clock buffers              750    2.031 mW    2.142 mW
+Clock gates                192    0.280 mW    0.301 mW
+Hold buffers             1,268    0.078 mW    0.089 mW
+Logic                   29,282    1.886 mW    1.872 mW
+Assumed memory power         6   14.000 mW   14.000 mW
+Total                            45.876 mW   23.074 mW
+======================  ======  ==========  ==========
+
+The cell counts are r10's. The memories' power is now almost all leakage
+(0.129 mW each) and the specification's assumed 14 mW, which sign-off adds
+whatever the memories do. Of the flip-flops, 96.4% stand behind a clock gate;
+the 338 others are pipeline tags and valid bits, sequencer state, the
+handshake flip-flops of the crossing, the output registers, which must drop
+to zero when no pixel is valid, and the reset synchronizers. They take
+0.48 mW, and the clock buffers 2.14 mW, of which 1.22 mW is switching on the
+tree's wires. Neither figure gives a change in this release a clear case:
+together they are 11% of the total, and the goal of 34.0 mW is met by
+10.9 mW.
+
+The workload's 8 x 8 blocks make the memories far busier than a large
+frame does, because most accesses come once per block column of a line or
+once per block. For a frame of 4,096 x 2,160 pixels with a grid of 56 x 32
+blocks of 74 x 68 pixels, at 120 frames per second (9,375,000 cycles a
+frame), the accesses per frame scale from the workload's as follows:
+
+=====================  ===============  ==================  =============
+Memory and port        Workload duty    4K accesses/frame   4K duty
+=====================  ===============  ==================  =============
+``u_sums`` read        8.5%             119,168             1.27%
+``u_sums`` write       8.5%             119,168             1.27%
+``u_mean``, ``u_var``  1.4% each        2,017 each          0.02% each
+``u_grid0`` and        3.0% and 3.9%    65,959 together     0.70%
+``u_grid1``                                                 together
+``u_lbuf`` read        9.7%             120,960             1.29%
+``u_lbuf`` write       6.5%             120,960             1.29%
+=====================  ===============  ==================  =============
+
+The counts take one ``u_sums`` read and write per block column in every
+line but the first of a block row, one line buffer read and write per
+block column in every line, four rows of seven grid words per line, and
+the sequence's statistics and grid accesses once per frame (2,017 for each
+statistics SRAM, about 5,500 for the grids). The workload's duty cycles in
+r10 agree with the same counts at its 448-pixel lines.
+
+The memories' internal power then falls to about 0.2 mW, and with their
+leakage of 0.77 mW they take about 1.0 mW. The cells' power follows the
+pixel rate, which rises from 77% of cycles in the workload to 94%, so
+scaling their 7.0 mW gives about 8.5 mW. With the specification's
+assumed 14 mW for the six memories, a 4K stream at 120 frames per second
+takes about 23.5 mW. These are estimates from the counts above, not
+a run.
 
 Clocks and resets
 -----------------
@@ -111,27 +181,33 @@ insertion delay, so a tree built against them does so. ``make
 clock-latency`` measures the arrival at every register and memory clock
 pin from an ideal edge at the macro pin. Each arrival is the midpoint of
 its early and late value, which takes out the on-chip derate. On the routed
-database of run r08 it gives:
+database of run r10 it gives:
 
 ======  =========  ==========  =====  ========  =========  ========  ===========
 Corner  Clock      Sinks       Count  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  =========  ==========  =====  ========  =========  ========  ===========
-SS      clk        registers   8,528     185.6      195.2     215.8         30.1
-SS      clk        memories        6     183.6      192.8     201.5         17.8
-SS      cfg_clk    registers     863     118.1      121.8     127.7          9.7
-TT      clk        registers   8,528     138.8      146.6     160.7         21.9
-TT      clk        memories        6     138.3      145.2     151.2         13.0
-TT      cfg_clk    registers     863      88.8       91.9      96.4          7.6
-FF      clk        registers   8,528     112.0      119.3     129.1         17.1
-FF      clk        memories        6     112.6      118.4     123.5         10.9
-FF      cfg_clk    registers     863      71.1       75.2      78.8          7.6
+SS      clk        registers   8,528     139.1      210.7     239.1        100.0
+SS      clk        memories        6     135.4      167.3     192.0         56.6
+SS      cfg_clk    registers     863     114.5      118.9     124.4          9.9
+TT      clk        registers   8,528     106.9      156.3     177.9         71.0
+TT      clk        memories        6     103.0      124.4     142.4         39.4
+TT      cfg_clk    registers     863      86.2       90.0      94.6          8.4
+FF      clk        registers   8,528      88.5      126.1     144.3         55.8
+FF      clk        memories        6      85.2      100.8     115.1         29.9
+FF      cfg_clk    registers     863      70.3       73.9      77.9          7.5
 ======  =========  ==========  =====  ========  =========  ========  ===========
 
-The memories receive the edge at about the mean register arrival. A driver
-in front of the pin adds its own delay. Sign-off of run r08, which drives
-each input through a BUFx4 as the constraints do, found a mean register
-arrival of 216.1 ps for ``clk`` and 142.0 ps for ``cfg_clk`` at the slow
-corner.
+The earliest registers are the 38 of the statistics' round stage, whose
+clock gate is hung three buffers higher on purpose to bring that stage's
+slack into the stage window.
+
+Each memory's clock gate taps the tree where the memory receives the edge
+nearest 50 ps ahead of the registers' mean at the slow corner, because the
+memories' inputs need 50 ps of hold and have setup to spare. The taps of
+the tree put them 19 to 75 ps ahead at SS. A driver in front of the pin
+adds its own delay. Sign-off of run r10, which drives each input through a
+BUFx4 as the constraints do, gave a clock latency of 232.1 ps (its
+``clock_latency_ns`` figure).
 
 Timing views
 ------------
@@ -149,7 +225,7 @@ latest and earliest arrival of its data, all counted from the clock edge at
 the macro's clock pin. These figures do not depend on the port budgets. The
 view must match within 2 ps at each of the 306 figures. It is written from
 the same timing graph, so it differs only by table interpolation and
-rounding, 0.7 ps at most on run r08. The faults that matter are larger.
+rounding, 0.7 ps at most on run r11. The faults that matter are larger.
 Timed without the derate on run r04, the view was 17 ps off at
 ``reg_rdata[9]``, and a view that held the clock uncertainty would be off by
 8 ps at every hold figure.
@@ -240,9 +316,9 @@ estimates:
 
 * the slack of the paths into and out of the memories inside the macro, at
   SS and FF,
-* the power of 45.9 mW, of which the memories take 39.0 mW (their typical
-  Liberty power plus the specification's assumed 3 mW for each SRAM and
-  1 mW for each register file),
+* the power of 23.1 mW, of which the memories take 16.1 mW (their
+  typical Liberty power plus the specification's assumed 3 mW for each SRAM
+  and 1 mW for each register file), and the power at 4K above,
 * the static drop, which follows that power.
 
 The port arcs of the views and the clock arrivals above run through

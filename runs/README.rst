@@ -20,6 +20,8 @@ r06    scan chains by clock branch          route       +27.3      0        +10.
 r07    updated limits, make signoff         GDS         +33.5      0        +9.9        0         0      182.8 x 122.0     42,536
 r08    memories at the register mean        GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
 r09    release 1.0, make signoff --release  GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
+r10    gated memory clocks, --record        GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
+r11    release 1.1, make signoff --release  GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -33,6 +35,8 @@ Records:
 * ``r07_signoff.rst``
 * ``r08_signoff.rst``
 * ``r09_release.rst``
+* ``r10_signoff.rst``
+* ``r11_release.rst``
 
-``signoff.csv`` holds the main figures of r08, which later sign-off runs are
+``signoff.csv`` holds the main figures of r10, which later sign-off runs are
 held to.

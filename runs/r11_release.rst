@@ -1,0 +1,53 @@
+r11: release 1.1
+================
+
+Release 1.1 is commit ``410e132``, which holds the figures of r10 in
+``runs/signoff.csv``. A clean clone of it was made beside the locked
+limits, with ``build/`` pointing at an empty folder, and rebuilt from
+synthesis and signed off with the release bars,
+``make signoff SIGNOFF_FLAGS=--release``, in 32 minutes. The lock was
+compared, nothing is pending, and the layout and every figure equal r10's::
+
+    PASS  lock         3 of 3 items passed
+        0 of 5 locked files are missing or changed
+    PASS  goals        16 of 16 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ltm: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+    figures: synth_cells=37127 die_area_um2=23650 cell_area_um2=6827.8
+    power_mw=23.074 setup_slack_ns=0.032823 hold_slack_ns=0.002321
+
+The project's own checks ran in the same ``make signoff`` and passed, which
+ended it with exit code 0::
+
+    check_floorplan   95 passed, 0 failed
+    vt_share          final.v: LVT 33.9%, SLVT 11.4%, RVT 54.7%
+    scan_shift        28 passed, 0 failed
+    reset_x           42 passed, 0 failed
+    netlist_latency   5 passed, 0 failed   (8 cycles, clock gate checks on)
+    stage-slack       stages: 137 passed, 0 failed (31 arithmetic stages)
+    hold buffers      8 passed, 0 failed (1,268, budget 1,885)
+
+``make handoff`` then built the 13 hand-off files from the same database and
+every check on them passed. Each timing view agrees with the routed
+database within 0.7 ps at the ports::
+
+    handoff ss: worst setup slack 26.3 ps, worst hold slack 26.3 ps
+    handoff tt: worst setup slack 251.3 ps, worst hold slack 15.6 ps
+    handoff ff: worst setup slack 333.6 ps, worst hold slack 9.0 ps
+    handoff: 13 files in build/ltm/handoff, every check passed
+
+The before-and-after table against release 1.0 is in
+``runs/r10_signoff.rst``, and ``runs/layout.png`` is this run's layout.
+
+What was not checked:
+
+* Memory timing, power and the static drop rest on the memories'
+  typical-only views and are estimates.
+* The design-rule deck ran on a sample of the die's windows.
+* No fault of the project's own is planted, and the antenna rules do not
+  apply to the kit.
+* The sign-off command's mutant check runs without the project's clock gate
+  checks; ``make gate-checks`` and ``make test`` ran in the working
+  repository on the same RTL, not in this clone.
+* The cases listed as open in the README, section Status, stay open.
