@@ -37,6 +37,15 @@ database within 0.7 ps at the ports::
     handoff ff: worst setup slack 333.6 ps, worst hold slack 9.0 ps
     handoff: 13 files in build/ltm/handoff, every check passed
 
+``make power`` on the same database gave the groups of r10 to the
+microwatt::
+
+    SRAMs               4    0.811 mW      flip-flops     9391   2.590 mW
+    register files      2    1.270 mW      clock buffers   750   2.142 mW
+    logic           29282    1.872 mW      clock gates     192   0.301 mW
+    hold buffers     1268    0.089 mW      assumed memory power  14.000 mW
+    total 23.074 mW, sign-off power_mw 23.074 mW, difference +0.000
+
 The before-and-after table against release 1.0 is in
 ``runs/r10_signoff.rst``, and ``runs/layout.png`` is this run's layout.
 
