@@ -46,8 +46,36 @@ microwatt::
     hold buffers     1268    0.089 mW      assumed memory power  14.000 mW
     total 23.074 mW, sign-off power_mw 23.074 mW, difference +0.000
 
-The before-and-after table against release 1.0 is in
-``runs/r10_signoff.rst``, and ``runs/layout.png`` is this run's layout.
+Against release 1.0 (r08, whose power groups are those of its rebuild r09):
+
+====================================  ================  ================
+Figure                                r08 (1.0)         r11 (1.1)
+====================================  ================  ================
+Power on the workload                 45.876 mW         23.074 mW
+SRAMs, Liberty power                  12.626 mW         0.811 mW
+Register files, Liberty power         12.372 mW         1.270 mW
+Flip-flops                            2.602 mW          2.590 mW
+Clock buffers                         2.031 mW (489)    2.142 mW (750)
+Clock gates                           0.280 mW (184)    0.301 mW (192)
+Hold buffers, power                   0.078 mW          0.089 mW
+Logic                                 1.886 mW          1.872 mW
+Memory duty, ``u_sums`` read/write    1.00 / 1.00       0.085 / 0.085
+Memory duty, ``u_lbuf`` read/write    1.00 / 1.00       0.097 / 0.065
+Memory duty, ``u_grid0``/``u_grid1``  1.00 / 1.00       0.030 / 0.039
+Memory duty, ``u_mean``/``u_var``     1.00 / 1.00       0.014 / 0.014
+Hold buffers, memory inputs           1,416             625
+Hold buffers, scan QN to SI           190               219
+Hold buffers, all                     1,885             1,268
+Cells, synthesized / placed           37,019 / 41,376   37,127 / 41,085
+Setup slack, sign-off                 +45.3 ps          +32.8 ps
+Hold slack, sign-off                  +9.8 ps           +2.3 ps
+Arithmetic stages, slack range        36.3 to 189.8 ps  26.3 to 153.0 ps
+IR drop, VDD / VSS                    1.31% / 1.22%     1.20% / 0.99%
+SLVT share of cells                   12.8%             11.4%
+====================================  ================  ================
+
+``runs/r10_signoff.rst`` tells how the memory taps and the round stage's
+early gate were chosen, and ``runs/layout.png`` is this run's layout.
 
 What was not checked:
 
