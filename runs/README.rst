@@ -22,7 +22,7 @@ r08    memories at the register mean        GDS         +45.3      0        +9.8
 r09    release 1.0, make signoff --release  GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
 r10    gated memory clocks, --record        GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
 r11    release 1.1, make signoff --release  GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
-r12    release 1.0 rebuilt, --release      GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
+r12    release 1.0 rebuilt, --release       GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
