@@ -28,6 +28,12 @@ ended it with exit code 0::
     stage-slack       stages: 137 passed, 0 failed (31 arithmetic stages)
     hold buffers      8 passed, 0 failed (1,268, budget 1,885)
 
+The hold buffer budget was seen to fail on the same database with a budget
+below the count (``make hold-buffers HOLD_BUFFER_LIMIT=1000``)::
+
+    FAIL: 1268 hold buffers, over the budget of 1000
+    hold buffers: 7 passed, 1 failed
+
 ``make handoff`` then built the 13 hand-off files from the same database and
 every check on them passed. Each timing view agrees with the routed
 database within 0.7 ps at the ports::
