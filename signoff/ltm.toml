@@ -93,11 +93,11 @@ figure = "die_height_um"
 min = 126.35
 max = 126.37
 
-# release 1.1: power on the workload, and no more cells than release 1.0 (run r08)
+# release 1.2: power on the workload at 1.125 GHz, and placed cells
 [[goal]]
 figure = "power_mw"
-max = 34.0
+max = 24.5
 
 [[goal]]
 figure = "placed_cells"
-max = 41376
+max = 43000
