@@ -18,7 +18,7 @@ MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeregfile_64x64.lib 
 
 # Synthesis
 SYNTH_INPUTS := tools/synth.tcl
-SYNTH = env TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+SYNTH = env TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) \
 	RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_THREADS=$(NUM_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn tools/synth.tcl
@@ -28,18 +28,18 @@ synth_summary = grep -h -e 'FLOW-040' $(1) | cut -c1-200 || true
 
 # Layout stages
 PNR_INPUTS := tools/hooks/stage_check.tcl
-PNR = env NETLIST=$(BUILD)/1_synth.v SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+PNR = env NETLIST=$(BUILD)/1_synth.v SDC_FILE=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_THREADS=$(PLACE_THREADS) \
 	laypnr -no_init -no_splash -threads $(PLACE_THREADS) -exit
 
 # Stage check: database, checks
-stage_check = env STAGE_DB=$(1) STAGE_CHECKS="$(2)" SDC_FILE=$(FUNC_SDC) \
+stage_check = env STAGE_DB=$(1) STAGE_CHECKS="$(2)" SDC_FILE=$(FLOW_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS) \
 	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit tools/hooks/stage_check.tcl
 
-# Stage slack table: database or netlist
-stage_table = env DESIGN_FILE=$(1) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+# Stage slack table: database or netlist, constraints
+stage_table = env DESIGN_FILE=$(1) SDC_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/stage_slack.tcl
 
 # Layout picture: DEF, image
@@ -88,6 +88,8 @@ handoff_env = env DESIGN_DB=$(1) HANDOFF_DIR=$(2) WORK_DIR=$(3) SDC_FILE=$(FUNC_
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS)
 HANDOFF_PNR = laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit
 handoff_views = $(call handoff_env,$(1),$(2),$(3)) $(HANDOFF_PNR) scripts/handoff.tcl
+# A faster grade's functional constraints: database, folder, scratch folder, grade, constraints
+handoff_grade = $(call handoff_env,$(1),$(2),$(3)) GRADE=$(4) SDC_FILE=$(5) $(HANDOFF_PNR) scripts/handoff.tcl
 handoff_timing = $(call handoff_env,$(1),$(2),$(3)) CORNER=$(4) $(HANDOFF_PNR) scripts/handoff_timing.tcl
 # Read-back check: folder, netlist
 handoff_check = env HANDOFF_DIR=$(1) NETLIST=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -102,8 +104,8 @@ clock_latency = env DESIGN_DB=$(1) CORNER=$(2) REPORT_FILE=$(3) WORK_DIR=$(4) SD
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
 	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/clock_latency.tcl
 
-# Stage slack on the routed database: database, report, window in ps
-stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call stage_table,$(1))
+# Stage slack on the routed database: database, report, window in ps, constraints
+stage_slack = env STAGE_REPORT=$(2) SLACK_WINDOW="$(3)" $(call stage_table,$(1),$(4))
 
 # Hold buffers of a routed database: database, report
 hold_buffers = env DESIGN_DB=$(1) HOLD_REPORT=$(2) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
