@@ -18,8 +18,22 @@ ROUTE_THREADS ?= 8
 # Sources and settings
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC ?= constraints/func.sdc
+FUNC_1250_SDC ?= constraints/func_1250.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
+
+# Speed grades
+# One layout serves both grades. The flow closes it at the clock of
+# FLOW_GRADE, and sign-off judges it under the limits of every grade.
+GRADE_SDC_1125 := $(FUNC_SDC)
+GRADE_SDC_1250 := $(FUNC_1250_SDC)
+GRADE_CONFIG_1125 := signoff/$(DESIGN).toml
+GRADE_CONFIG_1250 := signoff/$(DESIGN)_1250.toml
+FLOW_GRADE ?= 1125
+FLOW_SDC ?= $(GRADE_SDC_$(FLOW_GRADE))
+JUDGED_GRADES_1125 := 1125
+JUDGED_GRADES_1250 := 1125 1250
+JUDGED_GRADES ?= $(JUDGED_GRADES_$(FLOW_GRADE))
+SDC_FILES := $(FLOW_SDC) $(SHIFT_SDC)
 FLOW_DIR ?= flow
 FLOW_STAGES := $(wildcard $(FLOW_DIR)/[0-9]_*.tcl $(FLOW_DIR)/[0-9][0-9]_*.tcl)
 FLOW_SHARED := $(filter-out $(FLOW_STAGES),$(wildcard $(FLOW_DIR)/*.tcl))
@@ -46,7 +60,7 @@ $(BUILD) $(LOGS) $(REPORTS) $(STAMPS):
 # Synthesis
 $(STAMPS)/1_synth: FORCE | $(STAMPS)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
-	@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(wildcard design.json) $(RTL_FILES) $(FUNC_SDC) -- $(SYNTH)
+	@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(wildcard design.json) $(RTL_FILES) $(FLOW_SDC) -- $(SYNTH)
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth | $(LOGS) $(REPORTS)
 	@scripts/run_step.sh synth $(LOGS)/1_synth.log $(SYNTH)
@@ -101,8 +115,8 @@ check-vt: $(BUILD)/7_place.v
 
 # Slack of every stage after synthesis and after placement, for information
 stage-slack-early: $(BUILD)/1_synth.v $(BUILD)/7_place.odb | $(REPORTS)
-	$(call stage_table,$(BUILD)/1_synth.v) > $(REPORTS)/1_synth.stages.rpt 2> $(LOGS)/1_synth.stages.log
-	$(call stage_table,$(BUILD)/7_place.odb) > $(REPORTS)/7_place.stages.rpt 2> $(LOGS)/7_place.stages.log
+	$(call stage_table,$(BUILD)/1_synth.v,$(FLOW_SDC)) > $(REPORTS)/1_synth.stages.rpt 2> $(LOGS)/1_synth.stages.log
+	$(call stage_table,$(BUILD)/7_place.odb,$(FLOW_SDC)) > $(REPORTS)/7_place.stages.rpt 2> $(LOGS)/7_place.stages.log
 	@sed -n '/^stage  *kind/,/^$$/p' $(REPORTS)/1_synth.stages.rpt $(REPORTS)/7_place.stages.rpt
 
 # Picture of the placed design
@@ -140,13 +154,22 @@ SIGNOFF_FLAGS ?=
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: $(BUILD)/7_place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $<
+# Each grade's configuration judges the one layout
+SIGNOFF_CONFIGS ?= $(foreach grade,$(JUDGED_GRADES),$(GRADE_CONFIG_$(grade)))
 
-# The sign-off command, then the project's own checks; both always run
+early: $(BUILD)/7_place.def
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run $$config -j $(NUM_THREADS) --early $< || status=1; \
+	done; \
+	exit $$status
+
+# The sign-off command for every grade, then the project's own checks; all always run
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
@@ -164,6 +187,10 @@ clean:
 
 FORCE:
 
+# Stage table of each grade
+stage_report = $(REPORTS)/stage_slack$(if $(filter 1125,$(1)),,_$(1)).rpt
+STAGE_REPORTS := $(foreach grade,$(JUDGED_GRADES),$(call stage_report,$(grade)))
+
 # Hand-off views
 # Every view is written from the signed-off database, then read back and
 # compared with the others. Each corner's timing view must give the same
@@ -175,13 +202,21 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE_PS := 2
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc)
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
-HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN)_stage_slack.rpt
+HANDOFF_GRADES := $(filter-out 1125,$(JUDGED_GRADES))
+HANDOFF_GRADE_SDC := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$(DESIGN)_func_$(grade).sdc)
+HANDOFF_STAGES := $(foreach grade,$(JUDGED_GRADES),$(HANDOFF)/$(notdir $(subst stage_slack,$(DESIGN)_stage_slack,$(call stage_report,$(grade)))))
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_GRADE_SDC) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds $(HANDOFF_STAGES)
 HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN)_$(corner).ports)
 HANDOFF_CHECKS := scripts/handoff_check.tcl scripts/handoff_model.tcl scripts/handoff_gds.py scripts/handoff_ports.py \
 	scripts/handoff_lef.py
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(SDC_FILES) $(FLOW_SHARED) scripts/handoff.tcl | $(LOGS)
 	@scripts/run_step.sh handoff $(LOGS)/handoff.log $(call handoff_views,$<,$(HANDOFF),$(HANDOFF_WORK))
+
+# Each faster grade's functional constraints, read on the routed layout
+$(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF_DB) $(FUNC_1250_SDC) $(FLOW_SHARED) scripts/handoff.tcl | $(LOGS)
+	@scripts/run_step.sh handoff-sdc-$* $(LOGS)/handoff_sdc_$*.log \
+		$(call handoff_grade,$<,$(HANDOFF),$(HANDOFF_WORK),$*,$(GRADE_SDC_$*))
 
 # Each corner's view is written in a session of its own
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/$(DESIGN)_%.ports: $(HANDOFF_DB) $(FUNC_SDC) \
@@ -192,9 +227,9 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN)_stage_slack.rpt: stage-slack
-	@mkdir -p $(@D)
-	cp $(REPORTS)/stage_slack.rpt $@
+$(HANDOFF_STAGES) &: stage-slack
+	@mkdir -p $(HANDOFF)
+	$(foreach report,$(STAGE_REPORTS),cp $(report) $(HANDOFF)/$(subst stage_slack,$(DESIGN)_stage_slack,$(notdir $(report)));)
 
 # Hand-off check: log, command
 # The check's own lines are shown, and the end of the log if it fails.
@@ -237,23 +272,33 @@ clock-latency: $(REPORTS)/clock_latency.rpt
 
 # Slack of every stage on the routed database
 # The specification holds the worst setup slack of every arithmetic stage
-# within this window at the slow corner, in ps.
-STAGE_SLACK_WINDOW := 0 222
+# within a quarter of the period at the slow corner, in ps. The layout is
+# judged at the clock of each grade that it serves.
+STAGE_SLACK_WINDOW_1125 := 0 222
+STAGE_SLACK_WINDOW_1250 := 0 200
 
 stage-slack: $(BUILD)/11_eco.odb | $(REPORTS) $(LOGS)
-	@echo "stage-slack: timing $< at the slow corner, log in $(LOGS)/stage_slack.log"
-	@rm -f $(REPORTS)/stage_slack.rpt
 	@status=0; \
-	$(call stage_slack,$<,$(REPORTS)/stage_slack.rpt,$(STAGE_SLACK_WINDOW)) > $(LOGS)/stage_slack.log 2>&1 || status=$$?; \
-	if [[ ! -s $(REPORTS)/stage_slack.rpt ]]; then \
-		tail -n 20 $(LOGS)/stage_slack.log; \
-		echo "stage-slack: no report, exit code $$status"; \
-		exit 1; \
-	fi; \
-	sed -n '/^stage  *kind/,/^$$/p' $(REPORTS)/stage_slack.rpt; \
-	grep -E '^(FAIL|stages:)' $(REPORTS)/stage_slack.rpt; \
-	echo "stage-slack: full table in $(REPORTS)/stage_slack.rpt"; \
+	$(foreach grade,$(JUDGED_GRADES),$(call stage_slack_grade,$<,$(grade),$(call stage_report,$(grade)))) \
 	exit $$status
+
+# Stage table of one grade: database, grade, report
+define stage_slack_grade
+echo "stage-slack: timing $(1) at the slow corner with $(GRADE_SDC_$(2)), log in $(LOGS)/$(notdir $(3:.rpt=.log))"; \
+rm -f $(3); \
+code=0; \
+$(call stage_slack,$(1),$(3),$(STAGE_SLACK_WINDOW_$(2)),$(GRADE_SDC_$(2))) > $(LOGS)/$(notdir $(3:.rpt=.log)) 2>&1 || code=$$?; \
+if [[ ! -s $(3) ]]; then \
+	tail -n 20 $(LOGS)/$(notdir $(3:.rpt=.log)); \
+	echo "stage-slack: no report, exit code $$code"; \
+	status=1; \
+else \
+	sed -n '/^stage  *kind/,/^$$/p' $(3); \
+	grep -E '^(FAIL|stages:)' $(3); \
+	echo "stage-slack: full table in $(3)"; \
+	if (( code != 0 )); then status=1; fi; \
+fi;
+endef
 
 # Hold buffers of the routed database by mode and class
 # Release 1.0 (run r08) had 1,885, and no later release may have more.

@@ -317,14 +317,32 @@ if {[info exists members(unassigned)]} {
     incr passed
 }
 
-# List the worst endpoints of the whole design
+# List the worst endpoints of the whole design, with their clocks
+# Launch is the late clock arrival at the launching register and capture the
+# early one at the capturing register. Skew is capture less launch plus the
+# reconvergence credit, so a positive skew lends the path time.
 puts $report ""
 puts $report "Worst setup endpoints, one path each"
-puts $report [format "%9s  %s" "slack ps" "start -> end"]
+puts $report [format "%9s %9s %9s %7s %7s  %s" "slack ps" "launch" "capture" "credit" "skew" "start -> end"]
 set worst [find_timing_paths -path_delay max -group_path_count 40 -sort_by_slack]
 foreach path_end [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $worst] 0 39] {
-    puts $report [format "%9.1f  %s -> %s" [expr {[$path_end slack] * 1e12}] \
-        [get_full_name [$path_end startpoint]] [get_full_name [[$path_end path] pin]]]
+    set start [$path_end startpoint]
+    set launch_text -
+    set capture_text -
+    set credit_text -
+    set skew_text -
+    if {![get_property $start is_port] && [$path_end target_clk] ne "NULL"} {
+        set clock_pin [lindex [get_pins -of_objects [$start instance] -filter "is_register_clock == 1"] 0]
+        set launch [get_property $clock_pin arrival_max_rise]
+        set capture [expr {[$path_end target_clk_delay] * 1e12}]
+        set credit [expr {[$path_end check_crpr] * 1e12}]
+        set launch_text [format %.1f $launch]
+        set capture_text [format %.1f $capture]
+        set credit_text [format %.1f $credit]
+        set skew_text [format %+.1f [expr {$capture - $launch + $credit}]]
+    }
+    puts $report [format "%9.1f %9s %9s %7s %7s  %s -> %s" [expr {[$path_end slack] * 1e12}] \
+        $launch_text $capture_text $credit_text $skew_text [get_full_name $start] [get_full_name [[$path_end path] pin]]]
 }
 
 # Print the verdict
