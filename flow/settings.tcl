@@ -146,11 +146,12 @@ set memory_gate_cell ICGx4_ASAP7_75t_L
 # corner, or as near as a tap of the tree allows. Their inputs need 50 ps of
 # hold and have over 100 ps of setup to spare.
 set memory_clock_advance 50
-# The statistics' round stage holds one 26-bit add, and its slack came out
-# at 274 ps at the slow corner, above the 222 ps of the stage window, while
-# the stages after it had 55 to 75 ps. Clocking its gate three buffers
-# higher brought it to 132 ps.
-set early_gates {u_stats.u_m1_gate.u_icg 3}
+# Two gated groups launch critical stages and arrived 35 to 45 ps after the
+# registers that capture them at 800 ps, while the stages ending at them had
+# 100 ps or more to spare. Each gate taps the tree one buffer higher: the
+# frame geometry into the pixel position, and the multiplier operands into
+# the partial products.
+set early_gates {u_frame.u_geom_gate.u_icg 1 u_stats.u_multiplier.u_operand_gate.u_icg 1}
 set setup_margin 10
 set hold_margin 5
 # Detailed routing took up to 9 ps of hold from a port path that met on the
