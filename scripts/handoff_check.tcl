@@ -129,6 +129,13 @@ set_mode shift
 read_constraints $handoff_dir/${design}_shift.sdc
 puts "handoff check: ${design}_shift.sdc, [llength [all_clocks]] clocks"
 
+# Read each faster grade's functional constraints in a mode of its own
+foreach file [lsort [glob -nocomplain $handoff_dir/${design}_func_*.sdc]] {
+    set_mode [file rootname [file tail $file]]
+    read_constraints $file
+    puts "handoff check: [file tail $file], [llength [all_clocks]] clocks, clk at [get_property [get_clocks clk] period] ps"
+}
+
 # Read each corner's parasitics into a scene of its own
 # Parasitics read into one scene would keep the nets that an earlier file
 # gave. The scenes take the last mode read, which the count does not
