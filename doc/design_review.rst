@@ -85,3 +85,46 @@ F4     low       The release run's clone had no locked limits    The release run
                  beside it, so the lock check read not           them beside it, and its lock check passes.
                  applicable.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Release 1.2
+-----------
+
+Release 1.1 was reviewed again, from its layout picture, its clock tree and
+the path reports of its ECO stage, ahead of a second speed grade at 800 ps
+on the same layout. These findings are closed in release 1.2.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Finding                                         Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+G1     medium    ``clk``'s tree had 624 buffers (751 with        The clustering was sized from the sink set:     run r14 (four bounds against the
+                 ``cfg_clk``'s), more than release 1.0's 415,    the builder's own slew aim, not sign-off's      default); run r17's tree and power
+                 and the clock buffers took 2.14 mW, more than   limit, binds at about 40 registers a leaf,      tables (``runs/r17_signoff.rst``)
+                 all the logic.                                  and no bound beat the default on the 800 ps
+                                                                 placement. Release 1.2 has 334 and 128
+                                                                 buffers, 186.5 ps of mean insertion delay
+                                                                 at SS (was 210.7), 44.0 ps of spread (was
+                                                                 100.0) and 1.77 mW of clock buffers at
+                                                                 1.125 GHz (was 2.14).
+G2     high      The worst path at 889 ps lost 44 ps to local    The two gated groups that launch the worst      stage table's worst endpoints with
+                 skew inside the pixel pipeline; at 800 ps the   stages tap the tree one buffer higher           their clocks; run r14, run r17
+                 same pattern would cost the grade.              (*Concarneau-LTM specification*, Clock tree
+                                                                 taps). In run r17 the multiplier's worst
+                                                                 paths at 800 ps have -1.6 to +0.4 ps of
+                                                                 skew. The pixel weights' have -19.4 to
+                                                                 -20.0 ps against them, inside the tree's
+                                                                 30 ps bound: tapping their gate higher
+                                                                 (run r14, trial D) cost 16.7 ps of setup
+                                                                 elsewhere.
+G3     low       The round stage met the window only through a   Judged again at 800 ps: without the tap it has  run r14 trial A; run r17's stage tables
+                 three-buffer early tap.                         106.3 ps on the global routes, so the tap was
+                                                                 dropped. In run r17 the stage has 110.5 ps
+                                                                 at 800 ps and 199.5 ps at 889 ps.
+G4     low       The east eighth of the core held no cells       Measured in run r14: the worst paths are 10     *Concarneau-LTM floorplan*, Placement
+                 while the channels between the SRAMs carried    to 35 um long with 4 to 8 ps of wire delay,     density; run r14
+                 dense vertical routing.                         and the channels use 11 to 30% of their
+                                                                 tracks. The density stays at 0.60; the
+                                                                 floorplan document says why.
+G5     low       Releases 1.0 and 1.1 predate the 1.25 GHz       The README's Releases section says so and       runs r15 and r16
+                 limits, so beside today's locked files their    gives the steps that rebuild each release to
+                 sign-off fails the lock item.                   its own record.
+=====  ========  ==============================================  ==============================================  ==========================================

@@ -246,7 +246,8 @@ The scripts read these environment variables.
 Variable      Default                          Use
 ============  ===============================  ======================================
 NETLIST       ``build/ltm/1_synth.v``          synthesized netlist
-SDC_FILE      ``constraints/func.sdc``         functional constraints
+SDC_FILE      ``constraints/func.sdc``         functional constraints; the Makefile
+                                               passes those of ``FLOW_GRADE``
 SHIFT_SDC     ``constraints/shift.sdc``        scan shift constraints, from the tree on
 RESULTS_DIR   ``build/ltm``                    databases, DEF and Verilog
 REPORTS_DIR   ``RESULTS_DIR/reports``          timing and IR reports
@@ -274,14 +275,41 @@ Script                              Writes
 ``flow/timing.tcl`` holds what stages 8 to 11 share: both corners, both
 modes and the slack report of each.
 
-Global placement is timing driven at the functional clock of 0.889 ns, with a
-target density of 0.60. The standard cells fill about 35% of the area outside
+Synthesis, placement, the tree and every repair close the layout at the
+clock of ``FLOW_GRADE``: 800 ps (``constraints/func_1250.sdc``) from release
+1.2 on, so that one layout meets both grades, or 889 ps for releases 1.0 and
+1.1. Global placement is timing driven at that clock, with a target density
+of 0.60. The standard cells fill about 35% of the area outside
 the macros, and the target lets each unit gather round its memories and pins
 while leaving room for repair buffers and the clock tree. Detailed placement
 puts a buffer on every port that is neither a clock nor held constant in the
 functional mode (``scan_en`` and ``scan_in``), as the sign-off asks, and then
 holds the net from each port to its buffer, because later timing repair
 takes out buffers that it finds idle.
+
+Placement density
+-----------------
+
+In the routed layout the east eighth of the core holds few cells, while
+the channels between the SRAMs look crowded in the picture. The spread is
+set by the density and the pins. At a target of 0.60 the cells need at
+least 11,000 of the 15,150 um2 of free rows, so about 4,150 um2 must stay
+empty somewhere. Every macro pin faces a channel, the pixel buses lie on
+the north edge up to x 128.7 um and every other port on the west edge, so
+the placer leaves the spare rows in the east, 34 to 56 um from the nearest
+pin. What is placed there, mostly the solver's two grid rows in flip-flops,
+has 220 ps of slack to spare.
+
+Neither the paths nor the channels ask for a lower density (run r14). The
+20 worst paths at 800 ps run 10 to 35 um from start to end, none crosses a
+channel, and the wires' own delay is 4 to 8 ps of some 700 ps. Routed wires
+fill 11% of the vertical tracks in the statistics channel, 18% in the grid
+channel and 30% in the gap between the two pairs, where the tone and
+strength tables and their crossing copies sit. No channel gcell reaches 80%
+of its vertical tracks on the global routes. A placement at 0.50 filled the
+east eighth to 39%, but added 11.8% of wire and took 18.7 ps from the worst
+slack. If a later netlist fills the channels, add soft blockages over their
+ends before you lower the density.
 
 Clock tree and routing
 ----------------------
@@ -303,20 +331,24 @@ trees stand, each gate is resized to ICGx4, placed at its memory's clock
 pin, and walks up the branch of the nearest register leaf: it takes the tap
 where the memory's edge comes nearest 50 ps ahead of the registers' mean
 at the slow corner (``memory_clock_advance``). The memories' inputs need
-50 ps of hold and their setup has over 100 ps to spare. In run r10 the
-memories receive the edge 19 to 75 ps ahead of the registers' mean of
-210.7 ps, since the taps of a branch lie 13 to 56 ps apart, and 625 hold
-buffers stand at memory inputs, against 1,416 in r08 with the memories at
-the mean. Clocked from one buffer above the leaf, as the memories were in
+50 ps of hold and their setup has over 100 ps to spare. In run r17 the
+memories receive the edge 21 to 80 ps ahead of the registers' mean of
+186.5 ps, since the taps of a branch lie 19 to 78 ps apart, and 520 hold
+buffers stand at memory inputs, against 625 in r10 and 1,416 in r08 with
+the memories at the mean. Clocked from one buffer above the leaf, as the memories were in
 r08, the gated memories came 20 to 40 ps after the mean, because a gate is
 slower than a buffer.
 
 The stage can also hang a register group's clock gate higher on purpose
-(``early_gates``). The statistics' round stage, one 26-bit add, had 274 ps
-of slack in the first routed layout of the gated RTL, above the 222 ps of
-the stage window. Its gate, ``u_stats.u_m1_gate``, taps the tree three
-buffers higher, which brings the stage to 131.6 ps and leaves 55 ps or more
-to the stages after it. The tree is
+(``early_gates``), which lends time to the stages that the group launches
+and takes it from the stage that ends at it. At 800 ps the worst paths
+started at two gated groups clocked 35 to 45 ps after the registers that
+capture them, while the stages ending at those groups had 100 ps or more to
+spare, so ``u_frame.u_geom_gate`` and ``u_stats.u_multiplier.u_operand_gate``
+tap the tree one buffer higher (run r14). *Concarneau-LTM specification*,
+Clock tree taps, lists them with their figures. Release 1.1 tapped
+``u_stats.u_m1_gate`` three buffers higher for the round stage at 889 ps,
+which synthesis for 800 ps no longer needs. The tree is
 estimated with the resistance and capacitance of M5, rooted in a BUFx12f,
 built from BUFx4 to BUFx12f, and its skew is bounded at 30 ps. The
 constraints are then read again with ``clock_tree_built`` set, so the port
@@ -435,7 +467,10 @@ r08 needs 1,885 hold buffers and has 41,376 cells, of which 12.8% are SLVT,
 with 45.3 ps of setup slack and 9.8 ps of hold slack at sign-off. With the
 memory clocks gated and clocked ahead of the registers, run r10 needs 1,268
 hold buffers and has 41,085 cells, of which 11.4% are SLVT, with 32.8 ps of
-setup slack and 2.3 ps of hold slack at sign-off.
+setup slack and 2.3 ps of hold slack at sign-off. Closed at 800 ps, run r17
+needs 1,233 hold buffers and has 42,239 cells, of which 21.2% are SLVT,
+with 44.3 ps of setup slack at 800 ps, 133.3 ps at 889 ps and 2.9 ps of
+hold slack at sign-off.
 
 The worst setup paths of the routed design run through the weight and
 product stages of ``u_pixel``, from its input registers into the luma of

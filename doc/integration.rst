@@ -7,8 +7,29 @@ instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
 (``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
 and compares it with the others. The figures in this guide come from the
-routed database of run r10 (commit ``7216b72``), which release 1.1 (run
-r11) rebuilds unchanged.
+routed database of run r17 (commit ``bec171c``), which release 1.2 (run
+r18) rebuilds unchanged.
+
+Speed grades
+------------
+
+One GDS serves two speed grades. They differ only in the period of ``clk``,
+so choose the grade by the constraints that you time the macro with:
+
+=========  ==========  =====================  ===========================  ================
+Grade      ``clk``     Constraints            Power on the workload        Setup slack, SS
+=========  ==========  =====================  ===========================  ================
+1.125 GHz  0.889 ns    ``ltm_func.sdc``       23.2 mW                      +133.3 ps
+1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  24.1 mW                      +44.3 ps
+=========  ==========  =====================  ===========================  ================
+
+The layout was closed at 800 ps and signed off under the limits of each
+grade, from the same database (run r17). Everything else in this guide
+holds for both grades: pins, port budgets, resets, register map, latency,
+timing views and scan. The Liberty views hold arcs, not periods, so the
+same three views serve both. Hold slack does not depend on the period and
+is +2.9 ps in both. Cycle counts are the same at both clocks, and times in
+this guide are given at 1.125 GHz unless the 1.25 GHz figure is named.
 
 Hand-off files
 --------------
@@ -33,9 +54,11 @@ File                       Contents                                    Check
 ``ltm_tt.spef``,                                                       a load is annotated
 ``ltm_ff.spef``
 ``ltm_func.sdc``,          constraints of each mode, as read on the    read on ``ltm.v`` with no name that matches
-``ltm_shift.sdc``          routed layout                               nothing
-``ltm_stage_slack.rpt``    setup slack of every pipeline stage at      each arithmetic stage within the
-                           the slow corner (``make stage-slack``)      specification's window of 0 to 222 ps
+``ltm_shift.sdc``,         routed layout; ``ltm_func_1250.sdc`` is     nothing
+``ltm_func_1250.sdc``      the functional mode at 800 ps
+``ltm_stage_slack.rpt``,   setup slack of every pipeline stage at      each arithmetic stage within 0 to 222 ps at
+``ltm_stage_slack_1250``   the slow corner at 889 ps and at 800 ps     889 ps and within 0 to 200 ps at 800 ps
+``.rpt``                   (``make stage-slack``)
 =========================  ==========================================  ==============================================
 
 The register map is in *Concarneau-LTM interface*, section Register map
@@ -80,13 +103,14 @@ x = 17.56 + 21.6k um, and VSS has 9 at x = 6.76 + 21.6k um, from y 2.151 um
 to 124.46 um (124.209 um for VSS). Connect them from horizontal straps of
 the chip grid on the Pad layer, with V9 vias at every crossing.
 
-Sign-off of run r10 found a static drop of 1.20% on VDD (8.43 mV at
-``clkbuf_1_0_0_clk``) and 0.99% on VSS (6.94 mV at ``clkbuf_2_2__f_clk``)
-at 0.7 V, with the workload's 23.1 mW and every M9 strap held at the supply
-along its whole length. The drops of the chip grid and of the macro add up
-within the specification's limit of 3% per rail. The chip's grid may
-therefore drop at most 1.80% on VDD and 2.01% on VSS from the bumps to the
-worst point on the M9 straps of each instance.
+Sign-off of run r17 found a static drop of 1.12% on VDD (7.85 mV at
+``clkbuf_leaf_20_clk``) and 1.11% on VSS (7.77 mV at ``_56360_``) at 0.7 V,
+with the workload's 24.1 mW at 1.25 GHz and every M9 strap held at the
+supply along its whole length. At 1.125 GHz the drop is 1.01% on both
+rails. The drops of the chip grid and of the macro add up within the
+specification's limit of 3% per rail. The chip's grid may therefore drop
+at most 1.88% on VDD and 1.89% on VSS from the bumps to the worst point on
+the M9 straps of each instance at 1.25 GHz, and 1.99% at 1.125 GHz.
 
 Power consumption
 -----------------
@@ -99,30 +123,32 @@ port costs only its leakage. ``make power`` sums the sign-off command's
 power table of the routed database by group and gives each memory's duty
 cycle on the workload.
 
-======================  ======  ==========  ==========
-Group                    Cells   1.0 (r09)   1.1 (r10)
-======================  ======  ==========  ==========
-SRAMs (four)                 4   12.626 mW    0.811 mW
-Register files (two)         2   12.372 mW    1.270 mW
-Flip-flops               9,391    2.602 mW    2.590 mW
-Clock buffers              750    2.031 mW    2.142 mW
-Clock gates                192    0.280 mW    0.301 mW
-Hold buffers             1,268    0.078 mW    0.089 mW
-Logic                   29,282    1.886 mW    1.872 mW
-Assumed memory power         6   14.000 mW   14.000 mW
-Total                            45.876 mW   23.074 mW
-======================  ======  ==========  ==========
+======================  ======  ==========  ==========  ==========  ==========
+Group                    Cells   1.0 (r09)   1.1 (r10)   1.2 (r17)   1.2 (r17)
+                                 1.125 GHz   1.125 GHz   1.125 GHz   1.25 GHz
+======================  ======  ==========  ==========  ==========  ==========
+SRAMs (four)                 4   12.626 mW    0.811 mW    0.811 mW    0.844 mW
+Register files (two)         2   12.372 mW    1.270 mW    1.270 mW    1.381 mW
+Flip-flops               9,391    2.602 mW    2.590 mW    2.714 mW    3.009 mW
+Clock buffers              462    2.031 mW    2.142 mW    1.765 mW    1.952 mW
+Clock gates                192    0.280 mW    0.301 mW    0.303 mW    0.334 mW
+Hold buffers             1,233    0.078 mW    0.089 mW    0.072 mW    0.080 mW
+Logic                   30,758    1.886 mW    1.872 mW    2.251 mW    2.488 mW
+Assumed memory power         6   14.000 mW   14.000 mW   14.000 mW   14.000 mW
+Total                            45.876 mW   23.074 mW   23.184 mW   24.087 mW
+======================  ======  ==========  ==========  ==========  ==========
 
-The cell counts are r10's. The memories' power is now almost all leakage
-(0.129 mW each) and the specification's assumed 14 mW, which sign-off adds
-whatever the memories do. Of the flip-flops, 96.4% stand behind a clock gate;
-the 338 others are pipeline tags and valid bits, sequencer state, the
-handshake flip-flops of the crossing, the output registers, which must drop
-to zero when no pixel is valid, and the reset synchronizers. They take
-0.48 mW, and the clock buffers 2.14 mW, of which 1.22 mW is switching on the
-tree's wires. Neither figure gives a change in this release a clear case:
-together they are 11% of the total, and the goal of 34.0 mW is met by
-10.9 mW.
+The cell counts are r17's; r10 had 750 clock buffers, 1,268 hold buffers
+and 29,282 logic cells. The memories' power is almost all leakage (0.129 mW
+each) and the specification's assumed 14 mW, which sign-off adds whatever
+the memories do. Of the flip-flops, 96.4% stand behind a clock gate; the
+338 others are pipeline tags and valid bits, sequencer state, the handshake
+flip-flops of the crossing, the output registers, which must drop to zero
+when no pixel is valid, and the reset synchronizers. Closed at 800 ps, the
+logic is faster and larger than release 1.1's and takes 0.38 mW more at
+1.125 GHz, while the smaller clock tree takes 0.38 mW less (see
+*Concarneau-LTM design review*, G1). At 1.125 GHz the total is 23.184 mW
+against the release's goal of 24.5 mW.
 
 The workload's 8 x 8 blocks make the memories far busier than a large
 frame does, because most accesses come once per block column of a line or
@@ -151,11 +177,11 @@ r10 agree with the same counts at its 448-pixel lines.
 
 The memories' internal power then falls to about 0.2 mW, and with their
 leakage of 0.77 mW they take about 1.0 mW. The cells' power follows the
-pixel rate, which rises from 77% of cycles in the workload to 94%, so
-scaling their 7.0 mW gives about 8.5 mW. With the specification's
-assumed 14 mW for the six memories, a 4K stream at 120 frames per second
-takes about 23.5 mW. These are estimates from the counts above, not
-a run.
+pixel rate, which rises from 77% of cycles in the workload to 94% at
+1.125 GHz, so scaling their 7.1 mW of run r17 gives about 8.7 mW. With the
+specification's assumed 14 mW for the six memories, a 4K stream at 120
+frames per second takes about 23.7 mW at 1.125 GHz. These are estimates
+from the counts above, not a run.
 
 Clocks and resets
 -----------------
@@ -181,32 +207,33 @@ insertion delay, so a tree built against them does so. ``make
 clock-latency`` measures the arrival at every register and memory clock
 pin from an ideal edge at the macro pin. Each arrival is the midpoint of
 its early and late value, which takes out the on-chip derate. On the routed
-database of run r10 it gives:
+database of run r17 it gives:
 
 ======  =========  ==========  =====  ========  =========  ========  ===========
 Corner  Clock      Sinks       Count  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  =========  ==========  =====  ========  =========  ========  ===========
-SS      clk        registers   8,528     139.1      210.7     239.1        100.0
-SS      clk        memories        6     135.4      167.3     192.0         56.6
-SS      cfg_clk    registers     863     114.5      118.9     124.4          9.9
-TT      clk        registers   8,528     106.9      156.3     177.9         71.0
-TT      clk        memories        6     103.0      124.4     142.4         39.4
-TT      cfg_clk    registers     863      86.2       90.0      94.6          8.4
-FF      clk        registers   8,528      88.5      126.1     144.3         55.8
-FF      clk        memories        6      85.2      100.8     115.1         29.9
-FF      cfg_clk    registers     863      70.3       73.9      77.9          7.5
+SS      clk        registers   8,528     162.5      186.5     206.5         44.0
+SS      clk        memories        6     106.3      153.2     165.7         59.4
+SS      cfg_clk    registers     863     113.1      116.6     121.2          8.1
+TT      clk        registers   8,528     119.9      139.9     155.6         35.8
+TT      clk        memories        6      79.4      112.7     122.5         43.1
+TT      cfg_clk    registers     863      85.3       88.3      91.9          6.6
+FF      clk        registers   8,528      95.9      114.1     128.0         32.1
+FF      clk        memories        6      64.2       90.3      98.7         34.5
+FF      cfg_clk    registers     863      69.6       72.6      76.1          6.5
 ======  =========  ==========  =====  ========  =========  ========  ===========
 
-The earliest registers are the 38 of the statistics' round stage, whose
-clock gate is hung three buffers higher on purpose to bring that stage's
-slack into the stage window.
+Two register groups, the frame geometry and the statistics multiplier's
+operands, are clocked one tree buffer earlier on purpose, to lend time to
+the stages that they launch (*Concarneau-LTM specification*, Clock tree
+taps).
 
 Each memory's clock gate taps the tree where the memory receives the edge
 nearest 50 ps ahead of the registers' mean at the slow corner, because the
 memories' inputs need 50 ps of hold and have setup to spare. The taps of
-the tree put them 19 to 75 ps ahead at SS. A driver in front of the pin
-adds its own delay. Sign-off of run r10, which drives each input through a
-BUFx4 as the constraints do, gave a clock latency of 232.1 ps (its
+the tree put them 21 to 80 ps ahead at SS. A driver in front of the pin
+adds its own delay. Sign-off of run r17, which drives each input through a
+BUFx4 as the constraints do, gave a clock latency of 212.7 ps (its
 ``clock_latency_ns`` figure).
 
 Timing views
@@ -256,13 +283,13 @@ SEQ_CYCLES reads the N of the last sequence.
 
 At the largest grid (56 columns, 32 rows, 8 passes) N is:
 
-=====================================================  ======  ============
-Sequence                                               Cycles  At 1.125 GHz
-=====================================================  ======  ============
-without a settings copy                                22,110  19.65 us
-with a settings copy                                   22,462  19.97 us
-with a copy, and a last block column one pixel wide    22,464  19.97 us
-=====================================================  ======  ============
+=====================================================  ======  ============  ===========
+Sequence                                               Cycles  At 1.125 GHz  At 1.25 GHz
+=====================================================  ======  ============  ===========
+without a settings copy                                22,110  19.65 us      17.69 us
+with a settings copy                                   22,462  19.97 us      17.97 us
+with a copy, and a last block column one pixel wide    22,464  19.97 us      17.97 us
+=====================================================  ======  ============  ===========
 
 Keep at least 22,464 cycles of vertical blanking, and any grid and setting
 is safe. At 4K (3,840 x 2,160) and 120 frames per second a frame lasts
@@ -277,7 +304,7 @@ an overrun frame as well.
 
 Each line that applies the grid must start at least 128 cycles after the
 one before it, counted from first pixel to first pixel (114 ns at
-1.125 GHz). Lines narrower than 128 pixels therefore need horizontal
+1.125 GHz, 102 ns at 1.25 GHz). Lines narrower than 128 pixels therefore need horizontal
 blanking. A line that starts earlier sets SHORT_LINE, and the rest of its
 frame is passed at unity gain.
 
@@ -316,9 +343,10 @@ estimates:
 
 * the slack of the paths into and out of the memories inside the macro, at
   SS and FF,
-* the power of 23.1 mW, of which the memories take 16.1 mW (their
-  typical Liberty power plus the specification's assumed 3 mW for each SRAM
-  and 1 mW for each register file), and the power at 4K above,
+* the power of 23.2 mW at 1.125 GHz and 24.1 mW at 1.25 GHz, of which the
+  memories take 16.1 and 16.2 mW (their typical Liberty power plus the
+  specification's assumed 3 mW for each SRAM and 1 mW for each register
+  file), and the power at 4K above,
 * the static drop, which follows that power.
 
 The port arcs of the views and the clock arrivals above run through

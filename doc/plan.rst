@@ -390,10 +390,16 @@ Clocks and modes
 =========  ========  ========  ==================================================
 Clock      Port      Period    Notes
 =========  ========  ========  ==================================================
-Core       clk       0.889 ns  pixel, statistics, solver, interpolation, SRAMs
+Core       clk       0.889 ns  pixel, statistics, solver, interpolation, SRAMs;
+                               0.800 ns in the 1.25 GHz grade
 Config     cfg_clk   5.0 ns    asynchronous to clk; register port and irq
 Shift      both      10 ns     mode ``shift``, driven by the tester
 =========  ========  ========  ==================================================
+
+The block has two speed grades on one layout: 1.125 GHz, the
+specification's, and 1.25 GHz. They differ only in the period of ``clk``.
+Function, ports, latency, sequence timing, port budgets, uncertainty and
+derates are the same, and one GDS serves both (see *Freeze and sign-off*).
 
 The modes are ``func`` and ``shift``. Clock gates (``ltm_clock_gate``, test
 enable on ``scan_en``) gate every register group that has an enable, and
@@ -475,6 +481,37 @@ also shift the south word. Outside the core reset, a word gate
 ``u_solver.u_south_gate`` opens, and for ``k > 0`` only where word 0 opens.
 Word 0 opens at every edge after one at which ``u_solver.u_partial_gate``
 (the smoothing sum) opened.
+
+Clock tree taps
+---------------
+
+The register tree of ``clk`` is balanced by the tree builder, with two kinds
+of taps chosen on purpose afterwards. The memories' gates are clocked about
+50 ps ahead of the registers' mean, because their inputs need 50 ps of hold
+and their setup has over 100 ps to spare (*Concarneau-LTM floorplan*, Clock
+tree and routing). And two gated groups that launch critical stages at
+800 ps are clocked one buffer higher, which lends time to the stage that
+they launch and takes it from the stage that ends at them:
+
+==========================================  ===========  ==========================================
+Gate                                        Tap          Reason and figure (run r17, 800 ps)
+==========================================  ===========  ==========================================
+``u_frame.u_geom_gate``                     one buffer   the geometry launches the pixel position
+                                            higher       (stage pixel s1), which had 23.9 ps and
+                                                         45.3 ps of skew against it untapped
+                                                         (run r14); now 82.7 ps. The stage ending
+                                                         at the geometry keeps 106.2 ps.
+``u_stats.u_multiplier.u_operand_gate``     one buffer   the operands launch the partial products
+                                            higher       (stats partial), which had 25.7 ps and
+                                                         34.8 ps of skew against it; now 37.7 ps
+                                                         with 1.6 ps. The stage ending at the
+                                                         operands keeps 163.5 ps.
+==========================================  ===========  ==========================================
+
+Release 1.1 also clocked ``u_stats.u_m1_gate`` three buffers higher, to
+bring the round stage inside its window at 889 ps. Synthesized for 800 ps,
+the stage has 106.3 ps at 800 ps without that tap (run r14), inside both
+grades' windows, so the tap was dropped.
 
 Sequence timing
 ---------------
@@ -745,12 +782,19 @@ standard cells, and 6,133 um2 of macros; 52.9% at the floorplan).
 hold the die area of 23,650 um2 and a ceiling of 74,000 cells, and the
 sign-off configuration adds the core and die sizes as goals.
 
-The block is signed off at one level, ``ltm``, by the sign-off command's
-configuration ``signoff/ltm.toml``, which includes the specification's
-limits. There is no hierarchy, so flat timing across levels does not apply.
+The block is signed off at one level, ``ltm``, by two configurations of the
+sign-off command on one routed layout: ``signoff/ltm.toml``, which includes
+the specification's limits at 889 ps, and ``signoff/ltm_1250.toml``, which
+includes the limits of the 1.25 GHz grade at 800 ps with its own design
+description (``design_1250.json``) and functional constraints
+(``constraints/func_1250.sdc``). The layout is closed at 800 ps. There is no
+hierarchy, so flat timing across levels does not apply.
 The project's own checks cover what the command does not measure: the
 starting utilization, pin sides and order, macro orientation and chains
 (``scripts/check_floorplan.py``), the SLVT share (``scripts/vt_share.py``),
 a scan shift through every chain, a four-state reset simulation, the latency
-on the routed netlist, and the per-stage slack table of every unit
-(``make own-checks``).
+on the routed netlist, and the per-stage slack table of every unit at each
+grade's clock, with every arithmetic stage at 0 to 222 ps at 889 ps and at 0
+to 200 ps at 800 ps (``make own-checks``). Since a stage's slack at 889 ps is
+its slack at 800 ps plus 89 ps, both windows together hold every arithmetic
+stage at 0 to 133 ps at 800 ps.
