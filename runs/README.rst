@@ -23,6 +23,11 @@ r09    release 1.0, make signoff --release  GDS         +45.3      0        +9.8
 r10    gated memory clocks, --record        GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
 r11    release 1.1, make signoff --release  GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
 r12    release 1.0 rebuilt, --release       GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
+r13    first layout at 800 ps               GDS         +41.7 *    0        +2.3        0         0      182.8 x 122.0     42,211
+r14    clock tree and placement trials      route       +36.3 *    0        +12.0       0         --     182.8 x 122.0     --
+r15    release 1.1 beside today's lock      GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
+r16    release 1.0 beside today's lock      GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
+r17    both grades, --record                GDS         +44.3 *    0        +2.9        0         0      182.8 x 122.0     42,239
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -39,6 +44,14 @@ Records:
 * ``r10_signoff.rst``
 * ``r11_release.rst``
 * ``r12_release_1_0_rebuilt.rst``
+* ``r13_first_800ps.rst``
+* ``r14_clock_and_placement_trials.rst``
+* ``r15_older_releases_beside_lock.rst`` (r15 and r16)
+* ``r17_signoff.rst``
 
-``signoff.csv`` holds the main figures of r10, which later sign-off runs are
-held to.
+Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
+889 ps. Run r17 has +133.3 ps at 889 ps. For r14 the row gives trial C at
+global route.
+
+``signoff.csv`` holds the main figures of r17 under both configurations,
+``ltm`` and ``ltm_1250``, which later sign-off runs are held to.
