@@ -15,6 +15,9 @@ B      tree builder allowed 40 ps of useful skew       +7.0        +26.9       a
 C      A, with two launching gates one buffer up       +17.9       +36.3       -0.5 to -18.4 ps
 D      C, with a third gate one buffer up              +17.9       +19.6       +1.1 to -21.4 ps
 E      C, with power recovery after the route repairs  +17.9       +39.4       not read
+F      C, with the tree evened out for useful skew     +20.9       +19.3       -12.9 to -20.7 ps
+G      C, with the pixel weights clocked one buffer    +16.3       +19.0       +0.0 to -35.8 ps
+       later
 =====  ==============================================  ==========  ==========  =========================
 
 Setup slack is at the slow corner, after the stage's repairs. The skew is
@@ -48,6 +51,17 @@ detailed routing. Trial D also tapped ``u_pixel.u_weights.u_square_gate``
 higher, for the weight paths at -17.7 ps. Setup fell to +19.6 ps, with the
 vertical interpolator's weights in the lead, so it was not taken.
 The tree builder's own useful skew (trial B) built the same tree as r13.
+Trial F ran the tool's repair of a standing tree, allowed 40 ps of useful
+skew, on trial C's tree before the repairs. It changed 256 clock cells, but
+setup before the repairs fell from -130.8 to -147.6 ps, and after them the
+multiplier's paths were back at -18 to -21 ps of skew, so it was not taken.
+Trial G attacked the pixel weight paths from the capture side, with a
+buffer after ``u_pixel.u_weights.u_weight_gate``: the weights' own paths
+into the fourth pixel stage then had 35.8 ps against them, and setup fell to
++19.0 ps. Each of trials D, F and G moved the adverse skew to other paths
+rather than removing it, because the repairs leave the paths that have skew
+against them as the worst ones. Trials D to G started from trial C's
+placement, which run r17 reproduces.
 
 Power from spare slack
 ----------------------

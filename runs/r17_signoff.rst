@@ -72,8 +72,9 @@ capture clock less the launch clock plus the reconvergence credit::
 
 The multiplier's paths are balanced by the earlier operand gate. The pixel
 weight paths keep 19.4 to 20.0 ps against them, inside the tree's bound of
-30 ps; run r14's trial D, which clocked their gate earlier, lost 16.7 ps of
-setup elsewhere.
+30 ps but not in their favour. Run r14's trials D, F and G, which clocked
+their launch earlier, evened out the tree or clocked their capture later,
+each moved the adverse skew to other paths and lost about 17 ps of setup.
 
 Clock tree
 ----------
