@@ -28,6 +28,7 @@ r14    clock tree and placement trials      route       +36.3 *    0        +12.
 r15    release 1.1 beside today's lock      GDS         +32.8      0        +2.3        0         0      182.8 x 122.0     41,085
 r16    release 1.0 beside today's lock      GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
 r17    both grades, --record                GDS         +44.3 *    0        +2.9        0         0      182.8 x 122.0     42,239
+r18    release 1.2, --release, both grades  GDS         +44.3 *    0        +2.9        0         0      182.8 x 122.0     42,239
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -48,9 +49,10 @@ Records:
 * ``r14_clock_and_placement_trials.rst``
 * ``r15_older_releases_beside_lock.rst`` (r15 and r16)
 * ``r17_signoff.rst``
+* ``r18_release.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
-889 ps. Run r17 has +133.3 ps at 889 ps. For r14 the row gives trial C at
+889 ps. Runs r17 and r18 have +133.3 ps at 889 ps. For r14 the row gives trial C at
 global route.
 
 ``signoff.csv`` holds the main figures of r17 under both configurations,
