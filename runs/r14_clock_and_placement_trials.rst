@@ -18,6 +18,7 @@ E      C, with power recovery after the route repairs  +17.9       +39.4       n
 F      C, with the tree evened out for useful skew     +20.9       +19.3       -12.9 to -20.7 ps
 G      C, with the pixel weights clocked one buffer    +16.3       +19.0       +0.0 to -35.8 ps
        later
+H      C, with the tree's skew bound at 10 ps          +32.7       +20.2       +12.8 to -23.4 ps
 =====  ==============================================  ==========  ==========  =========================
 
 Setup slack is at the slow corner, after the stage's repairs. The skew is
@@ -49,7 +50,7 @@ worst paths then had -1.7 to -0.5 ps of skew, the worst ten paths -0.5 to
 -18.4 ps, and setup rose to +36.3 ps on the global routes and +37.7 ps after
 detailed routing. Trial D also tapped ``u_pixel.u_weights.u_square_gate``
 higher, for the weight paths at -17.7 ps. Setup fell to +19.6 ps, with the
-vertical interpolator's weights in the lead, so it was not taken.
+vertical interpolator's weights now the worst, so it was not taken.
 The tree builder's own useful skew (trial B) built the same tree as r13.
 Trial F ran the tool's repair of a standing tree, allowed 40 ps of useful
 skew, on trial C's tree before the repairs. It changed 256 clock cells, but
@@ -58,10 +59,13 @@ multiplier's paths were back at -18 to -21 ps of skew, so it was not taken.
 Trial G attacked the pixel weight paths from the capture side, with a
 buffer after ``u_pixel.u_weights.u_weight_gate``: the weights' own paths
 into the fourth pixel stage then had 35.8 ps against them, and setup fell to
-+19.0 ps. Each of trials D, F and G moved the adverse skew to other paths
-rather than removing it, because the repairs leave the paths that have skew
-against them as the worst ones. Trials D to G started from trial C's
-placement, which run r17 reproduces.
++19.0 ps. Trial H bounded the tree's skew at 10 ps in place of 30: the builder made
+760 buffers for ``clk`` in place of 334, with about 27 ps more insertion
+delay, and the worst paths still ran from -23.4 to +12.8 ps. Each of trials
+D, F, G and H moved the adverse skew to other paths rather than removing it,
+because the repairs leave the paths that have skew against them as the worst
+ones. Trials D to G started from trial C's placement, which run r17
+reproduces.
 
 Power from spare slack
 ----------------------
