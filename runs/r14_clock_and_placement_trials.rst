@@ -56,16 +56,16 @@ Trial F ran the tool's repair of a standing tree, allowed 40 ps of useful
 skew, on trial C's tree before the repairs. It changed 256 clock cells, but
 setup before the repairs fell from -130.8 to -147.6 ps, and after them the
 multiplier's paths were back at -18 to -21 ps of skew, so it was not taken.
-Trial G attacked the pixel weight paths from the capture side, with a
-buffer after ``u_pixel.u_weights.u_weight_gate``: the weights' own paths
-into the fourth pixel stage then had 35.8 ps against them, and setup fell to
-+19.0 ps. Trial H bounded the tree's skew at 10 ps in place of 30: the builder made
-760 buffers for ``clk`` in place of 334, with about 27 ps more insertion
-delay, and the worst paths still ran from -23.4 to +12.8 ps. Each of trials
-D, F, G and H moved the adverse skew to other paths rather than removing it,
-because the repairs leave the paths that have skew against them as the worst
-ones. Trials D to G started from trial C's placement, which run r17
-reproduces.
+Trial G attacked the pixel weight paths from the capture side, with a buffer
+after ``u_pixel.u_weights.u_weight_gate``: the weights' own paths into the
+fourth pixel stage then had 35.8 ps against them, and setup fell to +19.0
+ps. Trial H bounded the tree's skew at 10 ps in place of 30: the builder
+made 760 buffers for ``clk`` in place of 334, with about 27 ps more
+insertion delay, and the worst paths still ran from -23.4 to +12.8 ps. Each
+of trials D, F, G and H moved the adverse skew to other paths rather than
+removing it, because the repairs leave the paths that have skew against them
+as the worst ones. Trials D to H started from trial C's placement, which run
+r17 reproduces.
 
 Power from spare slack
 ----------------------
