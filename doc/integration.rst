@@ -189,8 +189,8 @@ Clocks and resets
 =========  ===========  ==========================================================
 Port       Period       Requirement at the macro pin
 =========  ===========  ==========================================================
-clk        0.889 ns     from the ISP pipe's clock; the pixel buses are timed with
-                        360 ps outside the macro
+clk        0.889 ns,    from the ISP pipe's clock; the pixel buses are timed with
+           or 0.800 ns  360 ps outside the macro in both grades
 cfg_clk    5.0 ns       asynchronous to clk; the register port and ``irq`` are
                         timed with 2.5 ns outside the macro
 =========  ===========  ==========================================================
