@@ -19,6 +19,7 @@ F      C, with the tree evened out for useful skew     +20.9       +19.3       -
 G      C, with the pixel weights clocked one buffer    +16.3       +19.0       +0.0 to -35.8 ps
        later
 H      C, with the tree's skew bound at 10 ps          +32.7       +20.2       +12.8 to -23.4 ps
+I      C, with 17 late register gates one buffer up    +20.5       +20.6       +0.4 to -35.0 ps
 =====  ==============================================  ==========  ==========  =========================
 
 Setup slack is at the slow corner, after the stage's repairs. The skew is
@@ -61,10 +62,17 @@ after ``u_pixel.u_weights.u_weight_gate``: the weights' own paths into the
 fourth pixel stage then had 35.8 ps against them, and setup fell to +19.0
 ps. Trial H bounded the tree's skew at 10 ps in place of 30: the builder
 made 760 buffers for ``clk`` in place of 334, with about 27 ps more
-insertion delay, and the worst paths still ran from -23.4 to +12.8 ps. Each
-of trials D, F, G and H moved the adverse skew to other paths rather than
+insertion delay, and the worst paths still ran from -23.4 to +12.8 ps. Trial
+I tapped one buffer higher every register gate whose registers arrived over
+20 ps after the mean at the slow corner on the placement estimate (17 gates,
+mostly the statistics' low sums); the worst paths then ran from -35.0 to
++0.4 ps. The pixel weights' launching group was not among the 17: on the
+placement estimate it lay within 20 ps of the mean, and in run r17, routed
+and extracted, it lies 37.6 ps after it. A balance struck on the tree
+stage's estimate therefore does not hold once the wires are routed. Each of
+trials D, F, G, H and I moved the adverse skew to other paths rather than
 removing it, because the repairs leave the paths that have skew against them
-as the worst ones. Trials D to H started from trial C's placement, which run
+as the worst ones. Trials D to I started from trial C's placement, which run
 r17 reproduces.
 
 Power from spare slack
