@@ -112,8 +112,8 @@ G2     high      The worst path at 889 ps lost 44 ps to local    The two gated g
                                                                  paths at 800 ps have -1.6 to +0.4 ps of
                                                                  skew. The pixel weights' have -19.4 to
                                                                  -20.0 ps against them, inside the tree's
-                                                                 30 ps bound, and stay open: four trials
-                                                                 (run r14, D, F, G and H) moved the skew
+                                                                 30 ps bound, and stay open: five trials
+                                                                 (run r14, D and F to I) moved the skew
                                                                  to other paths and cost 16 to 17 ps of
                                                                  setup.
 G3     low       The round stage met the window only through a   Judged again at 800 ps: without the tap it has  run r14 trial A; run r17's stage tables

@@ -72,10 +72,10 @@ capture clock less the launch clock plus the reconvergence credit::
 
 The multiplier's paths are balanced by the earlier operand gate. The pixel
 weight paths keep 19.4 to 20.0 ps against them, inside the tree's bound of
-30 ps but not in their favour. Run r14's trials D, F, G and H, which
+30 ps but not in their favour. Run r14's trials D and F to I, which
 clocked their launch earlier, evened out the tree, clocked their capture
-later or bounded the tree's skew at 10 ps, each moved the adverse skew to
-other paths and lost 16 to 17 ps of setup.
+later, bounded the tree's skew at 10 ps or balanced late gated groups, each
+moved the adverse skew to other paths and lost 16 to 17 ps of setup.
 
 Clock tree
 ----------
