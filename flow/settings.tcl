@@ -152,6 +152,17 @@ set memory_clock_advance 50
 # frame geometry into the pixel position, and the multiplier operands into
 # the partial products.
 set early_gates {u_frame.u_geom_gate.u_icg 1 u_stats.u_multiplier.u_operand_gate.u_icg 1}
+# Clock balance on the global routes
+# The tolerance allows for the 5% derate on the branches that a launch and a
+# capture do not share, about 10 ps on a 100 ps branch. A delayed capture is
+# planned with the slow-corner delay of one leaf buffer of the tree (25 to 35
+# ps in run r17).
+set balance_rounds 6
+set balance_paths 10
+set balance_window 20
+set balance_tolerance 10
+set balance_buffer BUFx6f_ASAP7_75t_L
+set balance_buffer_delay 30
 set setup_margin 10
 set hold_margin 5
 # Detailed routing took up to 9 ps of hold from a port path that met on the
