@@ -83,6 +83,74 @@ proc cell_changes {before after} {
   return $changes
 }
 
+# Take the worst slack of some pins
+proc worst_pin_slack {pins min_max} {
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_$min_max])}]
+  }
+  return $worst
+}
+
+# Read the slack of every endpoint
+proc endpoint_slacks {min_max} {
+  set slacks {}
+  foreach pin [sta::endpoints] {
+    dict set slacks $pin [get_property $pin slack_$min_max]
+  }
+  return $slacks
+}
+
+# Take the worst setup slack of all scenes
+proc worst_setup_slack {} {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+  }
+  return $worst
+}
+
+# List the swapped cells that may have moved an endpoint's slack
+# These are first the cells on its worst path and the loads of the path's
+# nets. A pin takes the worst slew of all its arcs, so a swapped cell on a
+# side input also changes the delays along the path; where the path and its
+# loads hold no swapped cell, the cells of the whole fan-in cone are listed.
+proc path_swaps {pin min_max batch} {
+  set names {}
+  foreach path [find_timing_paths -path_delay $min_max -to $pin -group_path_count 1] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -of_objects $net] {
+        set name [get_full_name [get_property $load instance]]
+        if {[dict exists $batch $name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  if {$names eq {}} {
+    foreach inst [get_fanin -to $pin -flat -only_cells] {
+      set name [get_full_name $inst]
+      if {[dict exists $batch $name]} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# Change a cell to another flavor of its master
+proc swap_flavor {inst master} {
+  global vt_lib_cells
+  if {![dict exists $vt_lib_cells $master]} {
+    dict set vt_lib_cells $master [lindex [get_lib_cells */$master] 0]
+  }
+  replace_cell $inst [dict get $vt_lib_cells $master]
+}
+
 # Time the routed layout on extracted wires
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_scenes eco_before
@@ -168,6 +236,210 @@ if {$violations_before == 0} {
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
+}
+
+# Give spare setup slack back as leakage
+# Logic cells step from SLVT to LVT to RVT, whose masters differ only in
+# their implant, so every wire stays. The step needs the parasitics read
+# above, and the router's patches from a repair are lost if the layout is
+# extracted before it is written, so a repaired layout keeps its cells.
+if {$violations_before > 0} {
+  puts "power: the repair rerouted nets, so no cell changes threshold voltage"
+} else {
+  set power_start [clock seconds]
+  set vt_lib_cells {}
+  set next_flavor {SL L L R}
+  report_scenes power_before
+  set setup_before [endpoint_slacks max]
+  set hold_before [endpoint_slacks min]
+
+  # Set the setup floor
+  # The route stage balanced the clocks of the worst paths, and their slack
+  # is the layout's margin at the fast grade, so the swaps do not spend it.
+  # Every other endpoint keeps the slack of the first endpoint after the
+  # balance_paths worst, or the recovery margin where that is more, so the
+  # worst paths stay the ones that were balanced, and an endpoint with less
+  # keeps its own.
+  set ordered [lsort -real [dict values $setup_before]]
+  set setup_floor [expr {max($power_recovery_margin, [lindex $ordered $balance_paths])}]
+  puts [format "power: setup floor %.1f ps, the slack of endpoint %d of %d" \
+    $setup_floor [expr {$balance_paths + 1}] [llength $ordered]]
+
+  # Collect the logic cells that may change
+  # Flops, clock gates and tree buffers stay, because their clock pins set
+  # the tree's balance.
+  set candidates {}
+  set flavor_read {}
+  set kept 0
+  foreach flavor {SL L} {
+    foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_$flavor" *] {
+      set master [get_property $inst ref_name]
+      if {[regexp {^(FILLER|TAPCELL)} $master]} {
+        continue
+      }
+      if {[get_property $inst liberty_cell] eq "" || [get_property $inst is_sequential] || [get_property $inst is_clock_gate]
+          || [get_property $inst is_macro] || [get_property $inst is_memory]
+          || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        incr kept
+        continue
+      }
+      set outputs {}
+      set clocked 0
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin clocks] ne {}} {
+          set clocked 1
+        }
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs $pin
+        }
+      }
+      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked || $outputs eq {}} {
+        incr kept
+        continue
+      }
+      dict set candidates [get_full_name $inst] [list $inst $outputs $master $flavor]
+      dict set flavor_read [get_full_name $inst] $flavor
+    }
+  }
+  puts "power: [dict size $candidates] SLVT and LVT logic cells may change, $kept are kept"
+
+  # Swap by slack, highest first, and undo the swaps on failing paths
+  # Each round swaps the cells that keep this much above the margin. A swap
+  # also changes the load on the nets that feed the cell, so the paths
+  # beside it are checked too.
+  set stuck {}
+  foreach headroom {150 100 70 50 35 25 15 8} {
+    set threshold [expr {$setup_floor + $headroom}]
+    set batch {}
+    dict for {name entry} $candidates {
+      lassign $entry inst outputs master flavor
+      if {$flavor eq "R" || [dict exists $stuck $name]} {
+        continue
+      }
+      if {[worst_pin_slack $outputs max] >= $threshold} {
+        set flavor [dict get $next_flavor $flavor]
+        swap_flavor $inst [regsub {_(SL|L)$} $master _$flavor]
+        dict set batch $name $master
+      }
+    }
+    set undone 0
+    while {[dict size $batch] > 0} {
+      set failing {}
+      dict for {name master} $batch {
+        if {[worst_pin_slack [lindex [dict get $candidates $name] 1] max] < $setup_floor} {
+          lappend failing $name
+        }
+      }
+
+      # Keep every endpoint above its floor
+      # A swapped cell loads its driver less, so hold may fall by about a
+      # picosecond beside it. Hold may fall where it keeps the route stage's
+      # margin.
+      set low_ends 0
+      foreach {min_max floor before} [list max $setup_floor $setup_before min $route_hold_margin $hold_before] {
+        dict for {pin slack} [endpoint_slacks $min_max] {
+          if {$slack < min($floor, [dict get $before $pin])} {
+            incr low_ends
+            lappend failing {*}[path_swaps $pin $min_max $batch]
+          }
+        }
+      }
+
+      # Slew and load limits may not break
+      sta::with_output_to_variable limits {
+        report_check_types -max_slew -max_capacitance -violators
+      }
+      foreach {line pin} [regexp -all -inline -line {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $limits] {
+        incr low_ends
+        foreach load [get_pins -of_objects [get_nets -of_objects [sta::find_pin $pin]]] {
+          set name [get_full_name [get_property $load instance]]
+          if {[dict exists $batch $name]} {
+            lappend failing $name
+          }
+        }
+      }
+
+      if {$failing eq {} && $low_ends == 0} {
+        break
+      }
+      if {$failing eq {}} {
+        set failing [dict keys $batch]
+      }
+      foreach name [lsort -unique $failing] {
+        lassign [dict get $candidates $name] inst outputs master flavor
+        swap_flavor $inst [dict get $batch $name]
+        dict unset batch $name
+        dict set stuck $name 1
+        incr undone
+      }
+    }
+    dict for {name master} $batch {
+      lassign [dict get $candidates $name] inst outputs old flavor
+      set flavor [dict get $next_flavor $flavor]
+      dict set candidates $name [list $inst $outputs [regsub {_(SL|L)$} $master _$flavor] $flavor]
+    }
+    puts [format "power: cells %3.0f ps or more above the margin, %5d swapped, %4d undone, worst setup %6.1f ps, %d s" \
+      $headroom [expr {[dict size $batch] + $undone}] $undone [worst_setup_slack] [expr {[clock seconds] - $power_start}]]
+  }
+
+  # Check every endpoint against its slack before
+  set low_ends {}
+  foreach {min_max floor before} [list max $setup_floor $setup_before min $route_hold_margin $hold_before] {
+    set count 0
+    set lower 0
+    dict for {pin slack} [endpoint_slacks $min_max] {
+      if {$slack < min($floor, [dict get $before $pin])} {
+        incr count
+      }
+      if {$slack < [dict get $before $pin]} {
+        incr lower
+      }
+    }
+    lappend low_ends $count $lower
+  }
+  puts [format "power: setup endpoints below the margin or their slack before %d, lower than before %d" \
+    [lindex $low_ends 0] [lindex $low_ends 1]]
+  puts [format "power: hold endpoints below %s ps or their slack before %d, lower than before %d" \
+    $route_hold_margin [lindex $low_ends 2] [lindex $low_ends 3]]
+
+  # Count the swaps by flavor
+  set swaps {}
+  set swapped 0
+  dict for {name entry} $candidates {
+    set flavor [lindex $entry 3]
+    if {$flavor ne [dict get $flavor_read $name]} {
+      dict incr swaps "[dict get $flavor_read $name] to $flavor"
+      incr swapped
+    }
+  }
+  foreach step {{SL to L} {SL to R} {L to R}} {
+    if {![dict exists $swaps $step]} {
+      dict set swaps $step 0
+    }
+  }
+  puts [format "power: %d cells swapped in %d s, SLVT to LVT %d, SLVT to RVT %d, LVT to RVT %d" \
+    $swapped [expr {[clock seconds] - $power_start}] \
+    [dict get $swaps {SL to L}] [dict get $swaps {SL to R}] [dict get $swaps {L to R}]]
+  report_scenes power_after
+  count_violations power_after
+
+  # Fill the rows again
+  # A filler takes the implant of the cell on its left, so a swapped cell
+  # would otherwise leave a filler of its old Vt beside it. An LVT or SLVT
+  # filler alone between two other cells is narrower than the 108 nm that
+  # the select width rule gives the Vt layers.
+  if {$swapped > 0} {
+    remove_fillers
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+  }
 }
 
 report_design_area

@@ -169,6 +169,14 @@ set hold_margin 5
 # global routes, so the route stage keeps more in hand.
 set route_hold_margin 12
 
+# Power recovery
+# Logic cells take a higher threshold voltage in the ECO stage while every
+# setup endpoint at the slow corner keeps this much, or the slack of the
+# worst endpoints that the clock balance met where that is more, or its own
+# slack before the swaps where that is less. Hold keeps the route stage's
+# margin.
+set power_recovery_margin 30
+
 # Routing
 # Each Vt needs fillers of its own implant.
 set filler_cells {}
