@@ -277,6 +277,10 @@ clock-latency: $(REPORTS)/clock_latency.rpt
 STAGE_SLACK_WINDOW_1125 := 0 222
 STAGE_SLACK_WINDOW_1250 := 0 200
 
+# The stage tables also list the register pairs of the route stage's clock
+# moves, each with its launch and capture clocks.
+STAGE_PATHS ?= runs/balance_paths.txt
+stage-slack: export STAGE_PATHS := $(STAGE_PATHS)
 stage-slack: $(BUILD)/11_eco.odb | $(REPORTS) $(LOGS)
 	@status=0; \
 	$(foreach grade,$(JUDGED_GRADES),$(call stage_slack_grade,$<,$(grade),$(call stage_report,$(grade)))) \

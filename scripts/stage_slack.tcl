@@ -323,9 +323,7 @@ if {[info exists members(unassigned)]} {
 # reconvergence credit, so a positive skew lends the path time.
 puts $report ""
 puts $report "Worst setup endpoints, one path each"
-puts $report [format "%9s %9s %9s %7s %7s  %s" "slack ps" "launch" "capture" "credit" "skew" "start -> end"]
-set worst [find_timing_paths -path_delay max -group_path_count 40 -sort_by_slack]
-foreach path_end [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $worst] 0 39] {
+proc clock_row {path_end} {
     set start [$path_end startpoint]
     set launch_text -
     set capture_text -
@@ -341,8 +339,54 @@ foreach path_end [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b s
         set credit_text [format %.1f $credit]
         set skew_text [format %+.1f [expr {$capture - $launch + $credit}]]
     }
-    puts $report [format "%9.1f %9s %9s %7s %7s  %s -> %s" [expr {[$path_end slack] * 1e12}] \
+    return [format "%9.1f %9s %9s %7s %7s  %s -> %s" [expr {[$path_end slack] * 1e12}] \
         $launch_text $capture_text $credit_text $skew_text [get_full_name $start] [get_full_name [[$path_end path] pin]]]
+}
+set clock_header [format "%9s %9s %9s %7s %7s  %s" "slack ps" "launch" "capture" "credit" "skew" "start -> end"]
+puts $report $clock_header
+set worst [find_timing_paths -path_delay max -group_path_count 40 -sort_by_slack]
+foreach path_end [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $worst] 0 39] {
+    puts $report [clock_row $path_end]
+}
+
+# List named paths, with their clocks
+# STAGE_PATHS names a file of register pairs, launching and capturing, one
+# pair a line with brackets escaped as in the route stage's log; each gets
+# its worst setup path. A pair that names no register, or no timed path
+# between two, fails.
+if {[info exists ::env(STAGE_PATHS)]} {
+    puts $report ""
+    puts $report "Named paths from $::env(STAGE_PATHS), worst setup path of each pair"
+    puts $report $clock_header
+    set pairs [open $::env(STAGE_PATHS)]
+    foreach line [split [read $pairs] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] != 2} {
+            incr failed
+            lappend problems "named path line '$line' is not two registers"
+            continue
+        }
+        lassign $words from to
+        set from_cell [get_cells -quiet $from]
+        set to_cell [get_cells -quiet $to]
+        if {[llength $from_cell] != 1 || [llength $to_cell] != 1} {
+            incr failed
+            lappend problems "named path $from -> $to: not one register at each end"
+            continue
+        }
+        set path_end [lindex [find_timing_paths -path_delay max -from $from_cell -to $to_cell] 0]
+        if {$path_end eq ""} {
+            incr failed
+            lappend problems "named path $from -> $to: no timed path"
+            continue
+        }
+        puts $report [clock_row $path_end]
+    }
+    close $pairs
 }
 
 # Print the verdict
