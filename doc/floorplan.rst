@@ -359,6 +359,28 @@ Global routing uses M2 to M7 for signals and clocks and stops with an error
 on any overflow. Its log holds the usage of each layer, and
 ``reports/9_route_global_congestion.rpt`` lists the overflowing gcells, if
 any. Setup and hold are repaired again on the routed estimate.
+
+The route stage then balances the clocks of the worst paths. The tree
+stage's placement estimate put the pixel weights' launching group within
+20 ps of the registers' mean where routing put it 37.6 ps after (run r17),
+while the global routes give each clock arrival within about 2 ps of the
+routed layout (run r19), so the balance is judged here. Each round takes
+the ten worst endpoints of the first repair (``balance_paths``) and those
+within 20 ps of them (``balance_window``), and for each path whose capture
+clock comes more than 10 ps before its launch clock (``balance_tolerance``,
+the 5% derate on about 100 ps of unshared branch) it weighs two moves: the
+launching gate taps the tree one buffer higher, or the capturing gate drives
+its registers through one more BUFx6f, placed at the centre of its loads
+(about 30 ps at SS, ``balance_buffer_delay``). The paths that pay for a move
+must keep at least the slack of the tenth worst endpoint, so the skew moved
+onto them stays out of the worst paths. A move that keeps the hold paths it
+shortens positive at the fast corner is preferred, then the one that leaves
+the most setup slack; the second repair round then fixes the hold that the
+moves spent. Up to six rounds run (``balance_rounds``), since each round's
+moves bring other paths among the worst. ``grep '^balance'
+build/ltm/logs/9_route_global.log`` lists every path weighed, its skew and
+the move taken or why none was, and *Concarneau-LTM specification*, Clock
+tree taps, lists the moves of the release layout with their figures.
 The technology LEF of ASAP7 has no antenna rules, so the antenna repair finds
 nothing. It stays in the stage for a kit that has them. Detailed routing
 follows the global guides, and the violations that the router leaves are
@@ -367,8 +389,8 @@ fill the rows, and the stage times the layout on extracted wires.
 
 The ECO stage times the routed layout on extracted wires in all four scenes
 and counts the endpoints that fail setup or hold and the pins over a slew,
-capacitance or fanout limit. If nothing fails, it writes the layout as it
-read it. Otherwise it takes out the fillers, repairs slew and load, then
+capacitance or fanout limit. If nothing fails, it gives spare setup slack
+back as leakage (below). Otherwise it takes out the fillers, repairs slew and load, then
 setup and hold to the margins of the route stage, and legalizes the new,
 resized and moved cells with every other cell locked. The nets whose pins changed
 or moved lose their wires and are routed again, globally and in detail,
@@ -378,6 +400,28 @@ simulation, and ``final_physical.v`` with every cell and supply). Run
 ``grep '^eco' build/ltm/logs/11_eco.log`` to see the violations of each
 scene before and after, the cells added, resized, removed and moved, and
 the number of nets rerouted.
+
+Spare setup slack goes back as leakage through higher-Vt cells. The LEF
+views of a cell's SLVT, LVT and RVT masters differ only in their Vt implant
+layers, so a swap moves no pin and no wire. Logic cells that are neither
+sequential, clock gates, memories nor on a clock net step from SLVT to LVT
+and from LVT to RVT in rounds, first those whose outputs keep 150 ps above
+the setup floor, then 100, 70, 50, 35, 25, 15 and 8 ps. The floor is the
+slack of the first endpoint after the ten worst, which the route stage
+balanced, or 30 ps (``power_recovery_margin``) where that is more; an
+endpoint below the floor keeps its own slack, so the worst slack and the ten
+worst paths stay as routed. After each round every endpoint is timed again,
+and a swap that took an endpoint below its floor, hold below the route
+stage's 12 ps or its own slack, or a pin over a slew or load limit is undone:
+first the swapped cells on the endpoint's worst path and the loads of its
+nets, and where none is there, those of its fan-in cone, since a pin takes
+the worst slew of all its arcs and a side input moves the path's delays. The
+fillers are then placed again, each taking the implant of the cell beside
+it. Flops and clock cells keep their Vt, because their clock pins set the
+tree's balance. Nothing is swapped when the stage repaired violations,
+since the repaired nets' router patches do not survive another extraction.
+``grep '^power' build/ltm/logs/11_eco.log`` gives the floor, each round's
+swaps and undone swaps, and the count of each step.
 
 The GDS stage streams ``final.def`` with ``scripts/gds_merge.py``. The script
 reads the DEF with the platform's KLayout technology and every LEF named in

@@ -29,6 +29,7 @@ r15    release 1.1 beside today's lock      GDS         +32.8      0        +2.3
 r16    release 1.0 beside today's lock      GDS         +45.3      0        +9.8        0         0      182.8 x 122.0     41,376
 r17    both grades, --record                GDS         +44.3 *    0        +2.9        0         0      182.8 x 122.0     42,239
 r18    release 1.2, --release, both grades  GDS         +44.3 *    0        +2.9        0         0      182.8 x 122.0     42,239
+r19    clock balance on the global routes   GDS         +38.7 *    0        +3.2        0         --     182.8 x 122.0     42,374
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -50,10 +51,13 @@ Records:
 * ``r15_older_releases_beside_lock.rst`` (r15 and r16)
 * ``r17_signoff.rst``
 * ``r18_release.rst``
+* ``r19_clock_balance.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
 889 ps. Runs r17 and r18 have +133.3 ps at 889 ps. For r14 the row gives trial C at
-global route.
+global route. Run r19's figures are the flow's, from its ECO stage, since
+only the sign-off's power item ran; its DRC deck did not run, and the
+router left no marker.
 
 ``signoff.csv`` holds the main figures of r17 under both configurations,
 ``ltm`` and ``ltm_1250``, which later sign-off runs are held to.
