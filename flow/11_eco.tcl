@@ -257,13 +257,15 @@ if {$violations_before > 0} {
   # The route stage balanced the clocks of the worst paths, and their slack
   # is the layout's margin at the fast grade, so the swaps do not spend it.
   # Every other endpoint keeps the slack of the first endpoint after the
-  # balance_paths worst, or the recovery margin where that is more, so the
-  # worst paths stay the ones that were balanced, and an endpoint with less
-  # keeps its own.
+  # balance_paths worst, plus a guard, or the recovery margin where that is
+  # more, so the worst paths stay the ones that were balanced; an endpoint
+  # with less keeps its own. The guard covers what the worst endpoints gain
+  # when swapped cells beside them load their nets less.
   set ordered [lsort -real [dict values $setup_before]]
-  set setup_floor [expr {max($power_recovery_margin, [lindex $ordered $balance_paths])}]
-  puts [format "power: setup floor %.1f ps, the slack of endpoint %d of %d" \
-    $setup_floor [expr {$balance_paths + 1}] [llength $ordered]]
+  set setup_floor [expr {max($power_recovery_margin, [lindex $ordered $balance_paths] + $power_recovery_guard)}]
+  puts [format "power: setup floor %.1f ps, the slack of endpoint %d of %d and %.1f ps" \
+    $setup_floor [expr {$balance_paths + 1}] [llength $ordered] $power_recovery_guard]
+  set worst_before [lrange [lsort -real -stride 2 -index 1 $setup_before] 0 [expr {2 * $balance_paths - 1}]]
 
   # Collect the logic cells that may change
   # Flops, clock gates and tree buffers stay, because their clock pins set
@@ -402,6 +404,19 @@ if {$violations_before > 0} {
       }
     }
     lappend low_ends $count $lower
+  }
+  # Check that the worst endpoints are still the balanced ones
+  set worst_after [lrange [lsort -real -stride 2 -index 1 [endpoint_slacks max]] 0 [expr {2 * $balance_paths - 1}]]
+  set joined {}
+  foreach {pin slack} $worst_after {
+    if {![dict exists $worst_before $pin]} {
+      lappend joined [format "%s (%.1f ps)" [get_full_name $pin] $slack]
+    }
+  }
+  if {$joined eq {}} {
+    puts "power: the $balance_paths worst setup endpoints are the ones before the swaps"
+  } else {
+    puts "power: [llength $joined] endpoints joined the $balance_paths worst: [join $joined {, }]"
   }
   puts [format "power: setup endpoints below the margin or their slack before %d, lower than before %d" \
     [lindex $low_ends 0] [lindex $low_ends 1]]

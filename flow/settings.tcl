@@ -176,6 +176,11 @@ set route_hold_margin 12
 # slack before the swaps where that is less. Hold keeps the route stage's
 # margin.
 set power_recovery_margin 30
+# The ten balanced endpoints gained up to 1.4 ps from the lighter loads of
+# swapped cells beside them in run r20, and a path left at the floor took
+# the tenth place, so the floor keeps this much above the first endpoint
+# after them.
+set power_recovery_guard 5
 
 # Routing
 # Each Vt needs fillers of its own implant.
