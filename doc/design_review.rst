@@ -91,7 +91,8 @@ Release 1.2
 
 Release 1.1 was reviewed again, from its layout picture, its clock tree and
 the path reports of its ECO stage, ahead of a second speed grade at 800 ps
-on the same layout. These findings are closed in release 1.2.
+on the same layout. These findings are closed in release 1.2, and G2 in
+release 1.2.1.
 
 =====  ========  ==============================================  ==============================================  ==========================================
 ID     Severity  Finding                                         Fix                                             Covered by
@@ -105,17 +106,20 @@ G1     medium    ``clk``'s tree had 624 buffers (751 with        The clustering 
                                                                  at SS (was 210.7), 44.0 ps of spread (was
                                                                  100.0) and 1.77 mW of clock buffers at
                                                                  1.125 GHz (was 2.14).
-G2     high      The worst path at 889 ps lost 44 ps to local    The two gated groups that launch the worst      stage table's worst endpoints with
-                 skew inside the pixel pipeline; at 800 ps the   stages tap the tree one buffer higher           their clocks; run r14, run r17
-                 same pattern would cost the grade.              (*Concarneau-LTM specification*, Clock tree
-                                                                 taps). In run r17 the multiplier's worst
-                                                                 paths at 800 ps have -1.6 to +0.4 ps of
-                                                                 skew. The pixel weights' have -19.4 to
-                                                                 -20.0 ps against them, inside the tree's
-                                                                 30 ps bound, and stay open: five trials
-                                                                 (run r14, D and F to I) moved the skew
-                                                                 to other paths and cost 16 to 17 ps of
-                                                                 setup.
+G2     high      The worst path at 889 ps lost 44 ps to local    Release 1.2: the two gated groups that launch   stage table's worst endpoints and named
+                 skew inside the pixel pipeline; at 800 ps the   the worst stages tap the tree one buffer        paths with their clocks; runs r14, r17,
+                 same pattern would cost the grade.              higher. The pixel weights kept -19.4 to         r19 and r21
+                                                                 -20.0 ps against them (run r17), since the
+                                                                 tree stage's placement estimate misplaced
+                                                                 their launch by 18 ps. Release 1.2.1: the
+                                                                 route stage balances the worst paths on the
+                                                                 global routes, which match the routed
+                                                                 clocks within 1.7 ps (run r19), with eight
+                                                                 moves (*Concarneau-LTM specification*,
+                                                                 Clock tree taps). In run r21 the ten worst
+                                                                 paths at 800 ps have -5.8 to +1.1 ps of
+                                                                 skew, and the pixel weights +15.3 ps in
+                                                                 their favour.
 G3     low       The round stage met the window only through a   Judged again at 800 ps: without the tap it has  run r14 trial A; run r17's stage tables
                  three-buffer early tap.                         106.3 ps on the global routes, so the tap was
                                                                  dropped. In run r17 the stage has 110.5 ps

@@ -7,8 +7,8 @@ instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
 (``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
 and compares it with the others. The figures in this guide come from the
-routed database of run r17 (commit ``bec171c``), which release 1.2 (run
-r18) rebuilds unchanged.
+routed database of run r21 (commit ``15f4161``), which release 1.2.1
+rebuilds unchanged (section Releases of the README).
 
 Speed grades
 ------------
@@ -19,12 +19,12 @@ so choose the grade by the constraints that you time the macro with:
 =========  ==========  =====================  ===========================  ================
 Grade      ``clk``     Constraints            Power on the workload        Setup slack, SS
 =========  ==========  =====================  ===========================  ================
-1.125 GHz  0.889 ns    ``ltm_func.sdc``       23.2 mW                      +133.3 ps
-1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  24.1 mW                      +44.3 ps
+1.125 GHz  0.889 ns    ``ltm_func.sdc``       23.1 mW                      +134.1 ps
+1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  24.0 mW                      +45.1 ps
 =========  ==========  =====================  ===========================  ================
 
 The layout was closed at 800 ps and signed off under the limits of each
-grade, from the same database (run r17). Everything else in this guide
+grade, from the same database (run r21). Everything else in this guide
 holds for both grades: pins, port budgets, resets, register map, latency,
 timing views and scan. The Liberty views hold arcs, not periods, so the
 same three views serve both. Hold slack does not depend on the period and
@@ -103,14 +103,15 @@ x = 17.56 + 21.6k um, and VSS has 9 at x = 6.76 + 21.6k um, from y 2.151 um
 to 124.46 um (124.209 um for VSS). Connect them from horizontal straps of
 the chip grid on the Pad layer, with V9 vias at every crossing.
 
-Sign-off of run r17 found a static drop of 1.12% on VDD (7.85 mV at
-``clkbuf_leaf_20_clk``) and 1.11% on VSS (7.77 mV at ``_56360_``) at 0.7 V,
-with the workload's 24.1 mW at 1.25 GHz and every M9 strap held at the
-supply along its whole length. At 1.125 GHz the drop is 1.01% on both
-rails. The drops of the chip grid and of the macro add up within the
+Sign-off of run r21 found a static drop of 1.13% on VDD (7.91 mV at
+``clkbuf_leaf_20_clk``) and 1.11% on VSS (7.79 mV at ``_56360_``) at 0.7 V,
+with the workload's 24.0 mW at 1.25 GHz and every M9 strap held at the
+supply along its whole length. At 1.125 GHz the drop is 1.02% on VDD and
+1.01% on VSS. The drops of the chip grid and of the macro add up within the
 specification's limit of 3% per rail. The chip's grid may therefore drop
-at most 1.88% on VDD and 1.89% on VSS from the bumps to the worst point on
-the M9 straps of each instance at 1.25 GHz, and 1.99% at 1.125 GHz.
+at most 1.87% on VDD and 1.89% on VSS from the bumps to the worst point on
+the M9 straps of each instance at 1.25 GHz, and 1.98% on VDD and 1.99% on
+VSS at 1.125 GHz.
 
 Power consumption
 -----------------
@@ -124,31 +125,36 @@ power table of the routed database by group and gives each memory's duty
 cycle on the workload.
 
 ======================  ======  ==========  ==========  ==========  ==========
-Group                    Cells   1.0 (r09)   1.1 (r10)   1.2 (r17)   1.2 (r17)
+Group                    Cells   1.1 (r10)   1.2 (r17)   1.2.1       1.2.1
+                                                         (r21)       (r21)
                                  1.125 GHz   1.125 GHz   1.125 GHz   1.25 GHz
 ======================  ======  ==========  ==========  ==========  ==========
-SRAMs (four)                 4   12.626 mW    0.811 mW    0.811 mW    0.844 mW
-Register files (two)         2   12.372 mW    1.270 mW    1.270 mW    1.381 mW
-Flip-flops               9,391    2.602 mW    2.590 mW    2.714 mW    3.009 mW
-Clock buffers              462    2.031 mW    2.142 mW    1.765 mW    1.952 mW
-Clock gates                192    0.280 mW    0.301 mW    0.303 mW    0.334 mW
-Hold buffers             1,233    0.078 mW    0.089 mW    0.072 mW    0.080 mW
-Logic                   30,758    1.886 mW    1.872 mW    2.251 mW    2.488 mW
+SRAMs (four)                 4    0.811 mW    0.811 mW    0.811 mW    0.844 mW
+Register files (two)         2    1.270 mW    1.270 mW    1.270 mW    1.381 mW
+Flip-flops               9,391    2.590 mW    2.714 mW    2.714 mW    3.008 mW
+Clock buffers              466    2.142 mW    1.765 mW    1.784 mW    1.973 mW
+Clock gates                192    0.301 mW    0.303 mW    0.290 mW    0.320 mW
+Hold buffers             1,364    0.089 mW    0.072 mW    0.084 mW    0.093 mW
+Logic                   30,758    1.872 mW    2.251 mW    2.120 mW    2.347 mW
 Assumed memory power         6   14.000 mW   14.000 mW   14.000 mW   14.000 mW
-Total                            45.876 mW   23.074 mW   23.184 mW   24.087 mW
+Total                            23.074 mW   23.184 mW   23.072 mW   23.966 mW
 ======================  ======  ==========  ==========  ==========  ==========
 
-The cell counts are r17's; r10 had 750 clock buffers, 1,268 hold buffers
-and 29,282 logic cells. The memories' power is almost all leakage (0.129 mW
+The cell counts are r21's; r17 had 462 clock buffers and 1,233 hold
+buffers, and r10 had 750 clock buffers, 1,268 hold buffers and 29,282
+logic cells. Release 1.0 (run r09) took 45.876 mW, with its memories
+clocked in every cycle. The memories' power is almost all leakage (0.129 mW
 each) and the specification's assumed 14 mW, which sign-off adds whatever
 the memories do. Of the flip-flops, 96.4% stand behind a clock gate; the
 338 others are pipeline tags and valid bits, sequencer state, the handshake
 flip-flops of the crossing, the output registers, which must drop to zero
 when no pixel is valid, and the reset synchronizers. Closed at 800 ps, the
-logic is faster and larger than release 1.1's and takes 0.38 mW more at
-1.125 GHz, while the smaller clock tree takes 0.38 mW less (see
-*Concarneau-LTM design review*, G1). At 1.125 GHz the total is 23.184 mW
-against the release's goal of 24.5 mW.
+logic is faster and larger than release 1.1's. Release 1.2.1 gives the
+slack that its stages have to spare back through higher-Vt cells: 7,543
+logic cells step up, and the logic takes 0.131 mW less than in release 1.2
+at 1.125 GHz, while the balance's four clock buffers and 131 more hold
+buffers take 0.031 mW. At 1.125 GHz the total is 23.072 mW against the
+release's goal of 24.5 mW.
 
 The workload's 8 x 8 blocks make the memories far busier than a large
 frame does, because most accesses come once per block column of a line or
@@ -178,9 +184,9 @@ r10 agree with the same counts at its 448-pixel lines.
 The memories' internal power then falls to about 0.2 mW, and with their
 leakage of 0.77 mW they take about 1.0 mW. The cells' power follows the
 pixel rate, which rises from 77% of cycles in the workload to 94% at
-1.125 GHz, so scaling their 7.1 mW of run r17 gives about 8.7 mW. With the
+1.125 GHz, so scaling their 7.0 mW of run r21 gives about 8.5 mW. With the
 specification's assumed 14 mW for the six memories, a 4K stream at 120
-frames per second takes about 23.7 mW at 1.125 GHz. These are estimates
+frames per second takes about 23.5 mW at 1.125 GHz. These are estimates
 from the counts above, not a run.
 
 Clocks and resets
@@ -207,33 +213,36 @@ insertion delay, so a tree built against them does so. ``make
 clock-latency`` measures the arrival at every register and memory clock
 pin from an ideal edge at the macro pin. Each arrival is the midpoint of
 its early and late value, which takes out the on-chip derate. On the routed
-database of run r17 it gives:
+database of run r21 it gives:
 
 ======  =========  ==========  =====  ========  =========  ========  ===========
 Corner  Clock      Sinks       Count  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  =========  ==========  =====  ========  =========  ========  ===========
-SS      clk        registers   8,528     162.5      186.5     206.5         44.0
-SS      clk        memories        6     106.3      153.2     165.7         59.4
-SS      cfg_clk    registers     863     113.1      116.6     121.2          8.1
-TT      clk        registers   8,528     119.9      139.9     155.6         35.8
-TT      clk        memories        6      79.4      112.7     122.5         43.1
-TT      cfg_clk    registers     863      85.3       88.3      91.9          6.6
-FF      clk        registers   8,528      95.9      114.1     128.0         32.1
-FF      clk        memories        6      64.2       90.3      98.7         34.5
-FF      cfg_clk    registers     863      69.6       72.6      76.1          6.5
+SS      clk        registers   8,528     154.7      186.8     215.6         60.9
+SS      clk        memories        6     106.2      153.2     165.7         59.5
+SS      cfg_clk    registers     863     113.8      117.0     121.6          7.8
+TT      clk        registers   8,528     116.5      140.1     158.6         42.1
+TT      clk        memories        6      79.4      112.7     122.5         43.2
+TT      cfg_clk    registers     863      86.1       88.6      92.1          6.0
+FF      clk        registers   8,528      94.5      114.3     128.0         33.5
+FF      clk        memories        6      64.3       90.3      98.7         34.5
+FF      cfg_clk    registers     863      70.3       72.8      76.3          6.0
 ======  =========  ==========  =====  ========  =========  ========  ===========
 
-Two register groups, the frame geometry and the statistics multiplier's
-operands, are clocked one tree buffer earlier on purpose, to lend time to
-the stages that they launch (*Concarneau-LTM specification*, Clock tree
-taps).
+Some register groups are clocked early or late on purpose, to lend time to
+the worst stages (*Concarneau-LTM specification*, Clock tree taps): the
+frame geometry and the statistics multiplier's operands one tree buffer
+earlier, and, from release 1.2.1, eight gated groups that the route stage
+moved one buffer earlier or later to balance the worst paths. These taps
+widen the spread of ``clk``'s registers at SS from 44.0 ps (run r17) to
+60.9 ps; the mean moves by 0.3 ps.
 
 Each memory's clock gate taps the tree where the memory receives the edge
 nearest 50 ps ahead of the registers' mean at the slow corner, because the
 memories' inputs need 50 ps of hold and have setup to spare. The taps of
-the tree put them 21 to 80 ps ahead at SS. A driver in front of the pin
-adds its own delay. Sign-off of run r17, which drives each input through a
-BUFx4 as the constraints do, gave a clock latency of 212.7 ps (its
+the tree put them 21 to 81 ps ahead at SS. A driver in front of the pin
+adds its own delay. Sign-off of run r21, which drives each input through a
+BUFx4 as the constraints do, gave a clock latency of 213.0 ps (its
 ``clock_latency_ns`` figure).
 
 Timing views

@@ -513,6 +513,53 @@ bring the round stage inside its window at 889 ps. Synthesized for 800 ps,
 the stage has 106.3 ps at 800 ps without that tap (run r14), inside both
 grades' windows, so the tap was dropped.
 
+The route stage then balances the worst paths on the global routes, whose
+clock arrivals match the routed layout's within about 2 ps (run r19). The
+tree stage's placement estimate put the pixel weights' launching group
+within 20 ps of the registers' mean, and routing put it 37.6 ps after
+(*Concarneau-LTM floorplan*, Clock tree and routing). A launching gate taps
+the tree one buffer higher, or a capturing gate drives its registers
+through one more buffer, only while every path that pays for the move keeps
+the tenth worst endpoint's slack. On the release layout it made eight
+moves, each for the path named; skew is the capture clock less the launch
+clock plus the reconvergence credit, at the slow corner:
+
+=======================================  ==============  ====================================  ==============  ==============
+Gate                                     Move            Path it lends time to                 Skew on the     Skew routed,
+                                                                                               global routes   run r21
+                                                                                               before
+=======================================  ==============  ====================================  ==============  ==============
+``u_pixel.u_weights.u_square_gate``      36.3 ps         ``u_pixel.u_weights.t_q[6]`` to       -18.1 ps        +15.3 ps
+                                         earlier         ``w0[6]``, pixel s3
+``u_vinterp.u_weights.u_square_gate``    26.9 ps         ``u_vinterp.u_weights.t_q[3]`` to     -10.4 ps        +9.1 ps
+                                         earlier         ``w0[6]``
+``u_pixel.u_s6_gate``                    30.0 ps later   ``u_pixel.s5_rgb[7]`` to              -25.5 ps        -17.7 ps
+                                                         ``s6_pixel[2]``, pixel s6
+``u_stats.g_queue[0].u_slot_gate``       30.0 ps later   ``u_stats.total4[3]`` to              -23.6 ps        -6.6 ps
+                                                         ``g_queue[0].entry[70]``, stats s5
+``u_stats.g_queue[1].u_slot_gate``       30.0 ps later   ``u_stats.total4[3]`` to              -21.5 ps        -8.9 ps
+                                                         ``g_queue[1].entry[70]``, stats s5
+``u_pixel.u_s5_gate``                    30.0 ps later   ``u_pixel.s4_p2[1]`` to               -21.1 ps        -4.9 ps
+                                                         ``s5_gain[15]``, pixel s5
+``u_vinterp.u_setup_gate``               26.6 ps         ``u_vinterp.ty[1]`` to                -45.2 ps        -23.8 ps
+                                         earlier         ``u_weights.u_square[20]``
+``u_vinterp.u_line_gate``                44.1 ps         ``u_vinterp.line[1]`` to              -29.3 ps        +14.5 ps
+                                         earlier         ``line_offset[25]``
+=======================================  ==============  ====================================  ==============  ==============
+
+A later move is planned with the global route delay of one leaf buffer
+(30 ps) and an earlier one with the delay of the buffer skipped. Some moves
+give less than planned once routed, because the added buffer's load differs
+from the estimate and the second repair round adds hold buffers. In run r21
+the ten worst paths at 800 ps have -5.8 to +1.1 ps of skew, and the stage
+tables list the pairs above with their slack and clocks
+(``runs/balance_paths.txt``). Paths beyond the ten keep the tree's skew.
+From 66.2 ps on, where the ECO stage's power recovery brings the paths with
+slack to spare, some have up to 42.6 ps against them (``u_pixel.position``
+to ``u_weights.t_square``, for which no move kept the paths that would pay
+for it), and clock gate enables up to 68.3 ps, since a gate's clock pin
+sits above the buffers of its registers.
+
 Sequence timing
 ---------------
 
