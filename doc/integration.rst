@@ -261,7 +261,7 @@ latest and earliest arrival of its data, all counted from the clock edge at
 the macro's clock pin. These figures do not depend on the port budgets. The
 view must match within 2 ps at each of the 306 figures. It is written from
 the same timing graph, so it differs only by table interpolation and
-rounding, 0.9 ps at most on run r17. The faults that matter are larger.
+rounding, 1.0 ps at most on run r22. The faults that matter are larger.
 Timed without the derate on run r04, the view was 17 ps off at
 ``reg_rdata[9]``, and a view that held the clock uncertainty would be off by
 8 ps at every hold figure.
