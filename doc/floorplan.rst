@@ -406,11 +406,14 @@ views of a cell's SLVT, LVT and RVT masters differ only in their Vt implant
 layers, so a swap moves no pin and no wire. Logic cells that are neither
 sequential, clock gates, memories nor on a clock net step from SLVT to LVT
 and from LVT to RVT in rounds, first those whose outputs keep 150 ps above
-the setup floor, then 100, 70, 50, 35, 25, 15 and 8 ps. The floor is the
-slack of the first endpoint after the ten worst, which the route stage
-balanced, or 30 ps (``power_recovery_margin``) where that is more; an
-endpoint below the floor keeps its own slack, so the worst slack and the ten
-worst paths stay as routed. After each round every endpoint is timed again,
+the setup floor, then 100, 70, 50, 35, 25, 15 and 8 ps. The floor is 5 ps
+(``power_recovery_guard``) above the slack of the first endpoint after the
+ten worst, which the route stage balanced, or 30 ps
+(``power_recovery_margin``) where that is more; an endpoint below the floor
+keeps its own slack, so the worst slack and the ten worst paths stay as
+routed. The guard covers what the ten gain when swapped cells beside them
+load their nets less, up to 1.4 ps in run r20, where a path left at a floor
+without it took the tenth place. After each round every endpoint is timed again,
 and a swap that took an endpoint below its floor, hold below the route
 stage's 12 ps or its own slack, or a pin over a slew or load limit is undone:
 first the swapped cells on the endpoint's worst path and the loads of its
@@ -421,7 +424,9 @@ it. Flops and clock cells keep their Vt, because their clock pins set the
 tree's balance. Nothing is swapped when the stage repaired violations,
 since the repaired nets' router patches do not survive another extraction.
 ``grep '^power' build/ltm/logs/11_eco.log`` gives the floor, each round's
-swaps and undone swaps, and the count of each step.
+swaps and undone swaps, whether the ten worst endpoints after the swaps are
+those before, and the count of each step. In run r21 the stage swapped
+7,543 of 14,316 candidate cells in 359 s and kept the ten.
 
 The GDS stage streams ``final.def`` with ``scripts/gds_merge.py``. The script
 reads the DEF with the platform's KLayout technology and every LEF named in
