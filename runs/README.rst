@@ -33,6 +33,7 @@ r19    clock balance on the global routes   GDS         +38.7 *    0        +3.2
 r20    power recovery, --record             GDS         +46.1 *    0        +2.9        0         0      182.8 x 122.0     42,374
 r21    balance and recovery, --record       GDS         +45.1 *    0        +2.9        0         0      182.8 x 122.0     42,374
 r22    release 1.2.1, --release, both       GDS         +45.1 *    0        +2.9        0         0      182.8 x 122.0     42,374
+r23    1.2.1 rebuilt after a restart        GDS         +45.1 *    0        +2.9        0         0      182.8 x 122.0     42,374
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -58,10 +59,11 @@ Records:
 * ``r20_power_recovery.rst``
 * ``r21_signoff.rst``
 * ``r22_release.rst``
+* ``r23_rebuild.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
-889 ps. Runs r17 and r18 have +133.3 ps at 889 ps, r20 +135.1 ps, and r21
-and r22 +134.1 ps. For r14 the row gives trial C at
+889 ps. Runs r17 and r18 have +133.3 ps at 889 ps, r20 +135.1 ps, r21, r22
+and r23 +134.1 ps. For r14 the row gives trial C at
 global route. Run r19's figures are the flow's, from its ECO stage, since
 only the sign-off's power item ran; its DRC deck did not run, and the
 router left no marker.
