@@ -98,8 +98,8 @@ and ignored, and it never sets DISCARDED.
 ==========  ============  =======  ==========  ========================================
 Address     Name          Access   Reset       Description
 ==========  ============  =======  ==========  ========================================
-0x000       ID            RO       0x4C544D01  identification
-0x004       CTRL          RW, W1S  0x00000000  enable and settings update
+0x000       ID            RO       0x4C544D02  identification and revision
+0x004       CTRL          RW, W1S  0x00000000  enable, freeze and settings update
 0x008       STATUS        RO       0x00000000  state of the core
 0x00C       EVENTS        W1C      0x00000000  sticky events
 0x010       IRQ_ENABLE    RW       0x00000000  interrupt enable of each event
@@ -123,18 +123,22 @@ Resets
 
 The reset values in the table are those after a configuration reset.
 CTRL.UPDATE, EVENTS, IRQ_ENABLE, STATUS, SEQ_CYCLES and ``irq`` are cleared
-at the first rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. CTRL.ENABLE
-and the settings are cleared two cycles later, so that a copy in progress is
-taken whole or not at all. An event of the core that occurred before the
-configuration reset is lost with it, even if it had not yet reached EVENTS.
-STATUS and SEQ_CYCLES show the core's state again within the delay given in
-*Core state* after the reset ends.
+at the first rising ``cfg_clk`` edge after ``cfg_rst_n`` falls.
+CTRL.ENABLE, CTRL.FREEZE and the settings are cleared two cycles later, so
+that a copy in progress is taken whole or not at all. An event of the core
+that occurred before the configuration reset is lost with it, even if it had
+not yet reached EVENTS. STATUS and SEQ_CYCLES show the core's state again
+within the delay given in *Core state* after the reset ends. The core keeps
+the settings that it has applied, so a frozen core stays frozen and
+STATUS.FROZEN reads 1 again, while CTRL.FREEZE reads 0.
 
 A core reset leaves every register as it is and sets CORE_RESET. While
 ``rst_n`` is low, STATUS and SEQ_CYCLES keep the last state that reached
 them, and a pending CTRL.UPDATE stays pending. Once the core has left reset,
 STATUS and SEQ_CYCLES follow it again, starting from its reset state, in
-which every field is zero.
+which every field is zero. The core's applied FREEZE is cleared with the rest
+of its copy of the settings, so STATUS.FROZEN reads 0 until a copy applies
+FREEZE again, while CTRL.FREEZE keeps the value written.
 
 Core state
 ~~~~~~~~~~
@@ -147,6 +151,20 @@ reaches these registers within 40 ``cfg_clk`` cycles. The same bound applies
 to CTRL.UPDATE, which clears after the core has taken a copy. No snapshot
 crosses while either domain is in reset.
 
+ID
+~~
+
+=====  ========  =========  ===================================================
+Bits   Field     Value      Meaning
+=====  ========  =========  ===================================================
+31:8   NAME      0x4C544D   ``LTM`` in ASCII, the same in every release
+7:0    REVISION  0x02       revision of the register map
+=====  ========  =========  ===================================================
+
+REVISION is 1 in releases 1.0 to 1.2.1 and 2 from release 1.3, which adds
+CTRL.FREEZE and STATUS.FROZEN. Software can read it to find out whether
+FREEZE exists.
+
 CTRL
 ~~~~
 
@@ -155,14 +173,24 @@ Bits   Field   Access  Meaning
 =====  ======  ======  ===========================================================
 0      ENABLE  RW      enable of the core, applied with the next settings copy
 1      UPDATE  W1S     a settings copy is requested and not yet taken
+2      FREEZE  RW      hold the applied grid, applied with the next settings copy
 =====  ======  ======  ===========================================================
 
-ENABLE reads back the value written. The core applies it only with a copy,
-and STATUS.ENABLED shows the applied value. Writing 1 to UPDATE requests a
-copy of all settings, and writing 0 to it has no effect. UPDATE reads 1 from
-that write until the core has taken the copy. It then clears itself at the
-``cfg_clk`` edge that sets UPDATE_DONE. A write that sets UPDATE also writes
-ENABLE, and the copy carries the new ENABLE.
+ENABLE and FREEZE read back the values written. The core applies them only
+with a copy, and STATUS.ENABLED and STATUS.FROZEN show the applied values.
+Writing 1 to UPDATE requests a copy of all settings, and writing 0 to it has
+no effect. UPDATE reads 1 from that write until the core has taken the copy.
+It then clears itself at the ``cfg_clk`` edge that sets UPDATE_DONE. A write
+that sets UPDATE also writes ENABLE and FREEZE, and the copy carries the new
+values.
+
+While the applied FREEZE is 1, every end-of-frame sequence skips the solve
+and the swap, so the front grid stays as it is and no FRAME_DONE is set.
+Statistics frames still collect statistics, and SEQ_CYCLES still gives each
+sequence's length. A copy taken at the copy step of an end-of-frame sequence
+applies to the solve of the same sequence. When FREEZE returns to 0 the next
+solve blends against the grid that stayed applied (*Concarneau-LTM
+specification*, Freeze).
 
 STATUS
 ~~~~~~
@@ -173,12 +201,14 @@ Bits    Field       Meaning
 0       ENABLED     the core's applied ENABLE, with a valid geometry
 1       GRID_VALID  the front grid is valid for the applied geometry
 2       BUSY        an end-of-frame or short sequence is running
+3       FROZEN      the core's applied FREEZE
 13:8    COLS        derived ``cols``, low six bits
 21:16   ROWS        derived ``rows``, low six bits
 ======  ==========  ==============================================================
 
 Every copy updates COLS and ROWS during its derive step and ENABLED at the
-end of it, whether or not the copy enables the core. After a copy with an invalid geometry,
+end of it, whether or not the copy enables the core. FROZEN changes no later
+than ENABLED. After a copy with an invalid geometry,
 COLS and ROWS hold the low six bits of ceil(WIDTH / BLOCK_W) and
 ceil(HEIGHT / BLOCK_H), so 64 block columns read as 0. They are undefined
 when one of the four geometry settings is zero.
@@ -239,9 +269,9 @@ Bits     Field      Value  Meaning
 Settings
 ~~~~~~~~
 
-The settings are CTRL.ENABLE and every RW register from 0x020 on. They
-reach the core only through a copy that CTRL.UPDATE requests. Each field
-reads back the value that was written, except that SMOOTH, TEMPORAL and
+The settings are CTRL.ENABLE, CTRL.FREEZE and every RW register from 0x020
+on. They reach the core only through a copy that CTRL.UPDATE requests. Each
+field reads back the value that was written, except that SMOOTH, TEMPORAL and
 STRENGTH[i] store a written value above 256 as 256.
 
 ============  =======  =========  =====  =======================================
@@ -266,6 +296,16 @@ Requests that meet
 Case                                               Outcome
 =================================================  ============================================================
 CTRL or settings write while UPDATE reads 1        acknowledged and discarded, DISCARDED set
+CTRL write with FREEZE while UPDATE reads 1        discarded whole: ENABLE and FREEZE keep their values, the
+                                                   pending copy carries them, and DISCARDED is set
+FREEZE set with UPDATE while a sequence runs       taken at the sequence's copy step if the sequence has not
+                                                   passed it, and then that sequence does not solve.
+                                                   Otherwise the sequence ends as it began, and the copy is
+                                                   taken once the core is idle.
+FREEZE written without UPDATE                      reads back at once, and the core keeps its applied FREEZE
+Geometry change copied while frozen                the grid becomes invalid, and frames pass at unity gain
+                                                   until a solve runs after FREEZE returns to 0. That solve
+                                                   skips the temporal blend.
 EVENTS or IRQ_ENABLE write while UPDATE reads 1    performed as usual
 Settings write during a copy                       cannot happen, because UPDATE reads 1 until the copy is
                                                    taken
@@ -274,6 +314,9 @@ EVENTS clear in the cycle an event sets a bit      the bit stays set
 STATUS or SEQ_CYCLES read as the core changes      the state before or after the change, never a mix of the
                                                    two
 Register access during a core reset                served normally, and a pending UPDATE waits for the core
+Core reset while frozen                            FROZEN reads 0 once the core has left reset. CTRL.FREEZE
+                                                   keeps its value, and the next copy applies it.
+Configuration reset while frozen                   the core stays frozen, and CTRL.FREEZE reads 0
 Configuration reset while CTRL.UPDATE reads 1      the request is dropped at the first edge of the reset. The
                                                    core has taken either the whole copy or none of it, and no
                                                    UPDATE_DONE follows.

@@ -117,7 +117,8 @@ disabled until the next valid copy.
 
 The geometry settings are ``WIDTH``, ``HEIGHT``, ``BLOCK_W`` and ``BLOCK_H``.
 A copy that changes any of them, or that changes ``ENABLE``, is a geometry
-change.
+change. ``FREEZE`` is not compared, so a copy that changes ``FREEZE`` alone
+keeps the grid valid.
 
 Statistics
 ----------
@@ -313,8 +314,9 @@ The end of a statistics frame starts the end-of-frame sequence:
 1. Drain: wait until the statistics are drained.
 2. Copy: take a pending settings copy, if there is one.
 3. Derive: after a copy, derive the geometry (at most 600 cycles).
-4. Solve: if the frame's statistics are valid and the copy (if any) was not a
-   geometry change, run the solver. Otherwise skip to 6.
+4. Solve: if the frame's statistics are valid, the copy (if any) was not a
+   geometry change and the applied ``FREEZE`` is 0, run the solver. Otherwise
+   skip to 6.
 5. Swap: the back grid becomes the front grid. The grid is now valid, and the
    next solve blends against it. The FRAME_DONE event is set.
 6. Line 0: if the grid is valid, run the vertical pass for line 0.
@@ -329,17 +331,51 @@ A geometry change, an invalid geometry, or a copy that disables the core
 makes the grid invalid. The next statistics frame is then passed at unity
 gain while it collects statistics, and its solve skips the temporal blend.
 
+Freeze
+~~~~~~
+
+Camera software sets CTRL.FREEZE to hold the applied grid while frames keep
+flowing, for example for an exposure lock, a capture or a mode switch. The
+core applies ``FREEZE`` with a settings copy, as it applies ``ENABLE``, and
+STATUS.FROZEN shows the applied value. While the applied ``FREEZE`` is 1, an
+end-of-frame sequence drains, takes a pending copy, derives after a copy,
+skips the solve and the swap, and runs the line-0 pass if the grid is valid.
+It sets no FRAME_DONE event, and SEQ_CYCLES is loaded with its length as for
+any end-of-frame sequence (see *Sequence timing*). ``FREEZE`` does not enter
+the frame kinds, so statistics frames still collect statistics, and the
+sequence drops them.
+
+A copy taken at step 2 applies to step 4 of the same sequence. A copy that
+sets ``FREEZE`` therefore skips the solve of the frame that has just ended,
+and a copy that clears it lets that frame be solved. When ``FREEZE`` returns
+to 0, the next solve blends against the front grid, which stayed applied
+through the frozen frames.
+
+A geometry change copied while frozen makes the grid invalid, as at any
+other time. Frames are then passed at unity gain while they collect
+statistics, until a solve runs again after ``FREEZE`` has returned to 0, and
+that solve skips the temporal blend.
+
+The sequencer makes the decision of step 4 in two places. At the copy step,
+when no copy was taken, the solve starts if the frame's statistics are valid
+and the applied ``FREEZE`` is 0. After a copy, at the end of the derive, the
+solve starts if the statistics are valid, the copy was not a geometry change,
+the geometry is valid, ``ENABLE`` is 1 and the ``FREEZE`` just copied is 0.
+Otherwise the sequence goes to line 0.
+
 Settings copy
 -------------
 
 Software writes settings in the configuration domain and then sets
-CTRL.UPDATE. The core takes a copy of all settings only at step 2 of a
-sequence, or when idle. While CTRL.UPDATE reads 1 the settings are held
-stable: a settings write in that time is acknowledged, discarded, and sets
-the DISCARDED event. Register writes are never stalled. The copy is a
-four-phase handshake on stable data, so it is a qualified crossing. When the
-core has taken the copy, CTRL.UPDATE reads 0 and the UPDATE_DONE event is
-set.
+CTRL.UPDATE. The settings are CTRL.ENABLE, CTRL.FREEZE and the registers
+from IMAGE on (*Concarneau-LTM interface*, Settings). The core takes a copy
+of all settings only at step 2 of a sequence, or when idle. While
+CTRL.UPDATE reads 1 the settings are held stable: a settings write in that
+time is acknowledged, discarded, and sets the DISCARDED event. A CTRL write
+in that time is discarded whole, ``ENABLE`` and ``FREEZE`` included. Register
+writes are never stalled. The copy is a four-phase handshake on stable data,
+so it is a qualified crossing. When the core has taken the copy, CTRL.UPDATE
+reads 0 and the UPDATE_DONE event is set.
 
 Resets
 ------
@@ -356,8 +392,9 @@ A core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 
 * drops ``pix_out_valid`` from the first ``clk`` edge after ``rst_n`` falls,
   and flushes the pipeline,
-* clears the core's copy of the settings, so the core is disabled and the
-  grid invalid, and aborts any sequence,
+* clears the core's copy of the settings, so the core is disabled, not
+  frozen (STATUS.FROZEN reads 0 once the core has left reset), and the grid
+  invalid, and aborts any sequence,
 * sets the CORE_RESET event in the configuration domain (after a reset of
   both domains the bit may be set or not, depending on which reset is released
   first),
@@ -372,10 +409,12 @@ that edge.
 A configuration reset alone (``cfg_rst_n`` low, ``rst_n`` high):
 
 * holds ``reg_ack`` low, so the register port accepts no transfer,
-* drops the settings handshake at once and clears the settings registers two
-  ``cfg_clk`` cycles later, so a copy in progress is either taken whole
-  before the request drops or not at all,
-* leaves the core running with its applied settings and grid,
+* drops the settings handshake at once and clears the settings registers,
+  CTRL.ENABLE and CTRL.FREEZE included, two ``cfg_clk`` cycles later, so a
+  copy in progress is either taken whole before the request drops or not at
+  all,
+* leaves the core running with its applied settings and grid, so a frozen
+  core stays frozen while CTRL.FREEZE reads 0,
 * clears EVENTS, IRQ_ENABLE and ``irq``.
 
 The first request that the register port can take after a configuration
@@ -725,10 +764,48 @@ Verification
 The reference model (``model/ltm_model.py``) follows this specification bit
 for bit and generates every test case; the testbench (``tb/ltm_tb.sv``)
 replays a case against the design and compares every output pixel, every
-register read and the latency with the model's prediction. The twelve runs
-are listed in ``design.json`` and cover the review findings as
-``doc/design_review.rst`` says. Together they reach 99.8% of the RTL's lines
-and 98.6% of its branches (run r03).
+register read and the latency with the model's prediction. The runs are
+listed in ``design.json``. Release 1.2.1 has twelve, which cover the review
+findings as ``doc/design_review.rst`` says and reach 99.8% of the RTL's lines
+and 98.6% of its branches (run r03), and release 1.3 adds the ``freeze`` run.
+
+The ``freeze`` run uses frames of 64 x 32 pixels in 8 x 8 blocks, so it
+replays in about a second. A copy at the end of a frame sets FREEZE, and the
+grid solved before it then stays applied over a dark, a bright and a mixed
+frame. STATUS reads FROZEN, no FRAME_DONE is set, and SEQ_CYCLES reads 393
+after the sequence with the copy and 41 after each of the others. A copy at
+the end of the next frame clears FREEZE, and that frame's solve blends
+against the held grid with a temporal weight of 160. A block width of 16 is
+then copied while frozen, which makes the grid invalid. The next frames pass
+at unity gain and SEQ_CYCLES reads 18, and the first solve after FREEZE is
+cleared skips the blend. A configuration reset and a core reset follow, each
+alone in mid-frame while frozen and each with a CTRL access in the first
+cycle after it. After the configuration reset the core stays frozen while
+CTRL.FREEZE reads 0. After the core reset FROZEN reads 0 and CTRL.FREEZE
+reads 1, and the next UPDATE applies FREEZE again. Every CTRL write that the
+run makes while UPDATE reads 1 would flip FREEZE if it were taken.
+
+``tests/freeze_mutants.sh`` applies each change ``tests/cases/freeze_*.sed``
+to a copy of release 1.3's RTL and requires the freeze run to fail, and the
+unchanged copy to pass. Each of these changes fails it:
+
+======================================================  ==========================================
+Change                                                  First failing check of the freeze run
+======================================================  ==========================================
+CTRL.FREEZE never written, or written in every cycle    CTRL read after the write that freezes
+CTRL.FREEZE written while UPDATE reads 1                CTRL read after the discarded write
+CTRL.FREEZE kept through a configuration reset          CTRL read in the first cycle after it
+CTRL.FREEZE read as 0, or as 1                          CTRL reads
+STATUS.FROZEN read as 0 or 1, from the next bit of the  STATUS reads
+snapshot, or from the applied ENABLE
+Copy step: FREEZE term dropped                          SEQ_CYCLES of the first frozen frame
+Copy step: FREEZE term inverted                         pixels of the second frame
+After the derive: FREEZE term dropped or inverted       SEQ_CYCLES after the copies at a frame's
+                                                        end
+FREEZE copied into the core as 0, or as 1               STATUS reads
+Applied FREEZE kept through a core reset                STATUS read after the core reset
+ID revision 3, or 0                                     ID read
+======================================================  ==========================================
 
 The ``errors`` run checks SEQ_CYCLES after two frames of two lines that end
 while the vertical pass of their short last line runs. After lines of 16
@@ -747,7 +824,7 @@ a flat netlist as the sign-off command's mutants are written, and on the
 routed netlist. A gate counts as open at an edge when its own output rises.
 The sign-off command's bench may only drive and read the ports, and its
 design check refuses a ``bind``, so this file is the project's own:
-``make test`` adds it to the twelve runs (``BENCH_EXTRA`` of
+``make test`` adds it to every run (``BENCH_EXTRA`` of
 ``scripts/run_bench.sh``), and the latency check adds it to its runs on the
 routed netlist. The sign-off command's mutant check runs without it and
 still counts the mutants below as survivors, within its bars. The checks start
@@ -773,7 +850,7 @@ and a memory gate held open:
 * any of the eight memory gates held open: during the core reset, the
   memory's clock pin rises with its access pin low.
 
-Each of these fails all twelve runs. ``tests/gate_checks_mutants.sh``
+Each of these fails all twelve runs of release 1.2.1. ``tests/gate_checks_mutants.sh``
 repeats the evidence: it applies each change (``tests/cases/gate_*.sed``) to
 a copy of the RTL and requires one short run, with the checks added, to
 fail with the message of the expected gate or memory. Four more changes close a gate that must open (the
@@ -799,7 +876,7 @@ Freeze and sign-off
 
 The RTL is frozen at commit ``5dbb15a``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-Three changes have followed:
+Four changes have followed:
 
 ======================================  ==============================================
 Reason                                  Change
@@ -815,10 +892,15 @@ clock pins, clocked in every cycle
 The ``errors`` run read SEQ_CYCLES 84   The drain lasts at least its table length
 for the table's 89 after a last line    (release 1.1)
 that stopped inside a block
+Camera software must hold the applied   CTRL.FREEZE and STATUS.FROZEN; a frozen
+grid steady (release 1.3)               sequence skips the solve and swap; ID
+                                        revision 2
 ======================================  ==============================================
 
-None of them changed the pixel latency, the throughput or the solver's
-sequence and cycle counts.
+None of them changed the pixel latency or the throughput. The first three
+left the sequences and their cycle counts as they were, and with FREEZE at 0
+so does the fourth. Release 1.3 makes its change as a functional ECO on
+release 1.2.1's routed layout.
 
 The outline is frozen with it: a core of 182.844 x 122.040 um (aspect
 1.498, long side north) inside a die of 187.164 x 126.360 um, with a margin

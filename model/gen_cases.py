@@ -16,8 +16,9 @@ import ltm_model as model  # noqa: E402
 from ltm_model import (ADDR_BLOCK, ADDR_CTRL, ADDR_EVENTS, ADDR_ID, ADDR_IMAGE,  # noqa: E402
                        ADDR_IRQ_ENABLE, ADDR_MARGIN, ADDR_PARAMS, ADDR_SEQ_CYCLES,
                        ADDR_SMOOTH, ADDR_STATUS, ADDR_STRENGTH, ADDR_TEMPORAL, ADDR_TONE,
-                       CORE_RESET, DISCARDED, FRAME_DONE, GEOMETRY, LINE_LENGTH, OVERRUN,
-                       SHORT_LINE, UPDATE_DONE, Settings)
+                       CORE_RESET, CTRL_ENABLE, CTRL_FREEZE, CTRL_UPDATE, DISCARDED,
+                       FRAME_DONE, GEOMETRY, LINE_LENGTH, OVERRUN, SHORT_LINE, UPDATE_DONE,
+                       Settings)
 
 GENERATOR = "model/gen_cases.py"
 ALL_EVENTS = 0x71F
@@ -993,6 +994,135 @@ def case_errors(grid_cols):
     return case
 
 
+def case_freeze(grid_cols):
+    case = Case("freeze", "FREEZE set and cleared by copies at the end of frames and between "
+                          "frames; a grid held over frames of different content, a geometry "
+                          "change while frozen, each reset alone while frozen and CTRL writes "
+                          "discarded while UPDATE reads 1", 1212)
+    rng = case.rng
+    settings = small_settings()
+    wide = small_settings(block_w=16)
+    vblank = vblank_after_solve(4, 8)
+    frozen = CTRL_ENABLE | CTRL_FREEZE
+    unfrozen = CTRL_ENABLE
+    case.reset()
+    case.read(ADDR_ID)
+    case.program(settings)
+    case.write(ADDR_IRQ_ENABLE, FRAME_DONE)
+    case.update()
+    settle_update(case)
+    check_state(case, seq=False)
+
+    def picture(low, high, block_w=8):
+        means = rng.integers(low, high, (4, 64 // block_w))
+        return tinted(block_pattern(means, block_w, 8, 64, 32), rng)
+
+    def copy_in_frame(image, ctrl, discarded):
+        case.frame_bg(image, 72)
+        case.idle(1500)
+        case.write(ADDR_CTRL, ctrl)
+        case.write(ADDR_CTRL, discarded)
+        case.read(ADDR_CTRL)
+        case.read(ADDR_EVENTS, DISCARDED | UPDATE_DONE)
+        case.wait_pix()
+        case.idle(vblank)
+
+    # Solve the grid to hold
+    case.frame(picture(100, 4000), 72, vblank)
+    case.frame(picture(100, 4000), 72, vblank)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+
+    # Freeze at the end of a frame
+    # The second CTRL write is discarded, and would clear FREEZE if it were taken.
+    copy_in_frame(picture(100, 4000), frozen | CTRL_UPDATE, unfrozen | CTRL_UPDATE)
+    check_state(case)
+    case.irq()
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+
+    # Hold the grid over dark, bright and mixed frames
+    for low, high in ((40, 400), (3000, 4095), (100, 4000)):
+        case.frame(picture(low, high), 72, vblank)
+        check_state(case, ctrl=False)
+    case.irq()
+
+    # Clear FREEZE at the end of a frame
+    # The discarded write would set FREEZE again. The solve blends against
+    # the grid held since the freeze.
+    copy_in_frame(picture(3000, 4095), unfrozen | CTRL_UPDATE, frozen | CTRL_UPDATE)
+    check_state(case)
+    case.irq()
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.frame(picture(40, 400), 72, vblank)
+
+    # Freeze between frames, then change the block width while frozen
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    settle_update(case)
+    check_state(case, seq=False)
+    case.frame(picture(100, 4000), 72, vblank)
+    case.write(ADDR_BLOCK, 16 | 8 << 16)
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    settle_update(case)
+    check_state(case, seq=False)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.frame(picture(100, 4000, 16), 72, vblank)
+    check_state(case, ctrl=False)
+
+    # Clear FREEZE at the end of a frame that passes at unity
+    # The grid is invalid, so this solve skips the temporal blend.
+    case.frame_bg(picture(100, 4000, 16), 72)
+    case.idle(1500)
+    case.update()
+    case.wait_pix()
+    case.idle(vblank)
+    check_state(case)
+    case.frame(picture(100, 4000, 16), 72, vblank)
+
+    # Reset the register side while frozen, in mid-frame
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    settle_update(case)
+    case.read(ADDR_STATUS)
+    case.frame_bg(picture(40, 400, 16), 72)
+    case.idle(1500)
+    case.cfg_reset(10)
+    case.add("rd_after_reset", ADDR_CTRL, None, FULL)
+    case.read(ADDR_BLOCK)
+    case.cfg_reset(12)
+    case.add("wr_after_reset", ADDR_CTRL, frozen)
+    case.read(ADDR_CTRL)
+    case.wait_pix()
+    case.idle(vblank)
+    case.cfg_idle(60)
+    check_state(case)
+    case.frame(picture(3000, 4095, 16), 72, vblank)
+    check_state(case, ctrl=False)
+
+    # Reset the core while frozen, in the blanking after line 19
+    hblank = 200
+    case.frame_bg(picture(100, 4000, 16), hblank)
+    case.idle(19 * (64 + hblank) + 150)
+    case.core_reset(20)
+    case.add("rd_after_reset", ADDR_CTRL, None, FULL)
+    case.wait_pix()
+    case.cfg_idle(100)
+    check_state(case, status_mask=model.STATUS_WITHOUT_GEOMETRY, seq=False)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+
+    # Apply FREEZE again, then clear it between frames
+    case.program(wide)
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    settle_update(case)
+    check_state(case, seq=False)
+    case.frame(picture(100, 4000, 16), 72, vblank)
+    check_state(case, ctrl=False)
+    case.update()
+    settle_update(case)
+    case.frame(picture(100, 4000, 16), 72, vblank)
+    case.frame(picture(100, 4000, 16), 72, vblank)
+    check_state(case)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1005,6 +1135,7 @@ CASES = {
     "variance": case_variance,
     "overshoot": case_overshoot,
     "errors": case_errors,
+    "freeze": case_freeze,
 }
 
 

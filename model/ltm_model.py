@@ -10,7 +10,7 @@ GRID_ROWS = 32
 LATENCY = 8
 CLK_PS = 889
 CFG_PS = 5000
-ID_VALUE = 0x4C544D01
+ID_VALUE = 0x4C544D02
 
 # register map
 ADDR_ID = 0x000
@@ -41,11 +41,17 @@ DISCARDED = 1 << 9
 CORE_RESET = 1 << 10
 EVENT_BITS = 0x71F
 
+# CTRL fields
+CTRL_ENABLE = 1 << 0
+CTRL_UPDATE = 1 << 1
+CTRL_FREEZE = 1 << 2
+
 # STATUS fields
 STATUS_ENABLED = 1 << 0
 STATUS_GRID_VALID = 1 << 1
 STATUS_BUSY = 1 << 2
-STATUS_FLAGS = 0x7
+STATUS_FROZEN = 1 << 3
+STATUS_FLAGS = 0xF
 STATUS_COLS_ROWS = 0x003F3F00
 STATUS_WITHOUT_GEOMETRY = 0xFFFFFFFF & ~STATUS_COLS_ROWS
 SEQ_CYCLES_FIELD = 0x1FFFF
@@ -262,6 +268,7 @@ class Settings:
     margin: int = 0
     tone: tuple = (4096,) * TONE_POINTS
     strength: tuple = (256,) * STRENGTH_POINTS
+    freeze: int = 0
 
     def geometry_key(self):
         return (self.enable, self.width, self.height, self.block_w, self.block_h)
@@ -295,6 +302,7 @@ class RegisterFile:
 
     def reset(self):
         self.enable = 0
+        self.freeze = 0
         self.update = False
         self.update_serial = getattr(self, "update_serial", 0)
         self.irq_enable = 0
@@ -344,7 +352,7 @@ class RegisterFile:
                         self.block & 0xFF, self.block >> 16,
                         (self.smooth & 7) + 1, self.smooth >> 16,
                         self.temporal, self.margin,
-                        tuple(self.tone), tuple(self.strength))
+                        tuple(self.tone), tuple(self.strength), self.freeze)
 
 
 # Sequence timing
@@ -741,8 +749,9 @@ class Simulator:
                     self.note(time, f"write {address:03X} discarded")
                     self.set_events(time, DISCARDED)
                 elif address == ADDR_CTRL:
-                    registers.enable = data & 1
-                    if data & 2:
+                    registers.enable = data & CTRL_ENABLE
+                    registers.freeze = int(bool(data & CTRL_FREEZE))
+                    if data & CTRL_UPDATE:
                         registers.update = True
                         registers.update_serial += 1
                         self.note(time, "UPDATE written")
@@ -763,7 +772,8 @@ class Simulator:
         if address == ADDR_ID:
             value = ID_VALUE
         elif address == ADDR_CTRL:
-            value = registers.enable | int(registers.update) << 1
+            value = (registers.enable | (CTRL_UPDATE if registers.update else 0)
+                     | (CTRL_FREEZE if registers.freeze else 0))
         elif address == ADDR_STATUS:
             value, known, _, _ = self.status_at(time)
         elif address == ADDR_EVENTS:
@@ -787,7 +797,8 @@ class Simulator:
 
     def status_word(self):
         value = ((STATUS_ENABLED if self.enabled else 0) | (STATUS_GRID_VALID if self.grid_valid else 0)
-                 | (STATUS_BUSY if self.sequence is not None else 0))
+                 | (STATUS_BUSY if self.sequence is not None else 0)
+                 | (STATUS_FROZEN if self.applied.freeze else 0))
         known = STATUS_WITHOUT_GEOMETRY
         if self.geometry is not None and self.geometry.valid:
             value |= self.geometry.cols << 8 | self.geometry.rows << 16
@@ -900,7 +911,8 @@ class Simulator:
             self.report(time, GEOMETRY, derive_delay)
         self.status_changed(time, time + DERIVE_CYCLES * CLK_PS)
         self.note(time, f"copy: enabled {int(self.enabled)} geometry "
-                        f"{self.geometry.cols}x{self.geometry.rows} change {int(geometry_change)}")
+                        f"{self.geometry.cols}x{self.geometry.rows} change {int(geometry_change)}"
+                        f"{' frozen' if new.freeze else ''}")
         return geometry_change
 
     # Sequences
@@ -935,7 +947,10 @@ class Simulator:
         if copied:
             geometry_change = self.take_copy(time)
         statistics = sequence["statistics"]
-        solve = statistics is not None and not geometry_change and self.enabled
+        solve = (statistics is not None and not geometry_change and self.enabled
+                 and not self.applied.freeze)
+        if statistics is not None and self.applied.freeze:
+            self.note(time, "frozen, solve skipped")
         geometry = self.geometry
         if solve:
             mean, var = statistics

@@ -285,3 +285,154 @@ def test_disabled_core_passes_pixels_and_drops_before_start_of_frame():
     assert list(result.keep[:16]) == [0] * 16
     assert np.all(result.keep[16:] == 1)
     assert np.array_equal(model.output_pixels(result, pixels), pixels)
+
+
+# Freeze
+
+FREEZE_SETTINGS = model.Settings(enable=1, width=16, height=8, block_w=8, block_h=8, passes=2,
+                                 smooth=128, temporal=128,
+                                 tone=tuple(4096 + 1024 * (i % 3) for i in range(33)))
+
+
+class Script:
+    def __init__(self):
+        self.commands = [("reset",), ("cfg_idle", 60)]
+        self.pixels = []
+        self.rng = np.random.default_rng(11)
+
+    def add(self, *command):
+        self.commands.append(command)
+        return len(self.commands) - 1
+
+    def read(self, address):
+        return self.add("rd", address, None, 0)
+
+    def frame(self, vblank=6000):
+        self.pixels.append(self.rng.integers(0, 4096, (16 * 8, 3)))
+        self.add("frame", 16, 8, 120, vblank, 0)
+
+    def run(self):
+        self.add("end")
+        pixels = np.concatenate(self.pixels)
+        return model.simulate(self.commands, pixels), pixels
+
+
+def frozen_script():
+    script = Script()
+    for address, data in model.settings_writes(FREEZE_SETTINGS):
+        script.add("wr", address, data)
+    script.add("wr", model.ADDR_CTRL, 3)
+    script.add("cfg_idle", 300)
+    script.frame()
+    script.add("wr", model.ADDR_EVENTS, 0x71F)
+    script.add("wr", model.ADDR_CTRL, 7)
+    script.add("cfg_idle", 300)
+    return script
+
+
+def test_ctrl_reads_back_freeze_and_id_has_revision_2():
+    script = Script()
+    script.add("wr", model.ADDR_CTRL, 0xFFFFFFFC)
+    ctrl = script.read(model.ADDR_CTRL)
+    ident = script.read(model.ADDR_ID)
+    script.frame()
+    result, _ = script.run()
+    assert result.reads[ctrl][0] == model.CTRL_FREEZE
+    assert result.reads[ident][0] == 0x4C544D02
+
+
+def test_frozen_sequences_keep_the_grid():
+    script = frozen_script()
+    status = script.read(model.ADDR_STATUS)
+    for _ in range(3):
+        script.frame()
+    seq = script.read(model.ADDR_SEQ_CYCLES)
+    events = script.read(model.ADDR_EVENTS)
+    after = script.read(model.ADDR_STATUS)
+    result, _ = script.run()
+    geometry = model.derive_geometry(16, 8, 8, 8)
+    assert result.reads[status][0] == (model.STATUS_ENABLED | model.STATUS_GRID_VALID
+                                       | model.STATUS_FROZEN | 2 << 8 | 1 << 16)
+    assert result.reads[after][0] == result.reads[status][0]
+    assert result.reads[seq][0] == model.sequence_length(geometry, False, False, 2, geometry)
+    assert result.reads[seq][0] == 15 + 2 + 2 + 15 + 1
+    assert result.reads[events][0] & model.FRAME_DONE == 0
+    assert [solve for _, _, solve, _ in result.sequences] == [True, False, False, False]
+    grids = [context.grid for context in result.contexts]
+    assert len(grids) == 3
+    assert all(np.array_equal(grid, grids[0]) for grid in grids)
+
+
+def test_copy_at_the_copy_step_applies_to_the_same_sequence():
+    script = frozen_script()
+    script.frame()
+
+    # Clear FREEZE inside a frame, so the copy step takes it
+    script.pixels.append(script.rng.integers(0, 4096, (16 * 8, 3)))
+    script.add("frame_bg", 16, 8, 120, 0)
+    script.add("idle", 400)
+    script.add("wr", model.ADDR_CTRL, 3)
+    script.add("wr", model.ADDR_CTRL, 7)
+    ctrl = script.read(model.ADDR_CTRL)
+    script.add("wait_pix")
+    script.add("idle", 6000)
+    status = script.read(model.ADDR_STATUS)
+    events = script.read(model.ADDR_EVENTS)
+    script.frame()
+    result, pixels = script.run()
+    assert result.reads[ctrl][0] == 3
+    assert result.reads[status][0] & model.STATUS_FROZEN == 0
+    assert result.reads[events][0] & (model.FRAME_DONE | model.DISCARDED) == \
+        model.FRAME_DONE | model.DISCARDED
+    assert [solve for _, _, solve, _ in result.sequences] == [True, False, True, True]
+
+    # The unfrozen solve blends against the grid kept since the first frame
+    kept = result.contexts[0].grid
+    last = result.contexts[-1].grid
+    geometry = model.derive_geometry(16, 8, 8, 8)
+    start = 16 * 8 * 2
+    plane = model.luma(*pixels[start:start + 16 * 8].reshape(8, 16, 3).transpose(2, 0, 1))
+    mean, var = model.frame_statistics(plane, geometry)
+    assert np.array_equal(last, model.solve_grid(mean, var, FREEZE_SETTINGS, kept))
+    assert not np.array_equal(last, model.solve_grid(mean, var, FREEZE_SETTINGS))
+
+
+def test_geometry_change_while_frozen_drops_the_grid():
+    script = frozen_script()
+    script.add("wr", model.ADDR_BLOCK, 16 | 8 << 16)
+    script.add("wr", model.ADDR_CTRL, 7)
+    script.add("cfg_idle", 300)
+    status = script.read(model.ADDR_STATUS)
+    script.frame()
+    seq = script.read(model.ADDR_SEQ_CYCLES)
+    script.add("wr", model.ADDR_CTRL, 3)
+    script.add("cfg_idle", 300)
+    script.frame()
+    script.frame()
+    result, _ = script.run()
+    assert result.reads[status][0] == (model.STATUS_ENABLED | model.STATUS_FROZEN | 1 << 8 | 1 << 16)
+    assert result.reads[seq][0] == 15 + 2 + 1
+    assert [solve for _, _, solve, _ in result.sequences] == [True, False, True, True]
+    assert [context.geometry.block_w for context in result.contexts] == [16]
+    swaps = [text for _, text in result.log if text.startswith("swap")]
+    assert swaps == ["swap, blend 0", "swap, blend 0", "swap, blend 1"]
+
+
+def test_resets_and_the_applied_freeze():
+    script = frozen_script()
+    script.add("cfg_reset", 10)
+    ctrl = script.add("rd_after_reset", model.ADDR_CTRL, None, 0)
+    script.add("cfg_idle", 60)
+    cfg_status = script.read(model.ADDR_STATUS)
+    script.frame()
+    script.add("wr", model.ADDR_CTRL, 5)
+    script.add("core_reset", 20)
+    script.add("cfg_idle", 100)
+    core_ctrl = script.read(model.ADDR_CTRL)
+    core_status = script.read(model.ADDR_STATUS)
+    result, _ = script.run()
+    assert result.reads[ctrl][0] == 0
+    assert result.reads[cfg_status][0] & model.STATUS_FROZEN
+    assert [solve for _, _, solve, _ in result.sequences] == [True, False]
+    assert result.reads[core_ctrl][0] == model.CTRL_ENABLE | model.CTRL_FREEZE
+    assert result.reads[core_status][0] == 0

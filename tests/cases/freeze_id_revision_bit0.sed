@@ -1,0 +1,2 @@
+# Sets bit 0 of the ID revision; the ID read must fail.
+s/32'h4C54_4D02;/32'h4C54_4D03;/

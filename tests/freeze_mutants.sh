@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+# FREEZE mutants against the freeze run
+set -euo pipefail
+
+if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
+  echo "usage: tests/freeze_mutants.sh [MUTANT ...]"
+  echo "Applies each tests/cases/freeze_*.sed to a copy of the release 1.3 RTL and requires the"
+  echo "freeze run to fail, and the unchanged copy to pass. RTL_DIR sets the RTL (default"
+  echo "build/eco/rtl), WORK the scratch folder (default build/freeze_mutants)."
+  exit 0
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+source_rtl=${RTL_DIR:-build/eco/rtl}
+design=${DESIGN_JSON:-design.json}
+work=${WORK:-build/freeze_mutants}
+
+# Refuse to run without the RTL that has FREEZE
+if [ ! -f "$source_rtl/ltm.sv" ] || ! grep -q "freeze" "$source_rtl/ltm_regs.sv"; then
+  echo "freeze_mutants: no RTL with FREEZE in $source_rtl" >&2
+  exit 1
+fi
+if [ ! -f tests/cases/freeze/stim.txt ]; then
+  echo "freeze_mutants: tests/cases/freeze is missing, run make cases" >&2
+  exit 1
+fi
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+# mutant, file it changes
+mutants=(
+  "control|"
+  "freeze_write_never|ltm_regs.sv"
+  "freeze_write_always|ltm_regs.sv"
+  "freeze_write_while_pending|ltm_regs.sv"
+  "freeze_reset_lost|ltm_regs.sv"
+  "freeze_ctrl_read_0|ltm_regs.sv"
+  "freeze_ctrl_read_1|ltm_regs.sv"
+  "freeze_status_frozen_0|ltm_regs.sv"
+  "freeze_status_frozen_1|ltm_regs.sv"
+  "freeze_status_snapshot_bit|ltm_cfg_cdc.sv"
+  "freeze_status_shows_enable|ltm_frame.sv"
+  "freeze_copy_step_dropped|ltm_frame.sv"
+  "freeze_copy_step_inverted|ltm_frame.sv"
+  "freeze_derive_dropped|ltm_frame.sv"
+  "freeze_derive_inverted|ltm_frame.sv"
+  "freeze_core_copy_0|ltm_cfg_cdc.sv"
+  "freeze_core_copy_1|ltm_cfg_cdc.sv"
+  "freeze_core_reset_kept|ltm_cfg_cdc.sv"
+  "freeze_id_revision_bit0|ltm_regs.sv"
+  "freeze_id_revision_bit1|ltm_regs.sv"
+)
+
+# Check that every script in tests/cases has an entry
+for script in tests/cases/freeze_*.sed; do
+  name=$(basename "$script" .sed)
+  if ! printf '%s\n' "${mutants[@]}" | grep -q "^$name|"; then
+    echo "freeze_mutants: $script has no entry in this script" >&2
+    exit 1
+  fi
+done
+
+killed=0
+missed=0
+for entry in "${mutants[@]}"; do
+  IFS='|' read -r name file <<< "$entry"
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  echo "== $name"
+
+  # Copy the RTL, the bench and a design description that reads the copy
+  copy="$work/$name"
+  rm -rf "$copy"
+  mkdir -p "$copy/scripts" "$copy/tests"
+  cp -r "$source_rtl" "$copy/rtl"
+  if [ -d rtl/macro_models ] && [ ! -d "$copy/rtl/macro_models" ]; then
+    cp -r rtl/macro_models "$copy/rtl/"
+  fi
+  cp -r tb "$copy/"
+  cp scripts/run_bench.sh "$copy/scripts/"
+  ln -s "$root/tests/cases" "$copy/tests/cases"
+  python3 - "$design" "$copy/design.json" <<'EOF'
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+design["files"] = ["rtl/" + os.path.basename(path) for path in design["files"]]
+json.dump(design, open(sys.argv[2], "w"), indent=2)
+EOF
+
+  # Apply the change, and make sure that every command took
+  verdict=""
+  if [ "$name" != control ]; then
+    script="tests/cases/$name.sed"
+    wanted=$(grep -cv '^#\|^ *$' "$script")
+    sed -i -f "$script" "$copy/rtl/$file"
+    changed=$(diff "$source_rtl/$file" "$copy/rtl/$file" | grep -c '^>' || true)
+    if [ "$changed" -ne "$wanted" ]; then
+      verdict="the script changed $changed lines of $file, expected $wanted"
+    fi
+  fi
+
+  # Replay the freeze run
+  if [ -z "$verdict" ]; then
+    status=0
+    (cd "$copy" && DESIGN_JSON=design.json BENCH_JOBS=1 scripts/run_bench.sh freeze) > "$copy/bench.txt" 2>&1 || status=$?
+    result=$(grep -E '^(PASS|FAIL) ' "$copy/bench.txt" || true)
+    echo "   ${result:-no run result, see $copy/bench.txt}"
+    if [ -z "$result" ]; then
+      verdict="the bench did not run"
+    elif [ "$name" = control ]; then
+      [ "$status" -eq 0 ] || verdict="the unchanged RTL failed"
+    elif [ "$status" -eq 0 ]; then
+      verdict="the mutant survived"
+    fi
+  fi
+
+  if [ -z "$verdict" ]; then
+    echo "   ok"
+    killed=$(( killed + 1 ))
+  else
+    echo "   MISS: $verdict"
+    missed=$(( missed + 1 ))
+  fi
+done
+
+echo "$killed passed, $missed failed"
+[ "$missed" -eq 0 ] && [ "$killed" -gt 0 ]
