@@ -125,6 +125,11 @@ proc plan_balance {directions ceiling} {
     if {$capture_inst eq "NULL" || ![string match {[DS]DF*} [[$capture_inst getMaster] getName]]} {
       continue
     }
+
+    # Skip paths that a memory launches, since only a register's gate can move
+    if {$launch_inst eq "NULL" || ![string match {[DS]DF*} [[$launch_inst getMaster] getName]]} {
+      continue
+    }
     set skew [expr {[$path_end target_clk_delay] * 1e12 - [pin_arrival $launch_inst CLK] \
       + [$path_end check_crpr] * 1e12}]
     if {$skew >= -$balance_tolerance} {
