@@ -16,7 +16,15 @@ PLACE_THREADS ?= $(NUM_THREADS)
 ROUTE_THREADS ?= 8
 
 # Sources and settings
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# design.json lists release 1.3's RTL: release 1.2.1's frozen RTL in rtl/,
+# copied and patched with the functional ECO's change in eco/. rtl/ and
+# flow/ stay as they were frozen, so make rebuilds release 1.2.1's layout.
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ECO_PATCH := eco/freeze.patch
+ECO_RTL_DIR := build/eco/rtl
+ECO_RTL := $(filter $(ECO_RTL_DIR)/%,$(DESIGN_RTL))
+FROZEN_RTL := $(patsubst $(ECO_RTL_DIR)/%,rtl/%,$(DESIGN_RTL))
+RTL_FILES ?= $(DESIGN_RTL)
 FUNC_SDC ?= constraints/func.sdc
 FUNC_1250_SDC ?= constraints/func_1250.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -40,10 +48,35 @@ FLOW_SHARED := $(filter-out $(FLOW_STAGES),$(wildcard $(FLOW_DIR)/*.tcl))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CHECK_FLOORPLAN ?= scripts/check_floorplan.py
 
+# Layouts
+# build/ltm is the whole flow of release 1.3's RTL, build/base release
+# 1.2.1's layout as frozen, and build/ltm_eco the functional ECO on it,
+# which is release 1.3.
+MAIN_BUILD := build/$(DESIGN)
+BASE_BUILD := build/base
+BASE_LAYOUT := $(addprefix $(BASE_BUILD)/,final.odb final.def final.v final.gds 2_floorplan.def)
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_START := $(BASE_BUILD)/final.odb
+ECO_NETLIST := $(MAIN_BUILD)/1_synth.v
+ECO_INPUTS = eco/freeze.tcl $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS)
+ECO_ROUTED := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final_physical.v) $(ECO_REPORTS)/freeze_chains.rpt
+
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds cases test sim gate-checks bench early equivalence check-floorplan \
-	check-vt stage-slack-early picture ci signoff clean FORCE
+# Goals that only read finished layouts
+# When every goal is one of these, the layout stages have no rules, so an
+# analysis run with other settings (a thread count, say) never remakes a
+# stage that another run is reading. A missing database is then an error.
+ANALYSIS_GOALS := equivalence early check-floorplan check-floorplan-final check-vt check-vt-final stage-slack-early \
+	picture stage-slack hold-buffers power scan-shift reset-x netlist-latency own-checks clock-latency handoff
+ANALYSIS_ONLY := $(if $(MAKECMDGOALS),$(if $(filter-out $(ANALYSIS_GOALS),$(MAKECMDGOALS)),,yes))
+
+.PHONY: all synth floorplan place cts route gds base eco eco-rtl cases test sim gate-checks freeze-mutants bench early \
+	equivalence \
+	check-floorplan check-floorplan-final check-vt stage-slack-early picture ci signoff clean FORCE
 
 all: place equivalence early check-floorplan check-vt picture
 
@@ -57,10 +90,30 @@ gds: $(BUILD)/12_gds.odb
 $(BUILD) $(LOGS) $(REPORTS) $(STAMPS):
 	mkdir -p $@
 
+# Release 1.3's RTL
+# The patch must apply exactly, with no offset or fuzz.
+eco-rtl: $(ECO_RTL)
+
+$(ECO_RTL) &: $(FROZEN_RTL) $(ECO_PATCH)
+	@rm -rf $(ECO_RTL_DIR).new
+	@mkdir -p $(ECO_RTL_DIR).new/rtl
+	@cp $(FROZEN_RTL) $(ECO_RTL_DIR).new/rtl/
+	@patch --quiet --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR).new -p1 < $(ECO_PATCH) \
+		|| { echo "eco-rtl: $(ECO_PATCH) does not apply to rtl/"; exit 1; }
+	@! grep -rl "^[<>=]\{7\}" $(ECO_RTL_DIR).new/rtl || { echo "eco-rtl: conflict markers left"; exit 1; }
+	@rm -rf $(ECO_RTL_DIR)
+	@mv $(ECO_RTL_DIR).new/rtl $(ECO_RTL_DIR)
+	@rmdir $(ECO_RTL_DIR).new
+	@echo "eco-rtl: $(ECO_PATCH) applied to a copy of rtl/ in $(ECO_RTL_DIR)"
+
+ifeq ($(ANALYSIS_ONLY),)
+
 # Synthesis
-$(STAMPS)/1_synth: FORCE | $(STAMPS)
+# The stamp runs under make -n as well, so that make -n shows exactly the
+# stages that a change of input would redo.
+$(STAMPS)/1_synth: FORCE $(filter $(ECO_RTL_DIR)/%,$(RTL_FILES)) | $(STAMPS)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
-	@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(wildcard design.json) $(RTL_FILES) $(FLOW_SDC) -- $(SYNTH)
+	+@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(wildcard design.json) $(RTL_FILES) $(FLOW_SDC) -- $(SYNTH)
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth | $(LOGS) $(REPORTS)
 	@scripts/run_step.sh synth $(LOGS)/1_synth.log $(SYNTH)
@@ -73,7 +126,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth | $(LOGS) $(REPORTS)
 # the stage check and the previous database.
 define layout_stage
 $(STAMPS)/$(1): $(3) FORCE | $(STAMPS)
-	@scripts/stamp.sh $$@ $(2) $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS) $(3) -- $$(PNR) $(4)
+	+@scripts/stamp.sh $$@ $(2) $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS) $(3) -- $$(PNR) $(4)
 
 $(BUILD)/$(1).odb $(5) &: $(STAMPS)/$(1) | $(LOGS) $(REPORTS)
 	@scripts/run_step.sh $(1) $(LOGS)/$(1).log $$(PNR) $(2)
@@ -99,9 +152,45 @@ $(eval $(call layout_stage,12_gds,$(FLOW_DIR)/12_gds.tcl,$(BUILD)/11_eco.odb $(G
 $(STAMPS)/10_route_detail $(BUILD)/10_route_detail.odb $(STAMPS)/11_eco $(BUILD)/11_eco.odb $(ROUTED): \
 	private PLACE_THREADS = $(ROUTE_THREADS)
 
+# Release 1.2.1's layout, the start of the functional ECO
+# It is built from rtl/ and flow/ as they were frozen, in a folder of its own.
+ifeq ($(BUILD),$(MAIN_BUILD))
+
+# A failed or dry run of the sub-make must not delete the start layout.
+.PRECIOUS: $(BASE_LAYOUT)
+
+$(BASE_LAYOUT) &: FORCE
+	+@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(FROZEN_RTL)" gds
+
+# Functional ECO: CTRL.FREEZE on release 1.2.1's routed layout
+# The stage reads the start database and release 1.3's synthesized netlist,
+# from which it takes the names of the new registers.
+$(ECO_STAMPS)/freeze: $(ECO_START) $(ECO_NETLIST) FORCE
+	@mkdir -p $(@D)
+	+@scripts/stamp.sh $@ $(ECO_INPUTS) $(ECO_START) $(ECO_NETLIST) -- $(ECO_PNR)
+
+$(ECO_ROUTED) &: $(ECO_STAMPS)/freeze
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@scripts/run_step.sh eco-freeze $(ECO_LOGS)/freeze.log $(ECO_PNR) eco/freeze.tcl
+	@scripts/run_step.sh eco-freeze-check $(ECO_LOGS)/freeze.check.log \
+		$(call stage_check,$(ECO_BUILD)/final.odb,sdc endpoints macros supply grid)
+
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/final.def FORCE
+	+@scripts/stamp.sh $@ eco/gds.tcl $(FLOW_SHARED) $(GDS_INPUTS) $(ECO_BUILD)/final.def -- $(ECO_PNR)
+
+$(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png &: $(ECO_STAMPS)/gds
+	@scripts/run_step.sh eco-gds $(ECO_LOGS)/gds.log $(ECO_PNR) eco/gds.tcl
+
+endif
+endif
+
+base: $(BASE_LAYOUT)
+
+eco: $(ECO_ROUTED) $(ECO_BUILD)/final.gds
+
 # Equivalence of the placed netlist with the RTL
-$(STAMPS)/equivalence: $(BUILD)/7_place.v $(BUILD)/1_synth.v FORCE | $(STAMPS)
-	@scripts/stamp.sh $@ $(EQUIV_INPUTS) $(RTL_FILES) $(BUILD)/7_place.v $(BUILD)/1_synth.v -- $(EQUIV)
+$(STAMPS)/equivalence: $(BUILD)/7_place.v $(BUILD)/1_synth.v $(filter $(ECO_RTL_DIR)/%,$(RTL_FILES)) FORCE | $(STAMPS)
+	+@scripts/stamp.sh $@ $(EQUIV_INPUTS) $(RTL_FILES) $(BUILD)/7_place.v $(BUILD)/1_synth.v -- $(EQUIV)
 
 $(BUILD)/equivalence.pass: $(STAMPS)/equivalence | $(LOGS)
 	@$(call equivalence_check,$(BUILD)/7_place.v,$(LOGS)/equivalence.log)
@@ -127,7 +216,7 @@ picture: $(BUILD)/7_place.png
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/7_place.def
-	python3 $(CHECK_FLOORPLAN)
+	python3 $(CHECK_FLOORPLAN) --def $< --floorplan $(BUILD)/2_floorplan.def
 
 # Model, testbench and sign-off
 cases:
@@ -137,21 +226,29 @@ cases:
 # the sign-off bench may not do, so the project adds them to its own runs.
 GATE_CHECKS := tb/ltm_gate_checks.sv
 
-test:
-	python3 -m pytest -q model
-	BENCH_EXTRA=$(GATE_CHECKS) scripts/run_bench.sh
+# The sign-off bench takes twelve runs, so the phase case at the default
+# cfg_clk phase runs in the project's own replay only.
+PROJECT_RUNS := +case=phase +cfg_phase_ps=1300
 
-sim:
-	BENCH_EXTRA=$(GATE_CHECKS) scripts/run_bench.sh
+test: eco-rtl
+	python3 -m pytest -q model
+	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$(PROJECT_RUNS)" scripts/run_bench.sh
+
+sim: eco-rtl
+	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$(PROJECT_RUNS)" scripts/run_bench.sh
 
 # The clock gate checks, each seen to fail on a broken gate
-gate-checks:
+gate-checks: eco-rtl
 	tests/gate_checks_mutants.sh
+
+# Changes of the FREEZE logic, each of which the freeze run must catch
+freeze-mutants: eco-rtl
+	tests/freeze_mutants.sh
 
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 
-bench:
+bench: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Each grade's configuration judges the one layout
@@ -165,7 +262,9 @@ early: $(BUILD)/7_place.def
 	exit $$status
 
 # The sign-off command for every grade, then the project's own checks; all always run
-signoff: gds
+# Sign-off judges release 1.3, the ECO's layout. The whole flow of its RTL
+# is built too, for the next base-layer release.
+signoff: eco gds
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -173,9 +272,23 @@ signoff: gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-floorplan check-vt-final scan-shift reset-x netlist-latency stage-slack hold-buffers
+own-checks: check-floorplan-final check-vt-final scan-shift reset-x netlist-latency stage-slack hold-buffers
 
-check-vt-final: $(BUILD)/final.v
+# Finished layout for the analysis targets
+# The release's layout by default; RELEASE=build/ltm reads the whole flow's.
+RELEASE ?= $(ECO_BUILD)
+RLOGS := $(RELEASE)/logs
+RREPORTS := $(RELEASE)/reports
+RELEASE_FLOORPLAN ?= $(if $(filter $(ECO_BUILD),$(RELEASE)),$(BASE_BUILD),$(RELEASE))/2_floorplan.def
+STITCH_REPORT ?= $(if $(filter $(ECO_BUILD),$(RELEASE)),$(ECO_REPORTS)/freeze_chains.rpt,$(RELEASE)/logs/6_scan_stitch.log)
+
+$(RLOGS) $(RREPORTS):
+	mkdir -p $@
+
+check-floorplan-final: $(RELEASE)/final.def
+	python3 $(CHECK_FLOORPLAN) --def $< --floorplan $(RELEASE_FLOORPLAN)
+
+check-vt-final: $(RELEASE)/final.v
 	python3 scripts/vt_share.py $<
 
 # Everything that CI runs, without its installs
@@ -183,21 +296,21 @@ ci:
 	CI_SKIP_INSTALL=1 bash .ci/run
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BASE_BUILD) $(ECO_BUILD) build/eco
 
 FORCE:
 
 # Stage table of each grade
-stage_report = $(REPORTS)/stage_slack$(if $(filter 1125,$(1)),,_$(1)).rpt
+stage_report = $(RREPORTS)/stage_slack$(if $(filter 1125,$(1)),,_$(1)).rpt
 STAGE_REPORTS := $(foreach grade,$(JUDGED_GRADES),$(call stage_report,$(grade)))
 
 # Hand-off views
 # Every view is written from the signed-off database, then read back and
 # compared with the others. Each corner's timing view must give the same
 # figures at the ports as the database, within this tolerance in ps.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_DB := $(BUILD)/final.odb
+HANDOFF := $(RELEASE)/handoff
+HANDOFF_WORK := $(RELEASE)/handoff_work
+HANDOFF_DB := $(RELEASE)/final.odb
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE_PS := 2
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc)
@@ -210,20 +323,20 @@ HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN)
 HANDOFF_CHECKS := scripts/handoff_check.tcl scripts/handoff_model.tcl scripts/handoff_gds.py scripts/handoff_ports.py \
 	scripts/handoff_lef.py
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(SDC_FILES) $(FLOW_SHARED) scripts/handoff.tcl | $(LOGS)
-	@scripts/run_step.sh handoff $(LOGS)/handoff.log $(call handoff_views,$<,$(HANDOFF),$(HANDOFF_WORK))
+$(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(SDC_FILES) $(FLOW_SHARED) scripts/handoff.tcl | $(RLOGS)
+	@scripts/run_step.sh handoff $(RLOGS)/handoff.log $(call handoff_views,$<,$(HANDOFF),$(HANDOFF_WORK))
 
 # Each faster grade's functional constraints, read on the routed layout
-$(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF_DB) $(FUNC_1250_SDC) $(FLOW_SHARED) scripts/handoff.tcl | $(LOGS)
-	@scripts/run_step.sh handoff-sdc-$* $(LOGS)/handoff_sdc_$*.log \
+$(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF_DB) $(FUNC_1250_SDC) $(FLOW_SHARED) scripts/handoff.tcl | $(RLOGS)
+	@scripts/run_step.sh handoff-sdc-$* $(RLOGS)/handoff_sdc_$*.log \
 		$(call handoff_grade,$<,$(HANDOFF),$(HANDOFF_WORK),$*,$(GRADE_SDC_$*))
 
 # Each corner's view is written in a session of its own
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/$(DESIGN)_%.ports: $(HANDOFF_DB) $(FUNC_SDC) \
-		$(FLOW_SHARED) scripts/handoff_timing.tcl | $(LOGS)
-	@scripts/run_step.sh handoff-$* $(LOGS)/handoff_$*.log $(call handoff_timing,$<,$(HANDOFF),$(HANDOFF_WORK),$*)
+		$(FLOW_SHARED) scripts/handoff_timing.tcl | $(RLOGS)
+	@scripts/run_step.sh handoff-$* $(RLOGS)/handoff_$*.log $(call handoff_timing,$<,$(HANDOFF),$(HANDOFF_WORK),$*)
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(RELEASE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -240,7 +353,7 @@ if (( code != 0 )); then status=1; tail -n 5 $(1); echo "handoff check: $(1) end
 endef
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_FIGURES) $(HANDOFF_CHECKS)
-	@grep -h '^handoff ..: worst' $(addprefix $(LOGS)/handoff_,$(addsuffix .log,$(HANDOFF_CORNERS)))
+	@grep -h '^handoff ..: worst' $(addprefix $(RLOGS)/handoff_,$(addsuffix .log,$(HANDOFF_CORNERS)))
 	@status=0; \
 	python3 scripts/handoff_gds.py --gds $(HANDOFF)/$(DESIGN).gds --lef $(HANDOFF)/$(DESIGN).lef \
 		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) || status=1; \
@@ -248,24 +361,24 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_FIGURES) $(HANDOFF_CHECKS)
 		--physical $(HANDOFF)/$(DESIGN)_physical.v \
 		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/$(DESIGN)_$(corner).lib) || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
-		$(call handoff_step,$(LOGS)/handoff_model_$$corner.log,$(call handoff_model,$(HANDOFF),$(HANDOFF_WORK),$$corner,$(HANDOFF_TOLERANCE_PS))); \
+		$(call handoff_step,$(RLOGS)/handoff_model_$$corner.log,$(call handoff_model,$(HANDOFF),$(HANDOFF_WORK),$$corner,$(HANDOFF_TOLERANCE_PS))); \
 	done; \
 	for netlist in $(DESIGN).v $(DESIGN)_physical.v; do \
-		$(call handoff_step,$(LOGS)/handoff_check_$$netlist.log,$(call handoff_check,$(HANDOFF),$$netlist)); \
+		$(call handoff_step,$(RLOGS)/handoff_check_$$netlist.log,$(call handoff_check,$(HANDOFF),$$netlist)); \
 	done; \
 	if (( status != 0 )); then echo "handoff: FAILED, the views in $(HANDOFF) are not fit to hand over"; exit 1; fi; \
 	echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), every check passed"
 
 # Clock insertion delay at each corner
-$(REPORTS)/clock_latency.rpt: $(HANDOFF_DB) $(FUNC_SDC) $(FLOW_SHARED) scripts/clock_latency.tcl | $(REPORTS) $(LOGS)
+$(RREPORTS)/clock_latency.rpt: $(HANDOFF_DB) $(FUNC_SDC) $(FLOW_SHARED) scripts/clock_latency.tcl | $(RREPORTS) $(RLOGS)
 	@rm -f $@.part
 	@for corner in $(HANDOFF_CORNERS); do \
-		scripts/run_step.sh clock-latency-$$corner $(LOGS)/clock_latency_$$corner.log \
+		scripts/run_step.sh clock-latency-$$corner $(RLOGS)/clock_latency_$$corner.log \
 			$(call clock_latency,$<,$$corner,$@.part,$(HANDOFF_WORK)); \
 	done
 	@mv $@.part $@
 
-clock-latency: $(REPORTS)/clock_latency.rpt
+clock-latency: $(RREPORTS)/clock_latency.rpt
 	@cat $<
 
 .PHONY: clock-latency
@@ -281,19 +394,20 @@ STAGE_SLACK_WINDOW_1250 := 0 200
 # moves, each with its launch and capture clocks.
 STAGE_PATHS ?= runs/balance_paths.txt
 stage-slack: export STAGE_PATHS := $(STAGE_PATHS)
-stage-slack: $(BUILD)/11_eco.odb | $(REPORTS) $(LOGS)
+stage-slack: export NEW_CELLS := $(if $(filter $(ECO_BUILD),$(RELEASE)),$(ECO_REPORTS)/freeze_cells.rpt)
+stage-slack: $(RELEASE)/final.odb | $(RREPORTS) $(RLOGS)
 	@status=0; \
 	$(foreach grade,$(JUDGED_GRADES),$(call stage_slack_grade,$<,$(grade),$(call stage_report,$(grade)))) \
 	exit $$status
 
 # Stage table of one grade: database, grade, report
 define stage_slack_grade
-echo "stage-slack: timing $(1) at the slow corner with $(GRADE_SDC_$(2)), log in $(LOGS)/$(notdir $(3:.rpt=.log))"; \
+echo "stage-slack: timing $(1) at the slow corner with $(GRADE_SDC_$(2)), log in $(RLOGS)/$(notdir $(3:.rpt=.log))"; \
 rm -f $(3); \
 code=0; \
-$(call stage_slack,$(1),$(3),$(STAGE_SLACK_WINDOW_$(2)),$(GRADE_SDC_$(2))) > $(LOGS)/$(notdir $(3:.rpt=.log)) 2>&1 || code=$$?; \
+$(call stage_slack,$(1),$(3),$(STAGE_SLACK_WINDOW_$(2)),$(GRADE_SDC_$(2))) > $(RLOGS)/$(notdir $(3:.rpt=.log)) 2>&1 || code=$$?; \
 if [[ ! -s $(3) ]]; then \
-	tail -n 20 $(LOGS)/$(notdir $(3:.rpt=.log)); \
+	tail -n 20 $(RLOGS)/$(notdir $(3:.rpt=.log)); \
 	echo "stage-slack: no report, exit code $$code"; \
 	status=1; \
 else \
@@ -306,59 +420,59 @@ endef
 
 # Hold buffers of the routed database by mode and class
 # Release 1.0 (run r08) had 1,885, and no later release may have more.
-HOLD_DB ?= $(BUILD)/final.odb
+HOLD_DB ?= $(RELEASE)/final.odb
 HOLD_BUFFER_LIMIT ?= 1885
 
-hold-buffers: $(HOLD_DB) | $(REPORTS) $(LOGS)
-	@echo "hold-buffers: counting in $<, log in $(LOGS)/hold_buffers.log"
-	@rm -f $(REPORTS)/hold_buffers.rpt
+hold-buffers: $(HOLD_DB) | $(RREPORTS) $(RLOGS)
+	@echo "hold-buffers: counting in $<, log in $(RLOGS)/hold_buffers.log"
+	@rm -f $(RREPORTS)/hold_buffers.rpt
 	@status=0; \
-	HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) $(call hold_buffers,$<,$(REPORTS)/hold_buffers.rpt) > $(LOGS)/hold_buffers.log 2>&1 || status=$$?; \
-	if [[ ! -s $(REPORTS)/hold_buffers.rpt ]]; then \
-		tail -n 20 $(LOGS)/hold_buffers.log; \
+	HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) $(call hold_buffers,$<,$(RREPORTS)/hold_buffers.rpt) > $(RLOGS)/hold_buffers.log 2>&1 || status=$$?; \
+	if [[ ! -s $(RREPORTS)/hold_buffers.rpt ]]; then \
+		tail -n 20 $(RLOGS)/hold_buffers.log; \
 		echo "hold-buffers: no report, exit code $$status"; \
 		exit 1; \
 	fi; \
-	sed -n '/^mode /,/^$$/p;/^Scan pairs/,/^$$/p' $(REPORTS)/hold_buffers.rpt; \
-	grep -E '^(FAIL|hold buffers:)' $(REPORTS)/hold_buffers.rpt; \
-	echo "hold-buffers: full report in $(REPORTS)/hold_buffers.rpt"; \
+	sed -n '/^mode /,/^$$/p;/^Scan pairs/,/^$$/p' $(RREPORTS)/hold_buffers.rpt; \
+	grep -E '^(FAIL|hold buffers:)' $(RREPORTS)/hold_buffers.rpt; \
+	echo "hold-buffers: full report in $(RREPORTS)/hold_buffers.rpt"; \
 	exit $$status
 
 # Power by group from the sign-off power table
 # The table and the activity are read from the sign-off output of the same
 # database. The limits give the power assumed for each memory.
-POWER_DB ?= $(BUILD)/final.odb
+POWER_DB ?= $(RELEASE)/final.odb
 POWER_SIGNOFF ?= build/signoff/$(DESIGN)
 POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 
-power: $(POWER_DB) | $(REPORTS) $(LOGS)
-	@echo "power: classing the cells of $<, log in $(LOGS)/power.log"
-	@rm -f $(REPORTS)/power.rpt $(REPORTS)/power_classes.tsv
+power: $(POWER_DB) | $(RREPORTS) $(RLOGS)
+	@echo "power: classing the cells of $<, log in $(RLOGS)/power.log"
+	@rm -f $(RREPORTS)/power.rpt $(RREPORTS)/power_classes.tsv
 	@status=0; \
-	$(call power_groups,$<,$(REPORTS)/power_classes.tsv) > $(LOGS)/power.log 2>&1 || status=$$?; \
+	$(call power_groups,$<,$(RREPORTS)/power_classes.tsv) > $(RLOGS)/power.log 2>&1 || status=$$?; \
 	if (( status == 0 )); then \
 		echo "power: summing $(POWER_SIGNOFF)/power/instances.tsv by group"; \
-		python3 scripts/power_groups.py --classes $(REPORTS)/power_classes.tsv --database $< \
+		python3 scripts/power_groups.py --classes $(RREPORTS)/power_classes.tsv --database $< \
 			--table $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
 			--summary $(POWER_SIGNOFF)/report.json --limits $(POWER_LIMITS) \
-			--report $(REPORTS)/power.rpt >> $(LOGS)/power.log 2>&1 || status=$$?; \
+			--report $(RREPORTS)/power.rpt >> $(RLOGS)/power.log 2>&1 || status=$$?; \
 	fi; \
-	if [[ ! -s $(REPORTS)/power.rpt ]]; then \
-		tail -n 20 $(LOGS)/power.log; \
+	if [[ ! -s $(RREPORTS)/power.rpt ]]; then \
+		tail -n 20 $(RLOGS)/power.log; \
 		echo "power: no report, exit code $$status"; \
 		exit 1; \
 	fi; \
-	sed -n '/^group /,/^$$/p' $(REPORTS)/power.rpt; \
-	grep -E '^(FAIL|power groups:)' $(REPORTS)/power.rpt; \
-	echo "power: full report in $(REPORTS)/power.rpt"; \
+	sed -n '/^group /,/^$$/p' $(RREPORTS)/power.rpt; \
+	grep -E '^(FAIL|power groups:)' $(RREPORTS)/power.rpt; \
+	echo "power: full report in $(RREPORTS)/power.rpt"; \
 	exit $$status
 
 # Simulation checks
-CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_NETLIST ?= $(RELEASE)/final.v
 CHECK_TOOLS = CELL_MODELS="$(CELL_MODELS)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
 
 scan-shift: $(CHECK_NETLIST)
-	$(CHECK_TOOLS) python3 scripts/scan_shift.py --netlist $< --stitch-log $(LOGS)/6_scan_stitch.log
+	$(CHECK_TOOLS) python3 scripts/scan_shift.py --netlist $< --stitch-log $(STITCH_REPORT)
 
 reset-x: $(CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/reset_x.py --netlist $<

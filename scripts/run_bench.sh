@@ -4,8 +4,8 @@ set -euo pipefail
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "usage: scripts/run_bench.sh [CASE ...]"
-  echo "Replays every run of design.json, or the named cases. BENCH_PLUSARGS adds plusargs,"
-  echo "and BENCH_EXTRA more bench files."
+  echo "Replays every run of design.json and of BENCH_MORE_RUNS (one run per line), or the named"
+  echo "cases. BENCH_PLUSARGS adds plusargs, and BENCH_EXTRA more bench files."
   exit 0
 fi
 
@@ -100,6 +100,9 @@ if [ $# -eq 0 ]; then
   if [ ${#runs[@]} -eq 0 ]; then
     echo "run_bench: $design lists no runs" >&2
     exit 1
+  fi
+  if [ -n "${BENCH_MORE_RUNS:-}" ]; then
+    mapfile -t -O "${#runs[@]}" runs <<< "$BENCH_MORE_RUNS"
   fi
 else
   mapfile -t listed < <(json plusargs)

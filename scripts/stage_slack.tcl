@@ -389,6 +389,51 @@ if {[info exists ::env(STAGE_PATHS)]} {
     close $pairs
 }
 
+# List the paths at the cells that an ECO added, with their clocks
+# NEW_CELLS names the ECO's cell report, whose first column is the cell. A
+# register gets its worst setup path in and out, and a logic cell the worst
+# path through it. A listed cell that is not in the design fails; a path
+# between asynchronous clocks is not timed, and the row says so.
+if {[info exists ::env(NEW_CELLS)] && $::env(NEW_CELLS) ne ""} {
+    puts $report ""
+    puts $report "Paths at the cells of $::env(NEW_CELLS), worst setup path of each"
+    puts $report [format "%-6s %s" side $clock_header]
+    set cells [open $::env(NEW_CELLS)]
+    set listed 0
+    foreach line [lrange [split [read $cells] "\n"] 1 end] {
+        set name [lindex [regexp -inline {^\S+} $line] 0]
+        if {$name eq ""} {
+            continue
+        }
+        incr listed
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+            incr failed
+            lappend problems "new cell $name is not in the design"
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
+            set sides [list in [list -to [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]] \
+                out [list -from $cell]]
+        } else {
+            set sides [list through [list -through [get_pins -of_objects $cell -filter "direction == output"]]]
+        }
+        foreach {side option} $sides {
+            set path_end [lindex [find_timing_paths -path_delay max {*}$option] 0]
+            if {$path_end eq "" || [$path_end slack] > 1e-6} {
+                puts $report [format "%-6s %9s %9s %9s %7s %7s  %s: no timed path" $side - - - - - [get_full_name $cell]]
+            } else {
+                puts $report [format "%-6s %s" $side [clock_row $path_end]]
+            }
+        }
+    }
+    close $cells
+    if {$listed == 0} {
+        incr failed
+        lappend problems "$::env(NEW_CELLS) lists no cell"
+    }
+}
+
 # Print the verdict
 set verdict [lmap problem $problems {string cat "FAIL: " $problem}]
 lappend verdict "stages: $passed passed, $failed failed ($arithmetic_count arithmetic stages in the window check)"

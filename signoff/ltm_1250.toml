@@ -2,13 +2,21 @@
 include = "signoff/ltm_1250.limits.toml"
 design = "design_1250.json"
 
+# Release 1.3 is a functional ECO on release 1.2.1's routed layout. The
+# equivalence checks compare it with the synthesis of release 1.3's RTL.
 [vars]
-layout = "build/ltm"
+layout = "build/ltm_eco"
 
 [files]
-synth = "$layout/1_synth.v"
+synth = "build/ltm/1_synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+[frozen]
+start = "build/base/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.freeze$_SDFFE_PP0P_", "u_cdc.settings[761]$_SDFF_PP0_", "u_cdc.snapshot_core[37]$_DFF_P_", "u_cdc.snapshot_cfg[37]$_DFF_P_"]
+reason = "the ECO adds CTRL.FREEZE without moving a cell of release 1.2.1; its four new flip-flops are the clock tree's only change, each a sink on the clock net of the register beside it (u_regs.enable, u_cdc.settings[760], u_cdc.snapshot_core[36] and u_cdc.snapshot_cfg[36])"
 
 [[mode]]
 name = "func"
@@ -60,7 +68,7 @@ reason = "four-phase handshake levels of the settings copy and the status snapsh
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.enable", "u_regs.width", "u_regs.height", "u_regs.block_w", "u_regs.block_h", "u_regs.passes_m1", "u_regs.smooth", "u_regs.temporal", "u_regs.margin", "u_regs.g_tone*", "u_regs.g_strength*"]
+from = ["u_regs.enable", "u_regs.freeze", "u_regs.width", "u_regs.height", "u_regs.block_w", "u_regs.block_h", "u_regs.passes_m1", "u_regs.smooth", "u_regs.temporal", "u_regs.margin", "u_regs.g_tone*", "u_regs.g_strength*"]
 to = ["u_cdc.settings"]
 gated_by = ["u_cdc.u_copy_gate.u_icg", "u_core_rst.stage2"]
 reason = "settings are held from the UPDATE write until the acknowledge returns, because settings writes are discarded while UPDATE reads 1 and the configuration reset clears them two cycles after the request drops; the copy register loads through a clock gate enabled from the synchronized request"

@@ -4,7 +4,8 @@ set -euo pipefail
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "usage: tests/gate_checks_mutants.sh [CASE ...]"
-  echo "Applies each tests/cases/gate_*.sed to a copy of rtl/ and requires one bench run to fail"
+  echo "Applies each tests/cases/gate_*.sed to a copy of the RTL that design.json lists, and"
+  echo "requires one bench run to fail"
   echo "with the message of the broken gate. WORK sets the scratch folder (default build/gate_checks)."
   exit 0
 fi
@@ -14,6 +15,14 @@ cd "$root"
 work=${WORK:-build/gate_checks}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
+
+# Find the folder of the RTL that design.json lists
+# The cases name their files as rtl/NAME.sv, which stand for NAME.sv there.
+rtl_dir=$(python3 -c 'import json, os; print(os.path.dirname(json.load(open("design.json"))["files"][0]))')
+if [ ! -d "$rtl_dir" ]; then
+  echo "gate_checks_mutants: $rtl_dir not found; make eco-rtl writes it" >&2
+  exit 1
+fi
 
 # case, files it changes, run, text of the expected failure
 cases=(
@@ -49,8 +58,9 @@ for entry in "${cases[@]}"; do
   # Copy the design and its bench
   copy="$work/$name"
   rm -rf "$copy"
-  mkdir -p "$copy/scripts" "$copy/tests"
+  mkdir -p "$copy/scripts" "$copy/tests" "$copy/$rtl_dir"
   cp -r design.json rtl tb "$copy/"
+  cp -r "$rtl_dir/." "$copy/$rtl_dir/"
   cp scripts/run_bench.sh "$copy/scripts/"
   ln -s "$root/tests/cases" "$copy/tests/cases"
 
@@ -61,6 +71,7 @@ for entry in "${cases[@]}"; do
     wanted=$(grep -c '^s' "$script")
     changed=0
     for file in $files; do
+      file="$rtl_dir/${file#rtl/}"
       sed -i -f "$script" "$copy/$file"
       changed=$(( changed + $(diff "$file" "$copy/$file" | grep -c '^<' || true) ))
     done
