@@ -54,14 +54,15 @@ CHECK_FLOORPLAN ?= scripts/check_floorplan.py
 # which is release 1.3.
 MAIN_BUILD := build/$(DESIGN)
 BASE_BUILD := build/base
-BASE_LAYOUT := $(addprefix $(BASE_BUILD)/,final.odb final.def final.v final.gds 2_floorplan.def)
+BASE_LAYOUT := $(addprefix $(BASE_BUILD)/,1_synth.v final.odb final.def final.v final.gds 2_floorplan.def)
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_START := $(BASE_BUILD)/final.odb
+ECO_START_NETLIST := $(BASE_BUILD)/1_synth.v
 ECO_NETLIST := $(MAIN_BUILD)/1_synth.v
-ECO_INPUTS = eco/freeze.tcl $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS)
+ECO_INPUTS = eco/freeze.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS)
 ECO_ROUTED := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final_physical.v) $(ECO_REPORTS)/freeze_chains.rpt
 
 include tools/tools.mk
@@ -109,10 +110,11 @@ $(ECO_RTL) &: $(FROZEN_RTL) $(ECO_PATCH)
 ifeq ($(ANALYSIS_ONLY),)
 
 # Synthesis
-# The stamp runs under make -n as well, so that make -n shows exactly the
-# stages that a change of input would redo.
+# Every line of a stamp's recipe runs under make -n as well, so that a dry
+# run shows the stages whose own inputs changed. A later stage follows in a
+# real run when the earlier one writes a database of other content.
 $(STAMPS)/1_synth: FORCE $(filter $(ECO_RTL_DIR)/%,$(RTL_FILES)) | $(STAMPS)
-	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
+	+@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
 	+@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(wildcard design.json) $(RTL_FILES) $(FLOW_SDC) -- $(SYNTH)
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth | $(LOGS) $(REPORTS)
@@ -166,7 +168,7 @@ $(BASE_LAYOUT) &: FORCE
 # The stage reads the start database and release 1.3's synthesized netlist,
 # from which it takes the names of the new registers.
 $(ECO_STAMPS)/freeze: $(ECO_START) $(ECO_NETLIST) FORCE
-	@mkdir -p $(@D)
+	+@mkdir -p $(@D)
 	+@scripts/stamp.sh $@ $(ECO_INPUTS) $(ECO_START) $(ECO_NETLIST) -- $(ECO_PNR)
 
 $(ECO_ROUTED) &: $(ECO_STAMPS)/freeze
@@ -174,6 +176,16 @@ $(ECO_ROUTED) &: $(ECO_STAMPS)/freeze
 	@scripts/run_step.sh eco-freeze $(ECO_LOGS)/freeze.log $(ECO_PNR) eco/freeze.tcl
 	@scripts/run_step.sh eco-freeze-check $(ECO_LOGS)/freeze.check.log \
 		$(call stage_check,$(ECO_BUILD)/final.odb,sdc endpoints macros supply grid)
+
+# The same change on release 1.2.1's synthesized netlist, for the equivalence checks
+$(ECO_STAMPS)/netlist: $(ECO_START_NETLIST) $(ECO_NETLIST) FORCE
+	+@mkdir -p $(@D)
+	+@scripts/stamp.sh $@ eco/freeze_netlist.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(ECO_START_NETLIST) $(ECO_NETLIST) \
+		-- $(ECO_PNR)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/netlist
+	@mkdir -p $(ECO_LOGS)
+	@scripts/run_step.sh eco-netlist $(ECO_LOGS)/netlist.log $(ECO_PNR) eco/freeze_netlist.tcl
 
 $(ECO_STAMPS)/gds: $(ECO_BUILD)/final.def FORCE
 	+@scripts/stamp.sh $@ eco/gds.tcl $(FLOW_SHARED) $(GDS_INPUTS) $(ECO_BUILD)/final.def -- $(ECO_PNR)
@@ -186,7 +198,7 @@ endif
 
 base: $(BASE_LAYOUT)
 
-eco: $(ECO_ROUTED) $(ECO_BUILD)/final.gds
+eco: $(ECO_ROUTED) $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 
 # Equivalence of the placed netlist with the RTL
 $(STAMPS)/equivalence: $(BUILD)/7_place.v $(BUILD)/1_synth.v $(filter $(ECO_RTL_DIR)/%,$(RTL_FILES)) FORCE | $(STAMPS)

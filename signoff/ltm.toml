@@ -3,12 +3,14 @@ include = "signoff/ltm.limits.toml"
 design = "design.json"
 
 # Release 1.3 is a functional ECO on release 1.2.1's routed layout. The
-# equivalence checks compare it with the synthesis of release 1.3's RTL.
+# synthesized netlist is release 1.2.1's with the same change, which the
+# equivalence check compares with the layout's netlist; the RTL check
+# compares that with release 1.3's RTL.
 [vars]
 layout = "build/ltm_eco"
 
 [files]
-synth = "build/ltm/1_synth.v"
+synth = "$layout/1_synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
