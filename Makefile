@@ -62,7 +62,7 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_START := $(BASE_BUILD)/final.odb
 ECO_START_NETLIST := $(BASE_BUILD)/1_synth.v
 ECO_NETLIST := $(MAIN_BUILD)/1_synth.v
-ECO_INPUTS = eco/freeze.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS)
+ECO_INPUTS = eco/freeze.tcl eco/freeze_lookup.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS)
 ECO_ROUTED := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final_physical.v) $(ECO_REPORTS)/freeze_chains.rpt
 
 include tools/tools.mk
@@ -180,7 +180,7 @@ $(ECO_ROUTED) &: $(ECO_STAMPS)/freeze
 # The same change on release 1.2.1's synthesized netlist, for the equivalence checks
 $(ECO_STAMPS)/netlist: $(ECO_START_NETLIST) $(ECO_NETLIST) FORCE
 	+@mkdir -p $(@D)
-	+@scripts/stamp.sh $@ eco/freeze_netlist.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(ECO_START_NETLIST) $(ECO_NETLIST) \
+	+@scripts/stamp.sh $@ eco/freeze_netlist.tcl eco/freeze_lookup.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(ECO_START_NETLIST) $(ECO_NETLIST) \
 		-- $(ECO_PNR)
 
 $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/netlist

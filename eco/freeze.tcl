@@ -41,6 +41,131 @@ proc layout_snapshot {} {
   return [list $cells $nets]
 }
 
+source [file join [file dirname [info script]] freeze_lookup.tcl]
+
+# ------------------------------------------------------------------
+# Scan chains of the start
+
+# Follow a net through buffers and inverters to scan inputs and scan outputs
+proc chain_sinks {net} {
+  set found {}
+  set stack [list $net]
+  set seen {}
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin_name eq "SI" && [string match SDF* [master_of $inst]]} {
+        lappend found $inst
+      } elseif {$pin_name eq "A" && [regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend stack $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Name the clock port behind a clock pin, through buffers and gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set inst [driver $net]
+    set master [master_of $inst]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [pin_net $inst A]
+    } elseif {[string match ICG* $master]} {
+      set net [pin_net $inst CLK]
+    } else {
+      return "none"
+    }
+  }
+  return "none"
+}
+
+# List the flip-flops of one chain, from scan_in to scan_out
+proc trace_chain {chain} {
+  set net [[$::block findBTerm scan_in\[$chain\]] getNet]
+  set flops {}
+  while {1} {
+    set sinks [chain_sinks $net]
+    if {[llength $sinks] != 1} {
+      fail "chain $chain: [llength $sinks] scan inputs or outputs after [llength $flops] flip-flops"
+    }
+    set sink [lindex $sinks 0]
+    if {[string match scan_out* $sink]} {
+      if {$sink ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends at $sink"
+      }
+      return $flops
+    }
+    lappend flops $sink
+    set net [pin_net $sink QN]
+  }
+}
+
+# Put a new scan flop on a shortest chain of its clock
+# It goes right ahead of the flip-flop of such a chain that lies nearest to
+# the register that the new one is placed beside, so that the chains of
+# clk stay within one flip-flop of each other.
+proc insert_in_chain {flop reference} {
+  set clock [clock_port [pin_net $reference CLK]]
+  set shortest {}
+  dict for {chain members} $::chain_members {
+    if {[dict get $::chain_clocks $chain] eq $clock &&
+        ($shortest eq "" || [llength $members] < $shortest)} {
+      set shortest [llength $members]
+    }
+  }
+  lassign [$reference getLocation] rx ry
+  set best {}
+  dict for {chain members} $::chain_members {
+    if {[dict get $::chain_clocks $chain] ne $clock || [llength $members] != $shortest} {
+      continue
+    }
+    foreach member $members {
+      lassign [$member getLocation] x y
+      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $chain $member]
+      }
+    }
+  }
+  lassign $best distance chain ahead_of
+  set si [pin $ahead_of SI]
+  [pin $flop SI] connect [$si getNet]
+  [pin $flop SE] connect [pin_net $ahead_of SE]
+  reconnect $si [pin_net $flop QN]
+  set members [dict get $::chain_members $chain]
+  set at [lsearch -exact $members $ahead_of]
+  dict set ::chain_members $chain [linsert $members $at $flop]
+  puts [format "eco: %s joins chain %d ahead of %s, %.1f um from %s" [$flop getName] $chain \
+    [$ahead_of getName] [expr {double($distance) / [$::block getDbUnitsPerMicron]}] [$reference getName]]
+}
+
+# Trace the chains of the start
+set chain_members {}
+set chain_clocks {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  dict set chain_members $chain [trace_chain $chain]
+  dict set chain_clocks $chain [clock_port [pin_net [lindex [dict get $chain_members $chain] 0] CLK]]
+}
+
 # Make the change with scan flip-flops on the chains
 remove_fillers
 lassign [layout_snapshot] cells_before nets_before
@@ -306,79 +431,11 @@ check_placement -verbose
 # ------------------------------------------------------------------
 # Scan chains
 
-# Follow a net through buffers and inverters to scan inputs and scan outputs
-proc chain_sinks {net} {
-  set found {}
-  set stack [list $net]
-  set seen {}
-  while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found [$bterm getName]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set pin_name [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin_name eq "SI" && [string match SDF* [master_of $inst]]} {
-        lappend found $inst
-      } elseif {$pin_name eq "A" && [regexp {^(BUF|INV|HB)} [master_of $inst]]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend stack $out
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Name the clock port behind a clock pin, through buffers and gates
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set inst [driver $net]
-    set master [master_of $inst]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [pin_net $inst A]
-    } elseif {[string match ICG* $master]} {
-      set net [pin_net $inst CLK]
-    } else {
-      return "none"
-    }
-  }
-  return "none"
-}
-
 # Trace every chain and report it as the stitch step does
 set chain_report [open $reports_dir/freeze_chains.rpt w]
 set on_chains 0
 for {set chain 0} {$chain < 9} {incr chain} {
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
-  set flops {}
-  while {1} {
-    set sinks [chain_sinks $net]
-    if {[llength $sinks] != 1} {
-      fail "chain $chain: [llength $sinks] scan inputs or outputs after [llength $flops] flip-flops"
-    }
-    set sink [lindex $sinks 0]
-    if {[string match scan_out* $sink]} {
-      if {$sink ne "scan_out\[$chain\]"} {
-        fail "chain $chain ends at $sink"
-      }
-      break
-    }
-    lappend flops $sink
-    set net [pin_net $sink QN]
-  }
+  set flops [trace_chain $chain]
   set clock [clock_port [pin_net [lindex $flops 0] CLK]]
   set line [format "scan stitch: chain %d on %-7s %4d flip-flops, ends at %s" $chain $clock [llength $flops] \
     [[lindex $flops end] getName]]

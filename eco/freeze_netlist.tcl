@@ -23,6 +23,7 @@ puts "eco: start $::env(START_NETLIST), [llength [$block getInsts]] cells"
 set flop_master DFFHQNx1_ASAP7_75t_L
 set register_masters DFF*
 set scan_chains 0
+source [file join [file dirname [info script]] freeze_lookup.tcl]
 source [file join [file dirname [info script]] freeze_edits.tcl]
 
 write_verilog $results_dir/1_synth.v

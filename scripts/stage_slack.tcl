@@ -122,7 +122,7 @@ set stage_table {
     {^u_regs\.(width|height|block_w|block_h|margin|passes_m1|smooth|temporal)\[} {registers}    storage
     {^u_regs\.g_(tone|strength)\[[0-9]+\]\.point\[}                      {registers}        storage
     {^u_regs\.(events|irq_enable|reg_rdata)\[}                            {registers}        control
-    {^u_regs\.(enable|irq|reg_ack|settings_rst_n|settings_rst_pipe)\$}    {registers}        control
+    {^u_regs\.(enable|freeze|irq|reg_ack|settings_rst_n|settings_rst_pipe)\$} {registers}     control
 }
 
 # Window for the worst slack of each arithmetic stage, in ps, if judged
@@ -421,9 +421,9 @@ if {[info exists ::env(NEW_CELLS)] && $::env(NEW_CELLS) ne ""} {
         foreach {side option} $sides {
             set path_end [lindex [find_timing_paths -path_delay max {*}$option] 0]
             if {$path_end eq "" || [$path_end slack] > 1e-6} {
-                puts $report [format "%-6s %9s %9s %9s %7s %7s  %s: no timed path" $side - - - - - [get_full_name $cell]]
+                puts $report [format "%-6s %9s %9s %9s %7s %7s  no timed path at %s" $side - - - - - [get_full_name $cell]]
             } else {
-                puts $report [format "%-6s %s" $side [clock_row $path_end]]
+                puts $report [format "%-6s %s  (at %s)" $side [clock_row $path_end] [get_full_name $cell]]
             }
         }
     }

@@ -107,3 +107,20 @@ max = 126.37
 [[goal]]
 figure = "placed_cells"
 max = 43000
+
+# release 1.3: the functional ECO adds at most 100 cells and moves, resizes or removes none
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
