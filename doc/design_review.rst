@@ -15,9 +15,9 @@ R1     high      Block sums cleared only in the last line of a   The first line 
                  frame left stale sums (flat 1,000 read as                                                       and all-ones starts
                  1,625).
 R2     high      Settings copy raced the solver; an update in    Copy only at step 2 of a sequence or when the   bench ``update_solve``, ``cfg_reset``,
-                 blanking landed mid-solve; a configuration      core is idle; handshake halves drop while the   ``phase_a`` and ``phase_b`` (same expected
-                 reset during a copy completed it later with     other domain's reset is asserted.               output at two cfg_clk phases)
-                 reset values.
+                 blanking landed mid-solve; a configuration      core is idle; handshake halves drop while the   ``phase`` at cfg_clk phases of 3700 ps
+                 reset during a copy completed it later with     other domain's reset is asserted.               (sign-off bench) and 1300 ps (the
+                 reset values.                                                                                   project's replay), same expected output
 R3     high      Block size changed between frames, so the       A geometry change invalidates the grid; the     bench ``geometry``
                  solve mixed geometries and the temporal blend   next frame passes at unity while it collects
                  mixed places.                                   statistics, and the next solve skips the
@@ -132,4 +132,27 @@ G4     low       The east eighth of the core held no cells       Measured in run
 G5     low       Releases 1.0 and 1.1 predate the 1.25 GHz       The README's Releases section says so and       runs r15 and r16
                  limits, so beside today's locked files their    gives the steps that rebuild each release to
                  sign-off fails the lock item.                   its own record.
+=====  ========  ==============================================  ==============================================  ==========================================
+
+Release 1.3 was reviewed as a functional ECO on release 1.2.1's layout:
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Finding                                         Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+H1     medium    An analysis run with another thread count       When every goal only reads finished layouts     run r24: every analysis target with two
+                 (``make clock-latency NUM_THREADS=2``, run      (``stage-slack``, ``handoff``,                  threads shows no stage under ``make -n``,
+                 r21) changed the layout stages' command line    ``own-checks`` and the rest), the Makefile      release 1.2.1's Makefile shows eleven, and
+                 and remade synthesis and stages 2 to 8 inside   defines no stage rule, so nothing is remade.    a changed ``flow/12_gds.tcl`` remakes that
+                 a build that sign-off was reading.              Every line of a stamp's recipe runs under       stage alone
+                                                                 ``make -n``, so a dry run shows the stages
+                                                                 whose inputs changed.
+H2     low       Paths beyond the ten worst keep up to -42.6 ps  The ECO's paths are listed: the stage tables    stage tables of run r25 at 889 and 800 ps
+                 of skew, clock gate enables up to -68.3 ps,     of both grades give the worst setup path in
+                 and the balance moves raised ``clk``'s spread   and out of each new flip-flop and through
+                 and the hold buffers. The ECO must not add to   each new gate, with its skew. No tree buffer
+                 it.                                             or hold buffer is added.
+H3     low       The east eighth of the core is nearly empty,    The free sites within 10 um of each new         *Concarneau-LTM floorplan*, Functional
+                 while the ECO needs free sites beside the       cell's loads were counted before placing        ECO of release 1.3; run r24
+                 register block, the frame controller and the    (8,068 to 33,538), and every new cell went
+                 sequencer.                                      within 4.9 um of the middle of its pins.
 =====  ========  ==============================================  ==============================================  ==========================================

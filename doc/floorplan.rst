@@ -224,12 +224,15 @@ end instead.
 The tie cells that drive ``scan_out`` in the RTL are removed and the last QN
 of each chain drives the port.
 
-==========  ========  ======================
-Chains      Domain    Flip-flops each
-==========  ========  ======================
-0 to 7      clk       1,062
-8           cfg_clk   859
-==========  ========  ======================
+==========  ========  ==========================  ==========================
+Chains      Domain    Flip-flops, release 1.2.1   Flip-flops, release 1.3
+==========  ========  ==========================  ==========================
+0 to 7      clk       1,065 or 1,066 each         1,065 or 1,066 each
+8           cfg_clk   859                         861
+==========  ========  ==========================  ==========================
+
+The functional ECO of release 1.3 puts its four flip-flops on the chains
+as its section below says.
 
 Running the stages
 ------------------
@@ -310,6 +313,49 @@ of its vertical tracks on the global routes. A placement at 0.50 filled the
 east eighth to 39%, but added 11.8% of wire and took 18.7 ps from the worst
 slack. If a later netlist fills the channels, add soft blockages over their
 ends before you lower the density.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds CTRL.FREEZE to release 1.2.1's routed layout without
+moving a cell. ``make eco`` runs ``eco/freeze.tcl`` on
+``build/base/final.odb``, which ``make base`` rebuilds from ``rtl/`` and
+``flow/`` as they were frozen, and writes ``build/ltm_eco``. The stage finds
+its objects by register name (``u_regs.enable``, ``u_cdc.settings[760]``,
+``u_frame.solve_ok``, the last status snapshot bits, ``u_regs.reg_ack`` and
+``u_regs.reg_rdata[3:0]``) and checks the cells that drive them before it
+changes anything. The 23 new cells (four flip-flops and 19 gates, 3.34 um2)
+are then put at the middle of the pins that they connect, and
+``detailed_placement`` legalizes them with every other cell locked.
+
+The new cells do not need the east eighth. Before placing, the stage counts
+the free sites within 10 um of each new cell's loads, with the fillers out:
+8,068 to 33,538 sites (118 to 489 um2, about 30% of each box), against the
+0.36 um2 of a new flip-flop. The cells went next to their loads, 0.03
+to 4.9 um from where they were put (``build/ltm_eco/reports``, files
+``freeze_sites.rpt`` and ``freeze_cells.rpt``):
+
+==============================================  ==========================  ================================
+Cells                                           Place (um)                  Beside
+==============================================  ==========================  ================================
+``u_regs.freeze`` and its load gate             x 67 to 70, y 91            ``u_regs.enable``
+``u_cdc.settings[761]``, the FREEZE copy and    x 84 to 93, y 78 to 88      the settings copy and
+the solve gate, ``u_cdc.snapshot_core[37]``                                 ``u_frame.solve_ok``'s loads
+``u_cdc.snapshot_cfg[37]`` and its load gate    x 69 to 77, y 89            the configuration-side snapshot
+Address decode and read data gates              x 7.5 to 59, y 92 to 119    the register port pins (west)
+                                                                            and ``u_regs.reg_rdata``
+==============================================  ==========================  ================================
+
+Each new flip-flop takes the clock net of the register that it is placed
+beside. It enters a shortest chain of its clock, right ahead of that
+chain's flip-flop nearest to the register, and takes that flip-flop's scan
+enable, so the chains of ``clk`` stay within one flip-flop of each other.
+Chains 4 and 6 gain one flip-flop each (1,066) and chain 8 two (861). The stage
+then reroutes only the 58 nets whose pins changed: the 23 new nets, 23
+existing logic nets that gained a load or a driver, four clock leaves, four
+scan enable nets and four scan chain links (``freeze_nets.rpt``). It fills
+the rows again, traces every chain from ``scan_in`` to ``scan_out`` and
+writes their lengths for the scan check (``freeze_chains.rpt``).
 
 Clock tree and routing
 ----------------------

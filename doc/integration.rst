@@ -10,6 +10,34 @@ and compares it with the others. The figures in this guide come from the
 routed database of run r21 (commit ``15f4161``), which release 1.2.1
 rebuilds unchanged (section Releases of the README).
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds a tone-mapping freeze for camera software, so that the
+applied grid can be held while frames keep flowing (exposure lock, capture,
+mode switches). Software sees three changes, all in *Concarneau-LTM
+interface*:
+
+=============  ===================================================================
+Register       Change
+=============  ===================================================================
+ID             reads 0x4C544D02. REVISION (bits 7:0) is 2, where releases 1.0 to
+               1.2.1 read 1, so software can tell whether FREEZE exists.
+CTRL           bit 2 is FREEZE (RW, reset 0), a setting that the core applies with
+               the next copy, like ENABLE. A CTRL write of 0xFFFFFFFC now reads
+               back 0x00000004.
+STATUS         bit 3 is FROZEN, the core's applied FREEZE.
+=============  ===================================================================
+
+With FREEZE at 0 the block behaves as release 1.2.1 did, cycle for cycle,
+apart from the ID read. The pins, the LEF (size, pin shapes and obstructions), the port
+budgets, the clocks, the latency and the scan chains' ports are unchanged.
+Release 1.3 is a functional ECO on release 1.2.1's routed layout, so every
+cell of release 1.2.1 keeps its place; 23 cells are added. The GDS, the
+netlists, the Liberty views, the SPEF files and the SDC are written anew
+from the changed layout, and chains 4, 6 and 8 are longer by one, one and
+two flip-flops.
+
 Speed grades
 ------------
 
@@ -335,13 +363,24 @@ to read 0 before writing settings again. Writes in between are discarded
 and set DISCARDED. A change of WIDTH, HEIGHT, BLOCK_W or BLOCK_H makes one
 frame pass at unity gain.
 
+To hold the tone mapping, write CTRL with ENABLE = 1, FREEZE = 1 and
+UPDATE = 1, and wait for UPDATE to read 0. From the sequence that takes the
+copy on, the grid is not solved again and no FRAME_DONE is set, and
+STATUS.FROZEN reads 1. Write CTRL with FREEZE = 0 and UPDATE = 1 to release
+it; the next solve blends against the held grid. Keep the geometry while
+frozen, because a geometry change passes every frame at unity gain until
+FREEZE is cleared and a solve has run. A core reset clears the applied
+FREEZE, and a configuration reset clears CTRL.FREEZE but leaves the core
+frozen until the next copy.
+
 Test
 ----
 
 Scan uses nine chains: chains 0 to 7 are clocked by ``clk`` and chain 8 by
 ``cfg_clk``. ``scan_en`` must be 0 in functional mode. The chain lengths and
-order are printed by the scan stitching stage into its log, and checked by
-``make scan-shift``.
+order are printed by the scan stitching stage into its log, for release 1.3
+by the ECO stage into ``build/ltm_eco/reports/freeze_chains.rpt``, and
+checked by ``make scan-shift``.
 
 Estimates
 ---------

@@ -764,10 +764,13 @@ Verification
 The reference model (``model/ltm_model.py``) follows this specification bit
 for bit and generates every test case; the testbench (``tb/ltm_tb.sv``)
 replays a case against the design and compares every output pixel, every
-register read and the latency with the model's prediction. The runs are
-listed in ``design.json``. Release 1.2.1 has twelve, which cover the review
-findings as ``doc/design_review.rst`` says and reach 99.8% of the RTL's lines
-and 98.6% of its branches (run r03), and release 1.3 adds the ``freeze`` run.
+register read and the latency with the model's prediction. Release 1.2.1
+has twelve runs, which cover the review findings as
+``doc/design_review.rst`` says and reach 99.8% of the RTL's lines and 98.6%
+of its branches (run r03), and release 1.3 adds the ``freeze`` run. The
+sign-off bench takes twelve runs at most, so ``design.json`` lists the phase
+case at the cfg_clk phase of 3700 ps only, and the project's own replay
+(``make test``) adds it at 1300 ps.
 
 The ``freeze`` run uses frames of 64 x 32 pixels in 8 x 8 blocks, so it
 replays in about a second. A copy at the end of a frame sets FREEZE, and the
@@ -917,7 +920,13 @@ the specification's limits at 889 ps, and ``signoff/ltm_1250.toml``, which
 includes the limits of the 1.25 GHz grade at 800 ps with its own design
 description (``design_1250.json``) and functional constraints
 (``constraints/func_1250.sdc``). The layout is closed at 800 ps. There is no
-hierarchy, so flat timing across levels does not apply.
+hierarchy, so flat timing across levels does not apply. From release 1.3 on,
+both configurations judge the functional ECO's layout (``build/ltm_eco``) and
+hold it to release 1.2.1's routed layout with a ``[frozen]`` table: ports,
+placement, pins, pin order, outline and the clock tree, whose only change is
+the four added flip-flops. Their synthesized netlist is release 1.2.1's with
+the same change, so the equivalence check proves that the layout changed no
+logic, and the RTL check proves the layout against release 1.3's RTL.
 The project's own checks cover what the command does not measure: the
 starting utilization, pin sides and order, macro orientation and chains
 (``scripts/check_floorplan.py``), the SLVT share (``scripts/vt_share.py``),
