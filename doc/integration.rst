@@ -5,10 +5,11 @@ Integration notes
 application processor places two instances, one for each ISP pipe, and each
 instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
-(``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
-and compares it with the others. The figures in this guide come from the
-routed database of run r21 (commit ``15f4161``), which release 1.2.1
-rebuilds unchanged (section Releases of the README).
+(``build/ltm_eco/final.odb``, release 1.3's functional ECO) into
+``build/ltm_eco/handoff/``, reads each view back and compares it with the
+others. The figures in this guide come from release 1.3's routed database
+as run r25 rebuilt it from the release commit, where the guide names no
+other run (section Releases of the README).
 
 Changes in release 1.3
 ----------------------
@@ -47,16 +48,16 @@ so choose the grade by the constraints that you time the macro with:
 =========  ==========  =====================  ===========================  ================
 Grade      ``clk``     Constraints            Power on the workload        Setup slack, SS
 =========  ==========  =====================  ===========================  ================
-1.125 GHz  0.889 ns    ``ltm_func.sdc``       23.1 mW                      +134.1 ps
-1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  24.0 mW                      +45.1 ps
+1.125 GHz  0.889 ns    ``ltm_func.sdc``       23.1 mW                      +133.9 ps
+1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  24.0 mW                      +44.9 ps
 =========  ==========  =====================  ===========================  ================
 
 The layout was closed at 800 ps and signed off under the limits of each
-grade, from the same database (run r21). Everything else in this guide
+grade, from the same database (run r25). Everything else in this guide
 holds for both grades: pins, port budgets, resets, register map, latency,
 timing views and scan. The Liberty views hold arcs, not periods, so the
 same three views serve both. Hold slack does not depend on the period and
-is +2.9 ps in both. Cycle counts are the same at both clocks, and times in
+is +3.6 ps in both. Cycle counts are the same at both clocks, and times in
 this guide are given at 1.125 GHz unless the 1.25 GHz figure is named.
 
 Hand-off files
@@ -131,7 +132,7 @@ x = 17.56 + 21.6k um, and VSS has 9 at x = 6.76 + 21.6k um, from y 2.151 um
 to 124.46 um (124.209 um for VSS). Connect them from horizontal straps of
 the chip grid on the Pad layer, with V9 vias at every crossing.
 
-Sign-off of run r21 found a static drop of 1.13% on VDD (7.91 mV at
+Sign-off of run r25 found a static drop of 1.13% on VDD (7.91 mV at
 ``clkbuf_leaf_20_clk``) and 1.11% on VSS (7.79 mV at ``_56360_``) at 0.7 V,
 with the workload's 24.0 mW at 1.25 GHz and every M9 strap held at the
 supply along its whole length. At 1.125 GHz the drop is 1.02% on VDD and
@@ -153,24 +154,24 @@ power table of the routed database by group and gives each memory's duty
 cycle on the workload.
 
 ======================  ======  ==========  ==========  ==========  ==========
-Group                    Cells   1.1 (r10)   1.2 (r17)   1.2.1       1.2.1
-                                                         (r21)       (r21)
+Group                    Cells   1.2 (r17)   1.2.1       1.3         1.3
+                                             (r21)       (r25)       (r25)
                                  1.125 GHz   1.125 GHz   1.125 GHz   1.25 GHz
 ======================  ======  ==========  ==========  ==========  ==========
 SRAMs (four)                 4    0.811 mW    0.811 mW    0.811 mW    0.844 mW
 Register files (two)         2    1.270 mW    1.270 mW    1.270 mW    1.381 mW
-Flip-flops               9,391    2.590 mW    2.714 mW    2.714 mW    3.008 mW
-Clock buffers              466    2.142 mW    1.765 mW    1.784 mW    1.973 mW
-Clock gates                192    0.301 mW    0.303 mW    0.290 mW    0.320 mW
-Hold buffers             1,364    0.089 mW    0.072 mW    0.084 mW    0.093 mW
-Logic                   30,758    1.872 mW    2.251 mW    2.120 mW    2.347 mW
+Flip-flops               9,395    2.714 mW    2.714 mW    2.714 mW    3.008 mW
+Clock buffers              466    1.765 mW    1.784 mW    1.784 mW    1.973 mW
+Clock gates                192    0.303 mW    0.290 mW    0.290 mW    0.320 mW
+Hold buffers             1,364    0.072 mW    0.084 mW    0.084 mW    0.093 mW
+Logic                   30,777    2.251 mW    2.120 mW    2.120 mW    2.347 mW
 Assumed memory power         6   14.000 mW   14.000 mW   14.000 mW   14.000 mW
-Total                            23.074 mW   23.184 mW   23.072 mW   23.966 mW
+Total                            23.184 mW   23.072 mW   23.072 mW   23.967 mW
 ======================  ======  ==========  ==========  ==========  ==========
 
-The cell counts are r21's; r17 had 462 clock buffers and 1,233 hold
-buffers, and r10 had 750 clock buffers, 1,268 hold buffers and 29,282
-logic cells. Release 1.0 (run r09) took 45.876 mW, with its memories
+The cell counts are r25's; r21 had 9,391 flip-flops and 30,758 logic cells,
+r17 had 462 clock buffers and 1,233 hold buffers, and release 1.1 (run r10)
+took 23.074 mW. Release 1.0 (run r09) took 45.876 mW, with its memories
 clocked in every cycle. The memories' power is almost all leakage (0.129 mW
 each) and the specification's assumed 14 mW, which sign-off adds whatever
 the memories do. Of the flip-flops, 96.4% stand behind a clock gate; the
@@ -181,7 +182,8 @@ logic is faster and larger than release 1.1's. Release 1.2.1 gives the
 slack that its stages have to spare back through higher-Vt cells: 7,543
 logic cells step up, and the logic takes 0.131 mW less than in release 1.2
 at 1.125 GHz, while the balance's four clock buffers and 131 more hold
-buffers take 0.031 mW. At 1.125 GHz the total is 23.072 mW against the
+buffers take 0.031 mW. Release 1.3's four flip-flops and 19 gates leave
+every group as release 1.2.1 had it, to the microwatt shown. At 1.125 GHz the total is 23.072 mW against the
 release's goal of 24.5 mW.
 
 The workload's 8 x 8 blocks make the memories far busier than a large
@@ -240,22 +242,26 @@ registers are clocked at that mean arrival. The timing views carry the
 insertion delay, so a tree built against them does so. ``make
 clock-latency`` measures the arrival at every register and memory clock
 pin from an ideal edge at the macro pin. Each arrival is the midpoint of
-its early and late value, which takes out the on-chip derate. On the routed
-database of run r21 it gives:
+its early and late value, which takes out the on-chip derate. On release
+1.3's routed database, as run r25 rebuilt it, it gives:
 
 ======  =========  ==========  =====  ========  =========  ========  ===========
 Corner  Clock      Sinks       Count  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  =========  ==========  =====  ========  =========  ========  ===========
-SS      clk        registers   8,528     154.7      186.8     215.6         60.9
-SS      clk        memories        6     106.2      153.2     165.7         59.5
-SS      cfg_clk    registers     863     113.8      117.0     121.6          7.8
-TT      clk        registers   8,528     116.5      140.1     158.6         42.1
-TT      clk        memories        6      79.4      112.7     122.5         43.2
-TT      cfg_clk    registers     863      86.1       88.6      92.1          6.0
-FF      clk        registers   8,528      94.5      114.3     128.0         33.5
-FF      clk        memories        6      64.3       90.3      98.7         34.5
-FF      cfg_clk    registers     863      70.3       72.8      76.3          6.0
+SS      clk        registers   8,530     154.7      186.8     215.6         60.9
+SS      clk        memories        6     106.2      152.9     165.2         58.9
+SS      cfg_clk    registers     865     113.9      117.1     121.8          7.9
+TT      clk        registers   8,530     116.5      140.1     158.6         42.1
+TT      clk        memories        6      79.4      112.5     122.1         42.7
+TT      cfg_clk    registers     865      86.2       88.6      92.3          6.1
+FF      clk        registers   8,530      94.4      114.2     127.9         33.5
+FF      clk        memories        6      64.2       90.1      98.3         34.1
+FF      cfg_clk    registers     865      70.3       72.8      76.4          6.1
 ======  =========  ==========  =====  ========  =========  ========  ===========
+
+The four new flip-flops of release 1.3 sit on clock nets of the tree as
+built, so the figures are release 1.2.1's (run r21) but for two more
+sinks of each clock and memory arrivals within 0.5 ps.
 
 Some register groups are clocked early or late on purpose, to lend time to
 the worst stages (*Concarneau-LTM specification*, Clock tree taps): the
@@ -269,9 +275,9 @@ Each memory's clock gate taps the tree where the memory receives the edge
 nearest 50 ps ahead of the registers' mean at the slow corner, because the
 memories' inputs need 50 ps of hold and have setup to spare. The taps of
 the tree put them 21 to 81 ps ahead at SS. A driver in front of the pin
-adds its own delay. Sign-off of run r21, which drives each input through a
-BUFx4 as the constraints do, gave a clock latency of 213.0 ps (its
-``clock_latency_ns`` figure).
+adds its own delay. Sign-off of run r25, which drives each input through a
+BUFx4 as the constraints do, gave a clock latency of 212.8 ps (its
+``clock_latency_ns`` figure; run r21 gave 213.0 ps).
 
 Timing views
 ------------
@@ -289,7 +295,7 @@ latest and earliest arrival of its data, all counted from the clock edge at
 the macro's clock pin. These figures do not depend on the port budgets. The
 view must match within 2 ps at each of the 306 figures. It is written from
 the same timing graph, so it differs only by table interpolation and
-rounding, 1.0 ps at most on run r22. The faults that matter are larger.
+rounding, 0.9 ps at most on run r25. The faults that matter are larger.
 Timed without the derate on run r04, the view was 17 ps off at
 ``reg_rdata[9]``, and a view that held the clock uncertainty would be off by
 8 ps at every hold figure.
