@@ -146,3 +146,10 @@ figures that release 1.2.1 met: 43,298 placed cells against the goal of
 and the hold of ``scan_in[0]`` to the first flip-flop of chain 0 at FF in
 the shift mode, 0.5 ps short. A next base-layer release that starts from it
 must mend both.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed 13 of 13 checks on another clean clone of ``779fd5b``
+in 18 minutes, ``make freeze-mutants`` among them (20 of 20: the clean
+copy and the 19 changes of the FREEZE logic).
