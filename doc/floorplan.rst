@@ -278,6 +278,28 @@ Script                              Writes
 ``flow/timing.tcl`` holds what stages 8 to 11 share: both corners, both
 modes and the slack report of each.
 
+Release 1.3's functional ECO runs in ``build/ltm_eco`` on release 1.2.1's
+layout in ``build/base``. Its scripts read ``START_DB`` (the routed start),
+``START_NETLIST`` (the start's synthesized netlist) and ``NEW_NETLIST``
+(release 1.3's synthesized netlist, for the names of the new registers), as
+well as the variables above:
+
+==================================  ==========================================
+Script                              Writes
+==================================  ==========================================
+``eco/freeze.tcl``                  ``final.odb``, ``final.def``, ``final.v``,
+                                    ``final_physical.v``, and in ``reports``
+                                    ``freeze_sites.rpt``, ``freeze_cells.rpt``,
+                                    ``freeze_nets.rpt``, ``freeze_chains.rpt``
+``eco/freeze_netlist.tcl``          ``1_synth.v``, the start's synthesized
+                                    netlist with the same change
+``eco/gds.tcl``                     ``final.gds``, ``final.png``
+==================================  ==========================================
+
+Both ECO scripts take their lookups from ``eco/freeze_lookup.tcl`` and the
+change itself from ``eco/freeze_edits.tcl``, so the layout and the netlist
+get the same cells.
+
 Synthesis, placement, the tree and every repair close the layout at the
 clock of ``FLOW_GRADE``: 800 ps (``constraints/func_1250.sdc``) from release
 1.2 on, so that one layout meets both grades, or 889 ps for releases 1.0 and
