@@ -16,14 +16,8 @@ PLACE_THREADS ?= $(NUM_THREADS)
 ROUTE_THREADS ?= 8
 
 # Sources and settings
-# design.json lists release 1.3's RTL: release 1.2.1's frozen RTL in rtl/,
-# copied and patched with the functional ECO's change in eco/. rtl/ and
-# flow/ stay as they were frozen, so make rebuilds release 1.2.1's layout.
+# design.json lists the RTL in rtl/.
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ECO_PATCH := eco/freeze.patch
-ECO_RTL_DIR := build/eco/rtl
-ECO_RTL := $(filter $(ECO_RTL_DIR)/%,$(DESIGN_RTL))
-FROZEN_RTL := $(patsubst $(ECO_RTL_DIR)/%,rtl/%,$(DESIGN_RTL))
 RTL_FILES ?= $(DESIGN_RTL)
 FUNC_SDC ?= constraints/func.sdc
 FUNC_1250_SDC ?= constraints/func_1250.sdc
@@ -48,22 +42,10 @@ FLOW_SHARED := $(filter-out $(FLOW_STAGES),$(wildcard $(FLOW_DIR)/*.tcl))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CHECK_FLOORPLAN ?= scripts/check_floorplan.py
 
-# Layouts
-# build/ltm is the whole flow of release 1.3's RTL, build/base release
-# 1.2.1's layout as frozen, and build/ltm_eco the functional ECO on it,
-# which is release 1.3.
+# Layout
+# build/ltm holds the whole flow's layout, which sign-off judges and the
+# analysis targets read.
 MAIN_BUILD := build/$(DESIGN)
-BASE_BUILD := build/base
-BASE_LAYOUT := $(addprefix $(BASE_BUILD)/,1_synth.v final.odb final.def final.v final.gds 2_floorplan.def)
-ECO_BUILD := build/$(DESIGN)_eco
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_REPORTS := $(ECO_BUILD)/reports
-ECO_START := $(BASE_BUILD)/final.odb
-ECO_START_NETLIST := $(BASE_BUILD)/1_synth.v
-ECO_NETLIST := $(MAIN_BUILD)/1_synth.v
-ECO_INPUTS = eco/freeze.tcl eco/freeze_lookup.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS)
-ECO_ROUTED := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final_physical.v) $(ECO_REPORTS)/freeze_chains.rpt
 
 include tools/tools.mk
 
@@ -75,7 +57,7 @@ ANALYSIS_GOALS := equivalence early check-floorplan check-floorplan-final check-
 	picture stage-slack hold-buffers power scan-shift reset-x netlist-latency own-checks clock-latency handoff
 ANALYSIS_ONLY := $(if $(MAKECMDGOALS),$(if $(filter-out $(ANALYSIS_GOALS),$(MAKECMDGOALS)),,yes))
 
-.PHONY: all synth floorplan place cts route gds base eco eco-rtl cases test sim gate-checks freeze-mutants bench early \
+.PHONY: all synth floorplan place cts route gds cases test sim gate-checks freeze-mutants bench early \
 	equivalence \
 	check-floorplan check-floorplan-final check-vt stage-slack-early picture ci signoff clean FORCE
 
@@ -91,29 +73,13 @@ gds: $(BUILD)/12_gds.odb
 $(BUILD) $(LOGS) $(REPORTS) $(STAMPS):
 	mkdir -p $@
 
-# Release 1.3's RTL
-# The patch must apply exactly, with no offset or fuzz.
-eco-rtl: $(ECO_RTL)
-
-$(ECO_RTL) &: $(FROZEN_RTL) $(ECO_PATCH)
-	@rm -rf $(ECO_RTL_DIR).new
-	@mkdir -p $(ECO_RTL_DIR).new/rtl
-	@cp $(FROZEN_RTL) $(ECO_RTL_DIR).new/rtl/
-	@patch --quiet --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR).new -p1 < $(ECO_PATCH) \
-		|| { echo "eco-rtl: $(ECO_PATCH) does not apply to rtl/"; exit 1; }
-	@! grep -rl "^[<>=]\{7\}" $(ECO_RTL_DIR).new/rtl || { echo "eco-rtl: conflict markers left"; exit 1; }
-	@rm -rf $(ECO_RTL_DIR)
-	@mv $(ECO_RTL_DIR).new/rtl $(ECO_RTL_DIR)
-	@rmdir $(ECO_RTL_DIR).new
-	@echo "eco-rtl: $(ECO_PATCH) applied to a copy of rtl/ in $(ECO_RTL_DIR)"
-
 ifeq ($(ANALYSIS_ONLY),)
 
 # Synthesis
 # Every line of a stamp's recipe runs under make -n as well, so that a dry
 # run shows the stages whose own inputs changed. A later stage follows in a
 # real run when the earlier one writes a database of other content.
-$(STAMPS)/1_synth: FORCE $(filter $(ECO_RTL_DIR)/%,$(RTL_FILES)) | $(STAMPS)
+$(STAMPS)/1_synth: FORCE | $(STAMPS)
 	+@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
 	+@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(wildcard design.json) $(RTL_FILES) $(FLOW_SDC) -- $(SYNTH)
 
@@ -154,54 +120,10 @@ $(eval $(call layout_stage,12_gds,$(FLOW_DIR)/12_gds.tcl,$(BUILD)/11_eco.odb $(G
 $(STAMPS)/10_route_detail $(BUILD)/10_route_detail.odb $(STAMPS)/11_eco $(BUILD)/11_eco.odb $(ROUTED): \
 	private PLACE_THREADS = $(ROUTE_THREADS)
 
-# Release 1.2.1's layout, the start of the functional ECO
-# It is built from rtl/ and flow/ as they were frozen, in a folder of its own.
-ifeq ($(BUILD),$(MAIN_BUILD))
-
-# A failed or dry run of the sub-make must not delete the start layout.
-.PRECIOUS: $(BASE_LAYOUT)
-
-$(BASE_LAYOUT) &: FORCE
-	+@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(FROZEN_RTL)" gds
-
-# Functional ECO: CTRL.FREEZE on release 1.2.1's routed layout
-# The stage reads the start database and release 1.3's synthesized netlist,
-# from which it takes the names of the new registers.
-$(ECO_STAMPS)/freeze: $(ECO_START) $(ECO_NETLIST) FORCE
-	+@mkdir -p $(@D)
-	+@scripts/stamp.sh $@ $(ECO_INPUTS) $(ECO_START) $(ECO_NETLIST) -- $(ECO_PNR)
-
-$(ECO_ROUTED) &: $(ECO_STAMPS)/freeze
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	@scripts/run_step.sh eco-freeze $(ECO_LOGS)/freeze.log $(ECO_PNR) eco/freeze.tcl
-	@scripts/run_step.sh eco-freeze-check $(ECO_LOGS)/freeze.check.log \
-		$(call stage_check,$(ECO_BUILD)/final.odb,sdc endpoints macros supply grid)
-
-# The same change on release 1.2.1's synthesized netlist, for the equivalence checks
-$(ECO_STAMPS)/netlist: $(ECO_START_NETLIST) $(ECO_NETLIST) FORCE
-	+@mkdir -p $(@D)
-	+@scripts/stamp.sh $@ eco/freeze_netlist.tcl eco/freeze_lookup.tcl eco/freeze_edits.tcl $(FLOW_SHARED) $(ECO_START_NETLIST) $(ECO_NETLIST) \
-		-- $(ECO_PNR)
-
-$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/netlist
-	@mkdir -p $(ECO_LOGS)
-	@scripts/run_step.sh eco-netlist $(ECO_LOGS)/netlist.log $(ECO_PNR) eco/freeze_netlist.tcl
-
-$(ECO_STAMPS)/gds: $(ECO_BUILD)/final.def FORCE
-	+@scripts/stamp.sh $@ eco/gds.tcl $(FLOW_SHARED) $(GDS_INPUTS) $(ECO_BUILD)/final.def -- $(ECO_PNR)
-
-$(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png &: $(ECO_STAMPS)/gds
-	@scripts/run_step.sh eco-gds $(ECO_LOGS)/gds.log $(ECO_PNR) eco/gds.tcl
-
 endif
-endif
-
-base: $(BASE_LAYOUT)
-
-eco: $(ECO_ROUTED) $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 
 # Equivalence of the placed netlist with the RTL
-$(STAMPS)/equivalence: $(BUILD)/7_place.v $(BUILD)/1_synth.v $(filter $(ECO_RTL_DIR)/%,$(RTL_FILES)) FORCE | $(STAMPS)
+$(STAMPS)/equivalence: $(BUILD)/7_place.v $(BUILD)/1_synth.v FORCE | $(STAMPS)
 	+@scripts/stamp.sh $@ $(EQUIV_INPUTS) $(RTL_FILES) $(BUILD)/7_place.v $(BUILD)/1_synth.v -- $(EQUIV)
 
 $(BUILD)/equivalence.pass: $(STAMPS)/equivalence | $(LOGS)
@@ -242,25 +164,25 @@ GATE_CHECKS := tb/ltm_gate_checks.sv
 # cfg_clk phase runs in the project's own replay only.
 PROJECT_RUNS := +case=phase +cfg_phase_ps=1300
 
-test: eco-rtl
+test:
 	python3 -m pytest -q model
 	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$(PROJECT_RUNS)" scripts/run_bench.sh
 
-sim: eco-rtl
+sim:
 	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$(PROJECT_RUNS)" scripts/run_bench.sh
 
 # The clock gate checks, each seen to fail on a broken gate
-gate-checks: eco-rtl
+gate-checks:
 	tests/gate_checks_mutants.sh
 
 # Changes of the FREEZE logic, each of which the freeze run must catch
-freeze-mutants: eco-rtl
+freeze-mutants:
 	tests/freeze_mutants.sh
 
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 
-bench: eco-rtl
+bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Each grade's configuration judges the one layout
@@ -274,9 +196,7 @@ early: $(BUILD)/7_place.def
 	exit $$status
 
 # The sign-off command for every grade, then the project's own checks; all always run
-# Sign-off judges release 1.3, the ECO's layout. The whole flow of its RTL
-# is built too, for the next base-layer release.
-signoff: eco gds
+signoff: gds
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -287,12 +207,12 @@ signoff: eco gds
 own-checks: check-floorplan-final check-vt-final scan-shift reset-x netlist-latency stage-slack hold-buffers
 
 # Finished layout for the analysis targets
-# The release's layout by default; RELEASE=build/ltm reads the whole flow's.
-RELEASE ?= $(ECO_BUILD)
+# The whole flow's layout by default; RELEASE names another build folder.
+RELEASE ?= $(MAIN_BUILD)
 RLOGS := $(RELEASE)/logs
 RREPORTS := $(RELEASE)/reports
-RELEASE_FLOORPLAN ?= $(if $(filter $(ECO_BUILD),$(RELEASE)),$(BASE_BUILD),$(RELEASE))/2_floorplan.def
-STITCH_REPORT ?= $(if $(filter $(ECO_BUILD),$(RELEASE)),$(ECO_REPORTS)/freeze_chains.rpt,$(RELEASE)/logs/6_scan_stitch.log)
+RELEASE_FLOORPLAN ?= $(RELEASE)/2_floorplan.def
+STITCH_REPORT ?= $(RELEASE)/logs/6_scan_stitch.log
 
 $(RLOGS) $(RREPORTS):
 	mkdir -p $@
@@ -308,7 +228,7 @@ ci:
 	CI_SKIP_INSTALL=1 bash .ci/run
 
 clean:
-	rm -rf $(BUILD) $(BASE_BUILD) $(ECO_BUILD) build/eco
+	rm -rf $(BUILD)
 
 FORCE:
 
@@ -406,7 +326,6 @@ STAGE_SLACK_WINDOW_1250 := 0 200
 # moves, each with its launch and capture clocks.
 STAGE_PATHS ?= runs/balance_paths.txt
 stage-slack: export STAGE_PATHS := $(STAGE_PATHS)
-stage-slack: export NEW_CELLS := $(if $(filter $(ECO_BUILD),$(RELEASE)),$(ECO_REPORTS)/freeze_cells.rpt)
 stage-slack: $(RELEASE)/final.odb | $(RREPORTS) $(RLOGS)
 	@status=0; \
 	$(foreach grade,$(JUDGED_GRADES),$(call stage_slack_grade,$<,$(grade),$(call stage_report,$(grade)))) \

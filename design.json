@@ -1,26 +1,26 @@
 {
   "top": "ltm",
   "files": [
-    "build/eco/rtl/ltm_pkg.sv",
-    "build/eco/rtl/ltm_sync.sv",
-    "build/eco/rtl/ltm_reset_sync.sv",
-    "build/eco/rtl/ltm_clock_gate.sv",
-    "build/eco/rtl/ltm_sram_256x128.sv",
-    "build/eco/rtl/ltm_rf_64x64.sv",
-    "build/eco/rtl/ltm_rf_128x64.sv",
-    "build/eco/rtl/ltm_regs.sv",
-    "build/eco/rtl/ltm_cfg_cdc.sv",
-    "build/eco/rtl/ltm_frame_divider.sv",
-    "build/eco/rtl/ltm_frame.sv",
-    "build/eco/rtl/ltm_stats_multiplier.sv",
-    "build/eco/rtl/ltm_stats.sv",
-    "build/eco/rtl/ltm_solver_mac.sv",
-    "build/eco/rtl/ltm_solver_rows.sv",
-    "build/eco/rtl/ltm_solver.sv",
-    "build/eco/rtl/ltm_cr_weights.sv",
-    "build/eco/rtl/ltm_vinterp.sv",
-    "build/eco/rtl/ltm_pixel.sv",
-    "build/eco/rtl/ltm.sv"
+    "rtl/ltm_pkg.sv",
+    "rtl/ltm_sync.sv",
+    "rtl/ltm_reset_sync.sv",
+    "rtl/ltm_clock_gate.sv",
+    "rtl/ltm_sram_256x128.sv",
+    "rtl/ltm_rf_64x64.sv",
+    "rtl/ltm_rf_128x64.sv",
+    "rtl/ltm_regs.sv",
+    "rtl/ltm_cfg_cdc.sv",
+    "rtl/ltm_frame_divider.sv",
+    "rtl/ltm_frame.sv",
+    "rtl/ltm_stats_multiplier.sv",
+    "rtl/ltm_stats.sv",
+    "rtl/ltm_solver_mac.sv",
+    "rtl/ltm_solver_rows.sv",
+    "rtl/ltm_solver.sv",
+    "rtl/ltm_cr_weights.sv",
+    "rtl/ltm_vinterp.sv",
+    "rtl/ltm_pixel.sv",
+    "rtl/ltm.sv"
   ],
   "inc": [],
   "clocks": [

@@ -72,6 +72,7 @@ module ltm #(
   logic        update_done;
   logic [4:0]  core_events;
   logic        cs_enabled;
+  logic        cs_frozen;
   logic        cs_grid_valid;
   logic        cs_busy;
   logic [5:0]  cs_cols;
@@ -98,6 +99,7 @@ module ltm #(
     .update_done     (update_done),
     .core_events     (core_events),
     .cs_enabled      (cs_enabled),
+    .cs_frozen       (cs_frozen),
     .cs_grid_valid   (cs_grid_valid),
     .cs_busy         (cs_busy),
     .cs_cols         (cs_cols),
@@ -118,6 +120,7 @@ module ltm #(
   logic        ev_line_length;
   logic        ev_geometry;
   logic        st_enabled;
+  logic        st_frozen;
   logic        st_grid_valid;
   logic        st_busy;
   logic [5:0]  st_cols;
@@ -135,6 +138,7 @@ module ltm #(
     .update_done     (update_done),
     .core_events     (core_events),
     .cs_enabled      (cs_enabled),
+    .cs_frozen       (cs_frozen),
     .cs_grid_valid   (cs_grid_valid),
     .cs_busy         (cs_busy),
     .cs_cols         (cs_cols),
@@ -153,6 +157,7 @@ module ltm #(
     .ev_line_length  (ev_line_length),
     .ev_geometry     (ev_geometry),
     .st_enabled      (st_enabled),
+    .st_frozen       (st_frozen),
     .st_grid_valid   (st_grid_valid),
     .st_busy         (st_busy),
     .st_cols         (st_cols),
@@ -230,6 +235,7 @@ module ltm #(
     .ev_line_length (ev_line_length),
     .ev_geometry    (ev_geometry),
     .st_enabled     (st_enabled),
+    .st_frozen      (st_frozen),
     .st_grid_valid  (st_grid_valid),
     .st_busy        (st_busy),
     .st_cols        (st_cols),

@@ -12,6 +12,7 @@ module ltm_cfg_cdc (
   output logic                 update_done,
   output logic [4:0]           core_events,
   output logic                 cs_enabled,
+  output logic                 cs_frozen,
   output logic                 cs_grid_valid,
   output logic                 cs_busy,
   output logic [5:0]           cs_cols,
@@ -32,6 +33,7 @@ module ltm_cfg_cdc (
   input  logic                 ev_line_length,
   input  logic                 ev_geometry,
   input  logic                 st_enabled,
+  input  logic                 st_frozen,
   input  logic                 st_grid_valid,
   input  logic                 st_busy,
   input  logic [5:0]           st_cols,
@@ -39,7 +41,7 @@ module ltm_cfg_cdc (
   input  logic [16:0]          seq_cycles
 );
 
-  localparam int unsigned SNAPSHOT_WIDTH = 5 + 1 + 1 + 1 + 6 + 6 + 17;
+  localparam int unsigned SNAPSHOT_WIDTH = 1 + 5 + 1 + 1 + 1 + 6 + 6 + 17;
 
   // Synchronize the other domain's reset
   logic core_rst_n_cfg;
@@ -257,7 +259,7 @@ module ltm_cfg_cdc (
   // not change it while the configuration side may still be sampling it,
   // and it is always loaded before its request rises.
   always_ff @(posedge snapshot_clk) begin
-    snapshot_core <= {events_unsent, st_enabled, st_grid_valid, st_busy, st_cols, st_rows, seq_cycles};
+    snapshot_core <= {st_frozen, events_unsent, st_enabled, st_grid_valid, st_busy, st_cols, st_rows, seq_cycles};
   end
 
   // ------------------------------------------------------------------
@@ -319,7 +321,8 @@ module ltm_cfg_cdc (
   end
 
   // Unpack the status for the registers
-  assign events_cfg    = snapshot_cfg[SNAPSHOT_WIDTH-1 -: 5];
+  assign cs_frozen     = snapshot_cfg[37];
+  assign events_cfg    = snapshot_cfg[36:32];
   assign cs_enabled    = snapshot_cfg[31];
   assign cs_grid_valid = snapshot_cfg[30];
   assign cs_busy       = snapshot_cfg[29];

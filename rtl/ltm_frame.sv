@@ -16,7 +16,7 @@ module ltm_frame #(
   output logic                s1_apply,
 
   // settings copy
-  // Only the enable and the geometry fields are read here.
+  // Only the enable, freeze and geometry fields are read here.
   /* verilator lint_off UNUSEDSIGNAL */
   input  ltm_pkg::settings_t  settings,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -59,6 +59,7 @@ module ltm_frame #(
 
   // status
   output logic                st_enabled,
+  output logic                st_frozen,
   output logic                st_grid_valid,
   output logic                st_busy,
   output logic [5:0]          st_cols,
@@ -358,14 +359,14 @@ module ltm_frame #(
       SEQ_COPY_CLOSE: begin
         if (copy_seen | copy_taken) begin
           state_next = SEQ_DERIVE;
-        end else if (solve_ok) begin
+        end else if (solve_ok & !settings.freeze) begin
           state_next = SEQ_SOLVE_START;
         end else begin
           state_next = SEQ_LINE0_START;
         end
       end
       SEQ_DERIVE: begin
-        if (derive_end & solve_ok & !geometry_changed & geometry_ok & settings.enable) begin
+        if (derive_end & solve_ok & !geometry_changed & geometry_ok & settings.enable & !settings.freeze) begin
           state_next = SEQ_SOLVE_START;
         end else if (derive_end) begin
           state_next = SEQ_LINE0_START;
@@ -675,6 +676,7 @@ module ltm_frame #(
 
   // Report the status
   assign st_enabled = enabled;
+  assign st_frozen = settings.freeze;
   assign st_grid_valid = grid_valid;
   assign st_busy = state != SEQ_IDLE;
   assign st_cols = geom_cols;

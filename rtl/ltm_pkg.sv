@@ -8,6 +8,7 @@ package ltm_pkg;
 
   // settings as written in the configuration domain
   typedef struct packed {
+    logic              freeze;
     logic              enable;
     logic [12:0]       width;
     logic [12:0]       height;

@@ -25,6 +25,7 @@ module ltm_regs #(
   input  logic               update_done,
   input  logic [4:0]         core_events,
   input  logic               cs_enabled,
+  input  logic               cs_frozen,
   input  logic               cs_grid_valid,
   input  logic               cs_busy,
   input  logic [5:0]         cs_cols,
@@ -33,7 +34,7 @@ module ltm_regs #(
   input  logic               core_reset_seen
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C54_4D01;
+  localparam logic [31:0] ID_VALUE = 32'h4C54_4D02;
   localparam int unsigned TONE_POINTS = 33;
   localparam int unsigned STRENGTH_POINTS = 17;
 
@@ -128,6 +129,7 @@ module ltm_regs #(
   // Settings registers
 
   logic        enable;
+  logic        freeze;
   logic [12:0] width;
   logic [12:0] height;
   logic [7:0]  block_w;
@@ -157,6 +159,14 @@ module ltm_regs #(
       enable <= 1'b0;
     end else if (settings_write && hit_ctrl) begin
       enable <= reg_wdata[0];
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!settings_rst_n) begin
+      freeze <= 1'b0;
+    end else if (settings_write && hit_ctrl) begin
+      freeze <= reg_wdata[2];
     end
   end
 
@@ -290,6 +300,7 @@ module ltm_regs #(
   // Pack the settings for the crossing
   always_comb begin
     settings_cfg           = '0;
+    settings_cfg.freeze    = freeze;
     settings_cfg.enable    = enable;
     settings_cfg.width     = width;
     settings_cfg.height    = height;
@@ -374,8 +385,8 @@ module ltm_regs #(
     end else begin
       case (word)
         ADDR_ID:         read_value = ID_VALUE;
-        ADDR_CTRL:       read_value[1:0] = {update_pending, enable};
-        ADDR_STATUS:     read_value = {10'd0, cs_rows, 2'd0, cs_cols, 5'd0, cs_busy, cs_grid_valid, cs_enabled};
+        ADDR_CTRL:       read_value[2:0] = {freeze, update_pending, enable};
+        ADDR_STATUS:     read_value = {10'd0, cs_rows, 2'd0, cs_cols, 4'd0, cs_frozen, cs_busy, cs_grid_valid, cs_enabled};
         ADDR_EVENTS:     read_value[10:0] = {events[7:5], 3'd0, events[4:0]};
         ADDR_IRQ_ENABLE: read_value[10:0] = {irq_enable[7:5], 3'd0, irq_enable[4:0]};
         ADDR_SEQ_CYCLES: read_value[16:0] = cs_seq_cycles;

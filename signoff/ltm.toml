@@ -2,23 +2,19 @@
 include = "signoff/ltm.limits.toml"
 design = "design.json"
 
-# Release 1.3 is a functional ECO on release 1.2.1's routed layout. The
-# synthesized netlist is release 1.2.1's with the same change, which the
-# equivalence check compares with the layout's netlist; the RTL check
-# compares that with release 1.3's RTL.
+# The whole flow's layout, built from rtl/.
 [vars]
-layout = "build/ltm_eco"
+layout = "build/ltm"
 
 [files]
 synth = "$layout/1_synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The abstract stays release 1.3's, so the chip's top level does not change.
 [frozen]
-start = "build/base/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.freeze$_SDFFE_PP0P_", "u_cdc.settings[761]$_SDFF_PP0_", "u_cdc.snapshot_core[37]$_DFF_P_", "u_cdc.snapshot_cfg[37]$_DFF_P_"]
-reason = "the ECO adds CTRL.FREEZE without moving a cell of release 1.2.1; its four new flip-flops are the clock tree's only change, each a sink on the clock net of the register beside it (u_regs.enable, u_cdc.settings[760], u_cdc.snapshot_core[36] and u_cdc.snapshot_cfg[36])"
+start = "signoff/ltm_release_1_3.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -112,19 +108,7 @@ max = 24.5
 figure = "placed_cells"
 max = 43000
 
-# release 1.3: the functional ECO adds at most 100 cells and moves, resizes or removes none
+# release 1.4: power on the workload within 1% of release 1.3's 23.072 mW
 [[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+figure = "power_mw"
+max = 23.30

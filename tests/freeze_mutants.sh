@@ -4,15 +4,15 @@ set -euo pipefail
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "usage: tests/freeze_mutants.sh [MUTANT ...]"
-  echo "Applies each tests/cases/freeze_*.sed to a copy of the release 1.3 RTL and requires the"
+  echo "Applies each tests/cases/freeze_*.sed to a copy of the RTL in rtl/ and requires the"
   echo "freeze run to fail, and the unchanged copy to pass. RTL_DIR sets the RTL (default"
-  echo "build/eco/rtl), WORK the scratch folder (default build/freeze_mutants)."
+  echo "rtl), WORK the scratch folder (default build/freeze_mutants)."
   exit 0
 fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-source_rtl=${RTL_DIR:-build/eco/rtl}
+source_rtl=${RTL_DIR:-rtl}
 design=${DESIGN_JSON:-design.json}
 work=${WORK:-build/freeze_mutants}
 

@@ -20,7 +20,7 @@ work=$(cd "$work" && pwd)
 # The cases name their files as rtl/NAME.sv, which stand for NAME.sv there.
 rtl_dir=$(python3 -c 'import json, os; print(os.path.dirname(json.load(open("design.json"))["files"][0]))')
 if [ ! -d "$rtl_dir" ]; then
-  echo "gate_checks_mutants: $rtl_dir not found; make eco-rtl writes it" >&2
+  echo "gate_checks_mutants: $rtl_dir not found" >&2
   exit 1
 fi
 
