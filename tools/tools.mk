@@ -115,8 +115,3 @@ hold_buffers = env DESIGN_DB=$(1) HOLD_REPORT=$(2) SDC_FILE=$(FUNC_SDC) SHIFT_SD
 # Instance classes for the power groups: database, class file
 power_groups = env DESIGN_DB=$(1) CLASS_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
 	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/power_groups.tcl
-
-# Functional ECO on the routed layout of an earlier release, and its GDS
-ECO_PNR = env START_DB=$(ECO_START) START_NETLIST=$(ECO_START_NETLIST) NEW_NETLIST=$(ECO_NETLIST) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_REPORTS) \
-	SDC_FILE=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(ROUTE_THREADS) \
-	laypnr -no_init -no_splash -threads $(ROUTE_THREADS) -exit
