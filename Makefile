@@ -214,8 +214,10 @@ RREPORTS := $(RELEASE)/reports
 RELEASE_FLOORPLAN ?= $(RELEASE)/2_floorplan.def
 STITCH_REPORT ?= $(RELEASE)/logs/6_scan_stitch.log
 
+ifneq ($(RELEASE),$(BUILD))
 $(RLOGS) $(RREPORTS):
 	mkdir -p $@
+endif
 
 check-floorplan-final: $(RELEASE)/final.def
 	python3 $(CHECK_FLOORPLAN) --def $< --floorplan $(RELEASE_FLOORPLAN)

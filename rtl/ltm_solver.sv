@@ -463,8 +463,6 @@ module ltm_solver #(
   logic [15:0]        south_tap;
   logic signed [18:0] smooth_sum;
   logic signed [16:0] smooth_step;
-  logic [5:0]         tone_index;
-  logic [4:0]         strength_index;
   logic [15:0]        tone_point;
   logic [8:0]         strength_point;
   logic [15:0]        tone_low;
@@ -481,10 +479,32 @@ module ltm_solver #(
   logic [15:0]        result;
 
   // look up the two points of each table in consecutive cycles
-  assign tone_index = {1'b0, mean[11:7]} + 6'(step.lookup_high);
-  assign strength_index = {1'b0, variance[15:12]} + 5'(step.lookup_high);
-  assign tone_point = settings.tone[tone_index];
-  assign strength_point = settings.strength[strength_index];
+  // Each point is selected by a decode of the bin and the lookup step, not
+  // by an index sum, because synthesis may build a summed index as two
+  // whole tables and a final choice between them.
+  always_comb begin
+    tone_point = '0;
+    for (int point = 0; point <= 32; point++) begin
+      if (!step.lookup_high && point < 32 && mean[11:7] == 5'(point)) begin
+        tone_point |= settings.tone[point];
+      end
+      if (step.lookup_high && point > 0 && mean[11:7] == 5'(point - 1)) begin
+        tone_point |= settings.tone[point];
+      end
+    end
+  end
+
+  always_comb begin
+    strength_point = '0;
+    for (int point = 0; point <= 16; point++) begin
+      if (!step.lookup_high && point < 16 && variance[15:12] == 4'(point)) begin
+        strength_point |= settings.strength[point];
+      end
+      if (step.lookup_high && point > 0 && variance[15:12] == 4'(point - 1)) begin
+        strength_point |= settings.strength[point];
+      end
+    end
+  end
 
   ltm_clock_gate u_low_gate (
     .clk         (clk),
