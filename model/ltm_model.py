@@ -831,7 +831,17 @@ class Simulator:
     # Core reset
 
     def initial_reset(self, fall, core_release, cfg_release):
+        self.cfg_advance(fall)
         self.note(fall, "reset")
+
+        # Start the registers afresh when a case follows another in one run
+        # A core report still in flight is lost with both domains, so a case
+        # must not end with one.
+        if self.reports:
+            raise AmbiguousTiming(f"core report in flight across the reset at {fall} ps")
+        self.registers.reset()
+        self.events = 0
+        self.irq_history.append((fall, 0, 0))
         self.unknown_events = CORE_RESET
         self.initial_release = cfg_release
         self.cfg_reset_windows.append((fall, cfg_release + 5 * CFG_PS))

@@ -436,3 +436,37 @@ def test_resets_and_the_applied_freeze():
     assert [solve for _, _, solve, _ in result.sequences] == [True, False]
     assert result.reads[core_ctrl][0] == model.CTRL_ENABLE | model.CTRL_FREEZE
     assert result.reads[core_status][0] == 0
+
+
+# Runs that replay several cases
+
+def test_a_later_reset_starts_both_domains_afresh():
+    script = frozen_script()
+    script.frame()
+    script.add("cfg_idle", 60)
+    script.add("reset")
+    script.add("cfg_idle", 60)
+    ctrl = script.read(model.ADDR_CTRL)
+    block = script.read(model.ADDR_BLOCK)
+    status = script.read(model.ADDR_STATUS)
+    events = script.read(model.ADDR_EVENTS)
+    script.frame()
+    result, pixels = script.run()
+    assert result.reads[ctrl][0] == 0
+    assert result.reads[block][0] == 64 | 64 << 16
+    assert result.reads[status][0] == 0
+    assert result.reads[events][0] & ~model.CORE_RESET == 0
+
+    # The frame after the reset meets a disabled core
+    last = slice(len(pixels) - 16 * 8, len(pixels))
+    assert result.keep[last].all()
+    assert np.array_equal(model.output_pixels(result, pixels)[last], pixels[last])
+
+
+def test_a_reset_with_a_report_in_flight_is_refused():
+    script = Script()
+    script.frame()
+    script.add("wr", model.ADDR_CTRL, 3)
+    script.add("reset")
+    with pytest.raises(model.AmbiguousTiming):
+        script.run()
