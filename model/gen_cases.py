@@ -1123,6 +1123,220 @@ def case_freeze(grid_cols):
     return case
 
 
+def case_freeze_update(grid_cols):
+    case = Case("freeze_update", "UPDATE with FREEZE written while a sequence runs: in the last "
+                                 "lines of a frame, so its copy step takes it and skips the solve, "
+                                 "and during a solve, which ends with its swap before the copy "
+                                 "freezes the next sequence", 1313)
+    rng = case.rng
+    settings = small_settings(width=96, height=64, passes=8)
+    vblank = vblank_after_solve(8, 12)
+    frozen = CTRL_ENABLE | CTRL_FREEZE
+    line = 96 + 72
+    case.reset()
+    case.program(settings)
+    case.update()
+    settle_update(case)
+    check_state(case, seq=False)
+
+    def picture(low, high):
+        return tinted(block_pattern(rng.integers(low, high, (8, 12)), 8, 8, 96, 64), rng)
+
+    # Solve a grid from a dark frame
+    case.frame(picture(40, 400), 72, vblank)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+
+    # Request FREEZE in the last lines of a bright frame
+    # The request waits for the copy step of the frame's own sequence, so the
+    # bright statistics are never solved. A request inside the drain could
+    # meet either side of the copy step, so this one comes a line before the
+    # end, as late as the timing corners allow.
+    case.frame_bg(picture(3000, 4095), 72)
+    case.idle(62 * line + 96)
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    case.wait_pix()
+    case.idle(vblank)
+    check_state(case)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.frame(picture(100, 4000), 72, vblank)
+
+    # Unfreeze between frames
+    case.update()
+    settle_update(case)
+    check_state(case, seq=False)
+
+    # Request FREEZE while a bright frame's solve runs
+    # The copy step has passed, so the solve and swap go ahead and the copy
+    # waits for the core to be idle. The dark frame after it shows the new
+    # grid and is not solved. The temporal weight written with the request
+    # would change that grid if the copy landed inside the solve.
+    case.frame(picture(3000, 4095), 72, 500)
+    case.write(ADDR_TEMPORAL, 32)
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    case.read(ADDR_CTRL)
+    case.read(ADDR_STATUS)
+    case.idle(vblank)
+    case.read(ADDR_EVENTS, FRAME_DONE | DISCARDED)
+    case.read(ADDR_SEQ_CYCLES)
+    case.frame(picture(40, 400), 72, vblank)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.frame(picture(100, 4000), 72, vblank)
+    check_state(case)
+    case.end()
+    return case
+
+
+def case_freeze_resets(grid_cols):
+    case = Case("freeze_resets", "each reset alone while frozen, judged by the frames after it: "
+                                 "the core stays frozen over a configuration reset and the next "
+                                 "copy unfreezes it; an UPDATE pending over a core reset applies "
+                                 "its FREEZE; a core reset alone leaves the core disabled and "
+                                 "unfrozen until a copy, after which a frame is solved", 1414)
+    rng = case.rng
+    settings = small_settings()
+    vblank = vblank_after_solve(4, 8)
+    frozen = CTRL_ENABLE | CTRL_FREEZE
+    hblank = 200
+    case.reset()
+    case.program(settings)
+    case.update()
+    settle_update(case)
+    check_state(case, seq=False)
+
+    def picture(low, high):
+        return tinted(block_pattern(rng.integers(low, high, (4, 8)), 8, 8, 64, 32), rng)
+
+    # Solve a grid from a dark frame and freeze it
+    case.frame(picture(40, 400), 72, vblank)
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    settle_update(case)
+    check_state(case, seq=False)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+
+    # Reset the register side in a bright frame
+    # The core keeps its applied FREEZE, so the bright frame is not solved
+    # and the next frame still shows the dark grid.
+    case.frame_bg(picture(3000, 4095), 72)
+    case.idle(1500)
+    case.cfg_reset(10)
+    case.add("rd_after_reset", ADDR_CTRL, None, FULL)
+    case.wait_pix()
+    case.idle(vblank)
+    case.frame(picture(100, 4000), 72, vblank)
+    case.cfg_idle(60)
+    check_state(case)
+
+    # Copy the settings again with CTRL as the reset left it
+    # FREEZE reads 0, so the copy unfreezes the core and the bright frame's
+    # solve changes the grid of the frame after it.
+    case.program(settings)
+    case.update()
+    settle_update(case)
+    check_state(case, seq=False)
+    case.frame(picture(3000, 4095), 72, vblank)
+    case.frame(picture(100, 4000), 72, vblank)
+    check_state(case, ctrl=False)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+
+    # Freeze again and reset the core alone, with no copy pending
+    # CTRL keeps FREEZE, but the core comes back disabled and unfrozen, so the
+    # next frame passes at unity instead of showing the held grid.
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    settle_update(case)
+    case.frame(picture(40, 400), 72, vblank)
+    case.frame_bg(picture(100, 4000), hblank)
+    case.idle(19 * (64 + hblank) + 150)
+    case.core_reset(20)
+    case.add("rd_after_reset", ADDR_CTRL, None, FULL)
+    case.wait_pix()
+    case.cfg_idle(100)
+    check_state(case, status_mask=model.STATUS_WITHOUT_GEOMETRY, seq=False)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.frame(picture(100, 4000), 72, vblank)
+
+    # A copy without FREEZE lets the next frame be solved
+    case.update()
+    settle_update(case)
+    check_state(case, seq=False)
+    case.frame(picture(40, 400), 72, vblank)
+    case.frame(picture(100, 4000), 72, vblank)
+    check_state(case)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+
+    # Freeze again and cut a frame by a core reset with a copy pending that keeps FREEZE
+    # The request stays pending through the reset and is taken once the core
+    # is out of it. The core comes back enabled and frozen with no valid
+    # grid, so the frames after it pass at unity and are never solved.
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    settle_update(case)
+    case.frame(picture(3000, 4095), 72, vblank)
+    case.frame_bg(picture(3000, 4095), hblank)
+    case.idle(10 * (64 + hblank))
+    case.write(ADDR_CTRL, frozen | CTRL_UPDATE)
+    case.idle(9 * (64 + hblank) + 100)
+    case.core_reset(20)
+    case.wait_pix()
+    settle_update(case)
+    check_state(case, seq=False)
+    case.write(ADDR_EVENTS, ALL_EVENTS)
+    case.frame(picture(40, 400), 72, vblank)
+    case.frame(picture(3000, 4095), 72, vblank)
+    check_state(case, ctrl=False)
+
+    # Unfreeze between frames; the next frame is solved without a blend
+    case.update()
+    settle_update(case)
+    case.frame(picture(40, 400), 72, vblank)
+    case.frame(picture(100, 4000), 72, vblank)
+    check_state(case)
+    case.end()
+    return case
+
+
+# Merged runs
+# The sign-off bench takes twelve runs, so some runs replay two or more
+# cases one after the other. Each part keeps its own reset, which starts both
+# domains afresh, and only the last part's end command is kept.
+
+# Keep a part's last register access clear of the next part's reset, which
+# the timing corners would otherwise move into it.
+MERGE_GAP = ("cfg_idle", 2 * model.TIMING_MARGIN_CFG)
+
+
+def joined(command_lists):
+    commands = []
+    for number, part in enumerate(command_lists):
+        if number < len(command_lists) - 1:
+            commands += part[:-1] + [MERGE_GAP]
+        else:
+            commands += part
+    return commands
+
+
+def merge(name, parts):
+    case = Case(name, "the cases " + ", ".join(part.name for part in parts) + " in one run",
+                [part.seed for part in parts])
+    case.parts = [part.name for part in parts]
+    for part in parts:
+        if part.commands[-1] != ("end",):
+            raise CaseError(f"{name}: {part.name} does not finish with end")
+    case.commands = joined([part.commands for part in parts])
+    for part in parts:
+        case.pixels += part.pixels
+        case.flags += part.flags
+        case.notes[part.name] = part.notes
+    return case
+
+
+def case_variance_overshoot(grid_cols):
+    return merge("variance_overshoot", [case_variance(grid_cols), case_overshoot(grid_cols)])
+
+
+def case_freeze_all(grid_cols):
+    return merge("freeze_all", [case_freeze(grid_cols), case_freeze_update(grid_cols),
+                                case_freeze_resets(grid_cols)])
+
+
 CASES = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1136,7 +1350,31 @@ CASES = {
     "overshoot": case_overshoot,
     "errors": case_errors,
     "freeze": case_freeze,
+    "freeze_update": case_freeze_update,
+    "freeze_resets": case_freeze_resets,
+    "variance_overshoot": case_variance_overshoot,
+    "freeze_all": case_freeze_all,
 }
+
+
+def outcome(case, grid_cols, corners):
+    commands, pixels, flags, result, expected = evaluate(case, grid_cols, corners)
+    kept = result.keep.astype(bool)
+    return commands, result.keep, expected[kept]
+
+
+def check_merge(case, merged, parts):
+    # Require the merged run to expect exactly what its parts expect alone
+    commands, keep, expected = merged
+    part_commands = joined([part[0] for part in parts])
+    if commands != part_commands:
+        first = next((i for i, (a, b) in enumerate(zip(commands, part_commands)) if a != b),
+                     min(len(commands), len(part_commands)))
+        raise CaseError(f"{case.name}: command {first} differs from its part's")
+    if not np.array_equal(keep, np.concatenate([part[1] for part in parts])):
+        raise CaseError(f"{case.name}: kept pixels differ from its parts'")
+    if not np.array_equal(expected, np.concatenate([part[2] for part in parts])):
+        raise CaseError(f"{case.name}: expected pixels differ from its parts'")
 
 
 def main():
@@ -1149,17 +1387,27 @@ def main():
     out = pathlib.Path(arguments.out)
     corners = model.timing_corners()
     total = 0
+    outcomes = {}
     for name in arguments.only or CASES:
         start = time.time()
         case = CASES[name](arguments.grid_cols)
         commands, pixels, flags, result, expected = evaluate(case, arguments.grid_cols, corners)
+        kept = result.keep.astype(bool)
+        outcomes[name] = (commands, result.keep, expected[kept])
+
+        # Check a merged run against its parts, evaluating any not yet written
+        if hasattr(case, "parts"):
+            for part in case.parts:
+                if part not in outcomes:
+                    outcomes[part] = outcome(CASES[part](arguments.grid_cols), arguments.grid_cols, corners)
+            check_merge(case, outcomes[name], [outcomes[part] for part in case.parts])
         write_case(case, out / name, commands, pixels, flags, result, expected, arguments.grid_cols)
         size = sum(path.stat().st_size for path in (out / name).iterdir())
         total += size
         kept = int(result.keep.sum())
         changed = int((expected[result.keep.astype(bool)] != pixels[result.keep.astype(bool)]).any(axis=1).sum())
         reads = sum(1 for command in commands if command[0].startswith("rd"))
-        print(f"{name:13s} {len(pixels):7d} pixels, {kept:7d} kept, {changed:7d} changed, "
+        print(f"{name:18s} {len(pixels):7d} pixels, {kept:7d} kept, {changed:7d} changed, "
               f"{reads:3d} reads, {size / 1e6:5.2f} MB, {time.time() - start:5.1f} s", flush=True)
     print(f"total {total / 1e6:.2f} MB in {out}")
 
