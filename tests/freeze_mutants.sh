@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# FREEZE mutants against the freeze run
+# FREEZE mutants against the freeze runs
 set -euo pipefail
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "usage: tests/freeze_mutants.sh [MUTANT ...]"
-  echo "Applies each tests/cases/freeze_*.sed to a copy of the RTL in rtl/ and requires the"
-  echo "freeze run to fail, and the unchanged copy to pass. RTL_DIR sets the RTL (default"
-  echo "rtl), WORK the scratch folder (default build/freeze_mutants)."
+  echo "Applies each tests/cases/freeze_*.sed to a copy of the RTL in rtl/ and requires at least"
+  echo "one of the freeze runs to fail, and the unchanged copy to pass them all. Each run's"
+  echo "pixel and register mismatches are counted. RUNS sets the cases (default freeze"
+  echo "freeze_update freeze_resets), RTL_DIR the RTL (default rtl), WORK the scratch folder"
+  echo "(default build/freeze_mutants)."
   exit 0
 fi
 
@@ -15,16 +17,19 @@ cd "$root"
 source_rtl=${RTL_DIR:-rtl}
 design=${DESIGN_JSON:-design.json}
 work=${WORK:-build/freeze_mutants}
+read -r -a runs <<< "${RUNS:-freeze freeze_update freeze_resets}"
 
 # Refuse to run without the RTL that has FREEZE
 if [ ! -f "$source_rtl/ltm.sv" ] || ! grep -q "freeze" "$source_rtl/ltm_regs.sv"; then
   echo "freeze_mutants: no RTL with FREEZE in $source_rtl" >&2
   exit 1
 fi
-if [ ! -f tests/cases/freeze/stim.txt ]; then
-  echo "freeze_mutants: tests/cases/freeze is missing, run make cases" >&2
-  exit 1
-fi
+for run in "${runs[@]}"; do
+  if [ ! -f "tests/cases/$run/stim.txt" ]; then
+    echo "freeze_mutants: tests/cases/$run is missing, run make cases" >&2
+    exit 1
+  fi
+done
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
@@ -43,11 +48,14 @@ mutants=(
   "freeze_status_shows_enable|ltm_frame.sv"
   "freeze_copy_step_dropped|ltm_frame.sv"
   "freeze_copy_step_inverted|ltm_frame.sv"
+  "freeze_copy_step_closed|ltm_frame.sv"
+  "freeze_copy_in_solve|ltm_frame.sv"
   "freeze_derive_dropped|ltm_frame.sv"
   "freeze_derive_inverted|ltm_frame.sv"
   "freeze_core_copy_0|ltm_cfg_cdc.sv"
   "freeze_core_copy_1|ltm_cfg_cdc.sv"
   "freeze_core_reset_kept|ltm_cfg_cdc.sv"
+  "freeze_cfg_reset_reaches_core|ltm_cfg_cdc.sv"
   "freeze_id_revision_bit0|ltm_regs.sv"
   "freeze_id_revision_bit1|ltm_regs.sv"
 )
@@ -100,18 +108,40 @@ EOF
     fi
   fi
 
-  # Replay the freeze run
+  # Replay the freeze runs
+  # Each run goes on after a mismatch, so that the log shows whether any
+  # pixel differs and not only the first wrong read.
   if [ -z "$verdict" ]; then
     status=0
-    (cd "$copy" && DESIGN_JSON=design.json BENCH_JOBS=1 scripts/run_bench.sh freeze) > "$copy/bench.txt" 2>&1 || status=$?
-    result=$(grep -E '^(PASS|FAIL) ' "$copy/bench.txt" || true)
-    echo "   ${result:-no run result, see $copy/bench.txt}"
-    if [ -z "$result" ]; then
-      verdict="the bench did not run"
+    (cd "$copy" && DESIGN_JSON=design.json BENCH_JOBS=3 BENCH_PLUSARGS="+max_errors=1000" \
+      scripts/run_bench.sh "${runs[@]}") > "$copy/bench.txt" 2>&1 || status=$?
+    failed_runs=0
+    for run in "${runs[@]}"; do
+      log="$copy/build/bench/run.case=$run.log"
+      result=$(grep -E "^(PASS|FAIL) +case=$run " "$copy/bench.txt" | awk '{print $1}' || true)
+      if [ -z "$result" ] || [ ! -f "$log" ]; then
+        printf '   %-14s no result, see %s\n' "$run" "$copy/bench.txt"
+        verdict="the bench did not run"
+        continue
+      fi
+      if [ "$result" = PASS ]; then
+        printf '   %-14s PASS\n' "$run"
+        continue
+      fi
+      failed_runs=$(( failed_runs + 1 ))
+      pixels=$(grep -ac 'ERROR output pixel' "$log" || true)
+      reads=$(grep -ac 'ERROR read of' "$log" || true)
+      others=$(( $(grep -ac 'ERROR ' "$log" || true) - pixels - reads ))
+      first=$(grep -a -m 1 -E 'ERROR |BENCH FAIL' "$log" | sed 's/^ *[0-9.]* ns  //' | cut -c1-150)
+      printf '   %-14s FAIL  %s pixel, %s register, %s other mismatches; first: %s\n' \
+        "$run" "$pixels" "$reads" "$others" "$first"
+    done
+    if [ -n "$verdict" ]; then
+      :
     elif [ "$name" = control ]; then
-      [ "$status" -eq 0 ] || verdict="the unchanged RTL failed"
-    elif [ "$status" -eq 0 ]; then
-      verdict="the mutant survived"
+      [ "$status" -eq 0 ] && [ "$failed_runs" -eq 0 ] || verdict="the unchanged RTL failed"
+    elif [ "$failed_runs" -eq 0 ]; then
+      verdict="the mutant survived every run"
     fi
   fi
 
