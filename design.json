@@ -62,13 +62,13 @@
       "+case=cfg_reset",
       "+case=early_sof",
       "+case=update_solve",
+      "+case=phase +cfg_phase_ps=1300",
       "+case=phase +cfg_phase_ps=3700",
       "+case=geometry",
       "+case=edge_377",
-      "+case=variance",
-      "+case=overshoot",
+      "+case=variance_overshoot",
       "+case=errors",
-      "+case=freeze"
+      "+case=freeze_all"
     ]
   },
   "spec": "doc/plan.rst",

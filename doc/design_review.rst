@@ -15,9 +15,9 @@ R1     high      Block sums cleared only in the last line of a   The first line 
                  frame left stale sums (flat 1,000 read as                                                       and all-ones starts
                  1,625).
 R2     high      Settings copy raced the solver; an update in    Copy only at step 2 of a sequence or when the   bench ``update_solve``, ``cfg_reset``,
-                 blanking landed mid-solve; a configuration      core is idle; handshake halves drop while the   ``phase`` at cfg_clk phases of 3700 ps
-                 reset during a copy completed it later with     other domain's reset is asserted.               (sign-off bench) and 1300 ps (the
-                 reset values.                                                                                   project's replay), same expected output
+                 blanking landed mid-solve; a configuration      core is idle; handshake halves drop while the   ``phase`` at cfg_clk phases of 1300 ps
+                 reset during a copy completed it later with     other domain's reset is asserted.               and 3700 ps, both in the sign-off
+                 reset values.                                                                                   bench, same expected output
 R3     high      Block size changed between frames, so the       A geometry change invalidates the grid; the     bench ``geometry``
                  solve mixed geometries and the temporal blend   next frame passes at unity while it collects
                  mixed places.                                   statistics, and the next solve skips the

@@ -301,7 +301,10 @@ CTRL write with FREEZE while UPDATE reads 1        discarded whole: ENABLE and F
 FREEZE set with UPDATE while a sequence runs       taken at the sequence's copy step if the sequence has not
                                                    passed it, and then that sequence does not solve.
                                                    Otherwise the sequence ends as it began, and the copy is
-                                                   taken once the core is idle.
+                                                   taken once the core is idle. A request written during the
+                                                   drain, the first step of the sequence, can meet either
+                                                   side, because the time that it takes to reach the core is
+                                                   not specified.
 FREEZE written without UPDATE                      reads back at once, and the core keeps its applied FREEZE
 Geometry change copied while frozen                the grid becomes invalid, and frames pass at unity gain
                                                    until a solve runs after FREEZE returns to 0. That solve

@@ -767,10 +767,15 @@ replays a case against the design and compares every output pixel, every
 register read and the latency with the model's prediction. Release 1.2.1
 has twelve runs, which cover the review findings as
 ``doc/design_review.rst`` says and reach 99.8% of the RTL's lines and 98.6%
-of its branches (run r03), and release 1.3 adds the ``freeze`` run. The
-sign-off bench takes twelve runs at most, so ``design.json`` lists the phase
-case at the cfg_clk phase of 3700 ps only, and the project's own replay
-(``make test``) adds it at 1300 ps.
+of its branches (run r03), and release 1.3 adds the ``freeze`` case, with
+``freeze_update`` and ``freeze_resets`` after it. The sign-off bench takes
+twelve runs at most, so two runs of ``design.json`` replay several cases one
+after the other: ``variance_overshoot`` replays ``variance`` and then
+``overshoot``, and ``freeze_all`` replays the three freeze cases. Each case
+keeps its own reset of both domains, and the generator writes a merged case
+only when it expects exactly what its cases expect alone. The phase case runs
+at both cfg_clk phases, 1300 ps and 3700 ps. The twelve runs take 26.5 s of
+simulation in the sign-off bench, within its limit of 40 s.
 
 The ``freeze`` run uses frames of 64 x 32 pixels in 8 x 8 blocks, so it
 replays in about a second. A copy at the end of a frame sets FREEZE, and the
@@ -788,27 +793,82 @@ CTRL.FREEZE reads 0. After the core reset FROZEN reads 0 and CTRL.FREEZE
 reads 1, and the next UPDATE applies FREEZE again. Every CTRL write that the
 run makes while UPDATE reads 1 would flip FREEZE if it were taken.
 
-``tests/freeze_mutants.sh`` applies each change ``tests/cases/freeze_*.sed``
-to a copy of release 1.3's RTL and requires the freeze run to fail, and the
-unchanged copy to pass. Each of these changes fails it:
+The ``freeze_update`` run writes UPDATE with FREEZE while sequences run. Its
+frames of 96 x 64 pixels in 8 x 8 blocks with 8 passes make a solve of 1,731
+cycles, long enough to place a request inside it with the model's timing
+margins. The drain before the copy step lasts 15 cycles, which is too short
+for that, so the first request is written in the last lines of a bright
+frame and is pending when the sequence starts. The copy step takes it, the
+sequence skips the solve (SEQ_CYCLES 397), and the next frame still shows the
+grid solved from a dark frame. The second request is written 500 cycles
+after the end of a bright frame, with a temporal weight of 32 just before
+it. CTRL reads UPDATE and STATUS reads BUSY without FROZEN, the sequence
+swaps in the grid of the bright frame with the old weight (FRAME_DONE,
+SEQ_CYCLES 1,778), and the copy follows. The dark frame after it shows that
+grid and is not solved, and neither is the next.
 
-======================================================  ==========================================
-Change                                                  First failing check of the freeze run
-======================================================  ==========================================
-CTRL.FREEZE never written, or written in every cycle    CTRL read after the write that freezes
-CTRL.FREEZE written while UPDATE reads 1                CTRL read after the discarded write
-CTRL.FREEZE kept through a configuration reset          CTRL read in the first cycle after it
-CTRL.FREEZE read as 0, or as 1                          CTRL reads
-STATUS.FROZEN read as 0 or 1, from the next bit of the  STATUS reads
+The ``freeze_resets`` run judges each reset alone while frozen by the frames
+after it, on frames of 64 x 32 pixels. A configuration reset in a bright
+frame leaves CTRL.FREEZE at 0 and the core frozen, so the bright frame is not
+solved and the next frame shows the grid held from a dark frame. The
+settings are then written again, a copy with FREEZE at 0 unfreezes the core,
+and the next bright frame's solve changes the grid of the frame after it. A
+core reset alone while frozen leaves CTRL.FREEZE at 1 and the core disabled
+and unfrozen. The next frame passes at unity gain, and after a copy without
+FREEZE the next frame is solved without a blend and the frame after it shows
+the new grid. Last, a copy that keeps FREEZE is requested in a frame that a
+core reset cuts. It stays pending through the reset and is taken after it,
+so the core comes back enabled and frozen with no valid grid. The frames
+after it pass at unity gain and are not solved (SEQ_CYCLES 18) until a copy
+clears FREEZE.
+
+``tests/freeze_mutants.sh`` applies each change ``tests/cases/freeze_*.sed``
+to a copy of the RTL, replays the ``freeze``, ``freeze_update`` and
+``freeze_resets`` runs, and requires at least one of them to fail and the
+unchanged copy to pass all three. The runs go on after a mismatch, so the
+script also counts the pixels and register reads that differ. Each of these
+changes fails:
+
+======================================================  ======================  ==================================
+Change                                                  Runs that fail          First failing check
+======================================================  ======================  ==================================
+CTRL.FREEZE never written, or written in every cycle    all three               CTRL read after the write that
+                                                                                freezes
+CTRL.FREEZE written while UPDATE reads 1                ``freeze``              CTRL read after the discarded
+                                                                                write
+CTRL.FREEZE kept through a configuration reset          ``freeze``,             CTRL read after the reset, and no
+                                                        ``freeze_resets``       pixel differs
+CTRL.FREEZE read as 0, or as 1                          all three               CTRL reads
+STATUS.FROZEN read as 0 or 1, from the next bit of the  all three               STATUS reads
 snapshot, or from the applied ENABLE
-Copy step: FREEZE term dropped                          SEQ_CYCLES of the first frozen frame
-Copy step: FREEZE term inverted                         pixels of the second frame
-After the derive: FREEZE term dropped or inverted       SEQ_CYCLES after the copies at a frame's
-                                                        end
-FREEZE copied into the core as 0, or as 1               STATUS reads
-Applied FREEZE kept through a core reset                STATUS read after the core reset
-ID revision 3, or 0                                     ID read
-======================================================  ==========================================
+Copy step: FREEZE term dropped                          all three               SEQ_CYCLES, EVENTS, or pixels of
+                                                                                the frame after a configuration
+                                                                                reset
+Copy step: FREEZE term inverted                         all three               pixels of the second frame, or
+                                                                                STATUS
+Copy offered only between sequences                     ``freeze``,             SEQ_CYCLES after a request made
+                                                        ``freeze_update``       inside a frame
+Copy offered during a solve as well                     ``freeze_update``       STATUS read during the solve, then
+                                                                                pixels of the next frame
+After the derive: FREEZE term dropped or inverted       ``freeze``,             SEQ_CYCLES after the copies at a
+                                                        ``freeze_update``       frame's end
+FREEZE copied into the core as 0, or as 1               all three               STATUS reads
+Applied FREEZE kept through a core reset                ``freeze``,             STATUS read after the core reset,
+                                                        ``freeze_resets``       and no pixel differs
+Core settings loaded during a configuration reset       ``freeze``,             pixels from the reset on
+                                                        ``freeze_resets``
+ID revision 3, or 0                                     ``freeze``              ID read
+======================================================  ======================  ==================================
+
+The two reset changes are seen by register reads only, and no stimulus of
+the testbench can show them in the pixels. CTRL.FREEZE kept through a
+configuration reset is overwritten by the CTRL write that requests the next
+copy, because every such write also writes FREEZE. Only a CTRL read before
+that write shows the kept bit, or software that writes CTRL back as it read
+it, which the testbench cannot do with the fixed write data of a case. The
+applied FREEZE kept through a core reset is overwritten by the copy that
+enables the core again, and no end-of-frame sequence runs before that copy,
+so only STATUS.FROZEN shows it.
 
 The ``errors`` run checks SEQ_CYCLES after two frames of two lines that end
 while the vertical pass of their short last line runs. After lines of 16
