@@ -278,28 +278,6 @@ Script                              Writes
 ``flow/timing.tcl`` holds what stages 8 to 11 share: both corners, both
 modes and the slack report of each.
 
-Release 1.3's functional ECO runs in ``build/ltm_eco`` on release 1.2.1's
-layout in ``build/base``. Its scripts read ``START_DB`` (the routed start),
-``START_NETLIST`` (the start's synthesized netlist) and ``NEW_NETLIST``
-(release 1.3's synthesized netlist, for the names of the new registers), as
-well as the variables above:
-
-==================================  ==========================================
-Script                              Writes
-==================================  ==========================================
-``eco/freeze.tcl``                  ``final.odb``, ``final.def``, ``final.v``,
-                                    ``final_physical.v``, and in ``reports``
-                                    ``freeze_sites.rpt``, ``freeze_cells.rpt``,
-                                    ``freeze_nets.rpt``, ``freeze_chains.rpt``
-``eco/freeze_netlist.tcl``          ``1_synth.v``, the start's synthesized
-                                    netlist with the same change
-``eco/gds.tcl``                     ``final.gds``, ``final.png``
-==================================  ==========================================
-
-Both ECO scripts take their lookups from ``eco/freeze_lookup.tcl`` and the
-change itself from ``eco/freeze_edits.tcl``, so the layout and the netlist
-get the same cells.
-
 Synthesis, placement, the tree and every repair close the layout at the
 clock of ``FLOW_GRADE``: 800 ps (``constraints/func_1250.sdc``) from release
 1.2 on, so that one layout meets both grades, or 889 ps for releases 1.0 and
@@ -336,48 +314,15 @@ east eighth to 39%, but added 11.8% of wire and took 18.7 ps from the worst
 slack. If a later netlist fills the channels, add soft blockages over their
 ends before you lower the density.
 
-Functional ECO of release 1.3
------------------------------
+Earlier layouts
+---------------
 
-Release 1.3 adds CTRL.FREEZE to release 1.2.1's routed layout without
-moving a cell. ``make eco`` runs ``eco/freeze.tcl`` on
-``build/base/final.odb``, which ``make base`` rebuilds from ``rtl/`` and
-``flow/`` as they were frozen, and writes ``build/ltm_eco``. The stage finds
-its objects by register name (``u_regs.enable``, ``u_cdc.settings[760]``,
-``u_frame.solve_ok``, the last status snapshot bits, ``u_regs.reg_ack`` and
-``u_regs.reg_rdata[3:0]``) and checks the cells that drive them before it
-changes anything. The 23 new cells (four flip-flops and 19 gates, 3.34 um2)
-are then put at the middle of the pins that they connect, and
-``detailed_placement`` legalizes them with every other cell locked.
-
-The new cells do not need the east eighth. Before placing, the stage counts
-the free sites within 10 um of each new cell's loads, with the fillers out:
-8,068 to 33,538 sites (118 to 489 um2, about 30% of each box), against the
-0.36 um2 of a new flip-flop. The cells went next to their loads, 0.03
-to 4.9 um from where they were put (``build/ltm_eco/reports``, files
-``freeze_sites.rpt`` and ``freeze_cells.rpt``):
-
-==============================================  ==========================  ================================
-Cells                                           Place (um)                  Beside
-==============================================  ==========================  ================================
-``u_regs.freeze`` and its load gate             x 67 to 70, y 91            ``u_regs.enable``
-``u_cdc.settings[761]``, the FREEZE copy and    x 84 to 93, y 78 to 88      the settings copy and
-the solve gate, ``u_cdc.snapshot_core[37]``                                 ``u_frame.solve_ok``'s loads
-``u_cdc.snapshot_cfg[37]`` and its load gate    x 69 to 77, y 89            the configuration-side snapshot
-Address decode and read data gates              x 7.5 to 59, y 92 to 119    the register port pins (west)
-                                                                            and ``u_regs.reg_rdata``
-==============================================  ==========================  ================================
-
-Each new flip-flop takes the clock net of the register that it is placed
-beside. It enters a shortest chain of its clock, right ahead of that
-chain's flip-flop nearest to the register, and takes that flip-flop's scan
-enable, so the chains of ``clk`` stay within one flip-flop of each other.
-Chains 4 and 6 gain one flip-flop each (1,066) and chain 8 two (861). The stage
-then reroutes only the 58 nets whose pins changed: the 23 new nets, 23
-existing logic nets that gained a load or a driver, four clock leaves, four
-scan enable nets and four scan chain links (``freeze_nets.rpt``). It fills
-the rows again, traces every chain from ``scan_in`` to ``scan_out`` and
-writes their lengths for the scan check (``freeze_chains.rpt``).
+Release 1.3 was a functional ECO on release 1.2.1's routed layout: 23
+cells added, none moved. Its scripts and their description are in its own
+commit (``779fd5b``), which rebuilds both layouts. From release 1.4 the
+whole flow builds the layout from ``rtl/``, and ``[frozen]`` holds its
+ports, pins, pin order and outline to release 1.3's
+(``signoff/ltm_release_1_3.def``).
 
 Clock tree and routing
 ----------------------
@@ -388,8 +333,19 @@ functional mode reads ``constraints/func.sdc``, which holds ``scan_en`` at 0.
 The shift mode reads ``constraints/shift.sdc``, where ``scan_en`` is free, so
 the repairs also see hold on the scan paths from each QN to the next SI.
 Repairs aim at 10 ps of setup slack and 5 ps of hold slack. The route stage
-aims at 12 ps of hold slack, because detailed routing took 9 ps of hold from
-a port path that met on the global routes.
+aims at 8 ps of hold slack, for what detailed routing moves.
+
+An input port's delay counts from a reference register's clock, the
+register nearest the mean arrival (``at_mean_arrival``). On a hold path
+sign-off times that pin's early arrival at one corner, while the layout
+tool, with every scene loaded, takes a later figure, 16 ps later at FF in
+the whole flow of run r25, where ``scan_in[0]`` met hold by 15.5 ps in the
+flow and missed it by 0.5 ps at sign-off. Release 1.2.1's route margin of
+12 ps had covered most of that difference. The route stage therefore reads
+the difference for each clock and scene from one port path, and holds every
+port path to the margin plus that difference by buffers in front of its
+register (``repair_port_hold``, ``grep '^port hold'
+build/ltm/logs/9_route_global.log``).
 
 Each memory clock pin is driven by a clock gate in the memory's wrapper.
 The clock tree stage first takes these eight gates off the clock ports.
@@ -449,6 +405,20 @@ moves bring other paths among the worst. ``grep '^balance'
 build/ltm/logs/9_route_global.log`` lists every path weighed, its skew and
 the move taken or why none was, and *Concarneau-LTM specification*, Clock
 tree taps, lists the moves of the release layout with their figures.
+
+From release 1.4 a move must also keep three of release 1.2.1's figures:
+the registers that it moves stay within 60 ps of both the earliest and the
+latest register of ``clk`` at SS (``balance_spread_max``), a delay may not
+take the clock buffers past 466 (``clock_buffer_budget``), and no hold path
+that it shortens may go below zero at FF, since each such path takes hold
+buffers. A gate move shifts a whole group, which the group's other paths
+often cannot pay for, so a second balance then moves single registers of
+the ten worst endpoints and those within 5 ps of them
+(``register_balance_window``) whose skew is more than 3 ps against them
+(``register_balance_tolerance``): a launching register taps its leaf
+buffer's input, or a capturing register takes a BUFx4 in front of its clock
+pin (about 16 ps at SS). ``grep '^register balance'
+build/ltm/logs/9_route_global.log`` lists each path weighed.
 The technology LEF of ASAP7 has no antenna rules, so the antenna repair finds
 nothing. It stays in the stage for a kit that has them. Detailed routing
 follows the global guides, and the violations that the router leaves are

@@ -85,6 +85,64 @@ proc pin_arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
+# Clock latency of the core clock's registers at the slow corner, in ps
+# Each register's latency is midway between its early and late arrival, as
+# the clock latency report counts it. The latencies are read once a round.
+proc read_register_latencies {} {
+  global register_latencies
+  set register_latencies {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+    dict set register_latencies [get_full_name [get_property $pin instance]] $latency
+  }
+  set values [dict values $register_latencies]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Buffers that drive clock nets
+proc clock_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Check a planned move against hold, the register spread and the clock
+# buffer budget. The registers that move keep their latencies within the
+# spread of the range read at the start of the round, a move may not leave
+# a hold path it shortens negative, and a delay may not take the clock
+# buffers past their budget.
+proc move_allowed {kind arrivals gain hold range buffers} {
+  global balance_spread_max clock_buffer_budget
+  lassign $range low high
+  if {$hold < 0 || [llength $arrivals] == 0} {
+    return 0
+  }
+  if {$kind eq "advance"} {
+    return [expr {[tcl::mathfunc::min {*}$arrivals] - $gain >= $high - $balance_spread_max}]
+  }
+  return [expr {[tcl::mathfunc::max {*}$arrivals] + $gain <= $low + $balance_spread_max &&
+    $buffers < $clock_buffer_budget}]
+}
+
+proc clock_arrivals {registers} {
+  global register_latencies
+  set latencies {}
+  foreach register $registers {
+    set name [string map {\\ {}} [$register getName]]
+    if {[dict exists $register_latencies $name]} {
+      lappend latencies [dict get $register_latencies $name]
+    }
+  }
+  return $latencies
+}
+
 # Plan one move for each of the worst paths with skew against it
 # The paths taken are the balance_paths worst endpoints of the first round
 # and those within balance_window of them, which the moves bring among the
@@ -105,8 +163,11 @@ proc plan_balance {directions ceiling} {
   if {$ceiling eq ""} {
     set ceiling [expr {$floor + $balance_window}]
   }
+  set range [read_register_latencies]
+  set buffers [clock_buffer_count]
   puts [format "balance: worst slack %.1f ps, endpoint %d at %.1f ps, paths up to %.1f ps" \
     $worst $balance_paths $floor $ceiling]
+  puts [format "balance: registers of clk from %.1f to %.1f ps, %d clock buffers" {*}$range $buffers]
   set moves {}
   set gate_in {}
   set gate_out {}
@@ -176,15 +237,16 @@ proc plan_balance {directions ceiling} {
     set best_score {}
     foreach option $options {
       lassign $option kind gate gain cost hold
-      set score [expr {($hold >= 0 ? 1000.0 : 0.0) + min($cost, $slack + $gain)}]
-      if {$cost >= $floor && ($best eq "" || $score > $best_score)} {
+      set score [expr {min($cost, $slack + $gain)}]
+      if {$cost >= $floor && ($best eq "" || $score > $best_score) &&
+          [move_allowed $kind [clock_arrivals [gate_registers $gate]] $gain $hold $range $buffers]} {
         set best $option
         set best_score $score
       }
     }
     set path_name "[$launch_inst getName] -> [$capture_inst getName]"
     if {$best eq ""} {
-      puts [format "balance: %s, slack %.1f ps, skew %+.1f ps: no move keeps the paths that pay for it at %.1f ps" \
+      puts [format "balance: %s, slack %.1f ps, skew %+.1f ps: no move keeps the paths that pay for it at %.1f ps, hold and the spread" \
         $path_name $slack $skew $floor]
       continue
     }
@@ -192,6 +254,9 @@ proc plan_balance {directions ceiling} {
     # Charge the move to the gate's other paths
     lassign $best kind gate gain cost hold
     dict set moves $gate $kind
+    if {$kind eq "delay"} {
+      incr buffers
+    }
     if {$kind eq "advance"} {
       dict set gate_in $gate $cost
     } else {
@@ -252,6 +317,144 @@ proc move_clocks {moves} {
   }
 }
 
+# Worst slack of one register's paths, in ps: setup at the slow corner, or
+# hold at the fast one in either mode
+proc register_slack {inst direction {check setup}} {
+  if {$direction eq "-from"} {
+    set names {Q QN}
+  } elseif {$check eq "setup"} {
+    set names {D}
+  } else {
+    set names {D SI}
+  }
+  set pins {}
+  foreach name $names {
+    if {[$inst findITerm $name] ne "NULL"} {
+      lappend pins [$inst getName]/$name
+    }
+  }
+  if {$check eq "setup"} {
+    set ends [find_timing_paths -path_delay max -scenes slow $direction [get_pins $pins]]
+  } else {
+    set ends [find_timing_paths -path_delay min -scenes {fast shift_fast} $direction [get_pins $pins]]
+  }
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Plan one register move for each worst path still against its skew
+# A gate move shifts a whole group by a tree buffer, which the other paths
+# of the group often can't pay for. A single register can instead take a
+# small clock buffer in front of it when it captures, or tap its leaf
+# buffer's input when it launches. The same floor as for the gate moves
+# protects the register's other paths, and a register moves one way only.
+proc plan_register_moves {directions floor ceiling} {
+  global register_balance_tolerance register_balance_buffer_delay
+  set block [ord::get_db_block]
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 400 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set range [read_register_latencies]
+  set buffers [clock_buffer_count]
+  puts [format "register balance: registers of clk from %.1f to %.1f ps, %d clock buffers" {*}$range $buffers]
+  set moves {}
+  set slack_in {}
+  set slack_out {}
+  set slack_hold {}
+  foreach path_end $ends {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$slack > $ceiling} {
+      break
+    }
+    set start [$path_end startpoint]
+    if {[get_property $start is_port] || [$path_end target_clk] eq "NULL"} {
+      continue
+    }
+    set launch [$block findInst [get_full_name [$start instance]]]
+    set capture [$block findInst [get_full_name [[[$path_end path] pin] instance]]]
+    if {$launch eq "NULL" || $capture eq "NULL" || $launch eq $capture ||
+        ![string match {[DS]DF*} [[$launch getMaster] getName]] ||
+        ![string match {[DS]DF*} [[$capture getMaster] getName]]} {
+      continue
+    }
+    set skew [expr {[$path_end target_clk_delay] * 1e12 - [pin_arrival $launch CLK] \
+      + [$path_end check_crpr] * 1e12}]
+    if {$skew >= -$register_balance_tolerance || [dict exists $moves $launch] || [dict exists $moves $capture]} {
+      continue
+    }
+
+    # Price each move by the slack left on the register's other paths
+    set options {}
+    if {[dict get [dict merge [list $capture delay] $directions] $capture] eq "delay"} {
+      set gain $register_balance_buffer_delay
+      if {![dict exists $slack_out $capture]} {
+        dict set slack_out $capture [register_slack $capture -from]
+        dict set slack_hold $capture [register_slack $capture -to hold]
+      }
+      lappend options [list delay $capture $gain [expr {[dict get $slack_out $capture] - $gain}] \
+        [expr {[dict get $slack_hold $capture] - 0.6 * $gain}]]
+    }
+    set leaf [[net_driver [[$launch findITerm CLK] getNet]] getInst]
+    if {[dict get [dict merge [list $launch advance] $directions] $launch] eq "advance" &&
+        [string match BUF* [[$leaf getMaster] getName]] && [net_driver [[$leaf findITerm A] getNet]] ne "NULL"} {
+      set gain [expr {[pin_arrival $launch CLK] - [pin_arrival $leaf A]}]
+      if {![dict exists $slack_in $launch]} {
+        dict set slack_in $launch [register_slack $launch -to]
+        dict set slack_hold $launch [register_slack $launch -from hold]
+      }
+      lappend options [list advance $launch $gain [expr {[dict get $slack_in $launch] - $gain}] \
+        [expr {[dict get $slack_hold $launch] - 0.6 * $gain}]]
+    }
+    set best {}
+    set best_score {}
+    foreach option $options {
+      lassign $option kind register gain cost hold
+      set score [expr {min($cost, $slack + $gain)}]
+      if {$cost >= $floor && ($best eq "" || $score > $best_score) &&
+          [move_allowed $kind [clock_arrivals [list $register]] $gain $hold $range $buffers]} {
+        set best $option
+        set best_score $score
+      }
+    }
+    set path_name "[$launch getName] -> [$capture getName]"
+    if {$best eq ""} {
+      puts [format "register balance: %s, slack %.1f ps, skew %+.1f ps: no move keeps the register's other paths at %.1f ps, hold and the spread" \
+        $path_name $slack $skew $floor]
+      continue
+    }
+    lassign $best kind register gain cost hold
+    dict set moves $register $kind
+    if {$kind eq "delay"} {
+      incr buffers
+    }
+    puts [format "register balance: %s, slack %.1f ps, skew %+.1f ps: %s %s by %.1f ps, its other paths keep %.1f ps, hold %.1f ps" \
+      $path_name $slack $skew $kind [$register getName] $gain $cost $hold]
+  }
+  return $moves
+}
+
+# Make the planned register moves
+proc move_registers {moves} {
+  global register_balance_buffer
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {register kind} $moves {
+    set clock_pin [$register findITerm CLK]
+    if {$kind eq "advance"} {
+      set leaf [[net_driver [$clock_pin getNet]] getInst]
+      set above [[$leaf findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $above
+      continue
+    }
+    lassign [$register getLocation] x y
+    insert_buffer -load_pins [get_pins [$register getName]/CLK] -buffer_cell $register_balance_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_register -net_name clk_register
+    [[$register findITerm CLK] getNet] setSigType CLOCK
+  }
+}
+
 # Route without overflow
 # The route stops with an error if congestion is left, so a crowded layout
 # never reaches detailed routing.
@@ -306,6 +509,48 @@ if {$moved > 0} {
   global_route -end_incremental -congestion_report_file $reports_dir/9_route_global_congestion.rpt
   global_connect
 }
+
+# Balance the remaining worst paths register by register
+estimate_parasitics -global_routing
+set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
+set floor [expr {[[lindex $ends [expr {$balance_paths - 1}]] slack] * 1e12}]
+set register_directions {}
+set register_moved 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  set moves [plan_register_moves $register_directions $floor [expr {$floor + $register_balance_window}]]
+  puts "register balance: round $round, [dict size $moves] register moves"
+  if {[dict size $moves] == 0} {
+    break
+  }
+  global_route -start_incremental
+  move_registers $moves
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports_dir/9_route_global_congestion.rpt
+  set register_directions [dict merge $register_directions $moves]
+  incr register_moved [dict size $moves]
+}
+if {$register_moved > 0} {
+  estimate_parasitics -global_routing
+  report_scenes route_global_registers_balanced
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports_dir/9_route_global_congestion.rpt
+  global_connect
+}
+
+# Repair hold at the input ports as sign-off times it
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_port_hold $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/9_route_global_congestion.rpt
+global_connect
 
 # Repair antennas and route the changes again
 # The technology LEF of ASAP7 has no antenna rules, so nothing is found there.

@@ -163,11 +163,30 @@ set balance_window 20
 set balance_tolerance 10
 set balance_buffer BUFx6f_ASAP7_75t_L
 set balance_buffer_delay 30
+# A move keeps the registers that it moves within this spread of both the
+# earliest and the latest register of the core clock at the slow corner,
+# and the clock buffers within their count, both release 1.2.1's figures.
+# It shortens no hold path below zero, since each such path takes hold
+# buffers.
+set balance_spread_max 60
+set clock_buffer_budget 466
+# Register moves after the gate moves. The tolerance leaves room for the
+# few ps that detailed routing moves a skew, under the 6 ps that a worst
+# path may have against it. A delayed capture is planned with the
+# slow-corner delay of a small buffer driving one clock pin.
+set register_balance_tolerance 3
+set register_balance_window 5
+set register_balance_buffer BUFx4_ASAP7_75t_L
+set register_balance_buffer_delay 16
 set setup_margin 10
 set hold_margin 5
-# Detailed routing took up to 9 ps of hold from a port path that met on the
-# global routes, so the route stage keeps more in hand.
-set route_hold_margin 12
+# The route stage keeps more hold in hand than the tree stage for what
+# detailed routing moves. Port paths also take the difference of their
+# input delay's reference (repair_port_hold), which release 1.2.1's margin
+# of 12 ps had to cover.
+set route_hold_margin 8
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_buffers_max 4
 
 # Power recovery
 # Logic cells take a higher threshold voltage in the ECO stage while every

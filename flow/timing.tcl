@@ -52,3 +52,81 @@ proc write_path_reports {stage} {
   report_checks -path_delay min -scene fast -group_path_count 20 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $reports_dir/${stage}_hold.rpt
 }
+
+# Early clock arrival of a register pin in a scene, in ps
+proc early_clock_arrival {pin clock scene} {
+  sta::with_output_to_variable text {
+    report_arrival -scene $scene -digits 3 $pin
+  }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+    error "port hold: no rising arrival of $clock at [get_full_name $pin] in $scene"
+  }
+  return $early
+}
+
+# Repair hold at the input ports as sign-off times it
+# An input delay counts from its reference pin's clock. On a hold path
+# sign-off takes that pin's early arrival, while the layout tool takes a
+# later one, so port hold reads better here by the difference, which is
+# found from one path of each clock and scene. Each port path is held to
+# the margin plus that difference, by buffers in front of its register.
+proc repair_port_hold {margin} {
+  global port_hold_buffer port_hold_buffers_max
+  set inserted 0
+  foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
+    set_mode $mode
+    set references {}
+    foreach clock [get_clocks *] {
+      set name [get_name $clock]
+      set words [at_mean_arrival $name]
+      if {[llength $words] == 4} {
+        dict set references $name [lindex $words 3]
+      }
+    }
+    foreach scene $scenes {
+      set offsets {}
+      foreach port [all_inputs -no_clocks] {
+        set paths [find_timing_paths -from $port -path_delay min -scenes $scene -group_path_count 100 \
+          -endpoint_path_count 1 -slack_max [expr {$margin + 40}]]
+        foreach path $paths {
+          set endpoint [get_property $path endpoint]
+          sta::with_output_to_variable text {
+            report_checks -from $port -to $endpoint -path_delay min -scenes $scene -digits 3
+          }
+          if {![regexp {input port clocked by (\S+)\)} $text -> clock]} {
+            continue
+          }
+          if {![dict exists $references $clock]} {
+            continue
+          }
+          if {![dict exists $offsets $clock]} {
+            if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $text -> used]} {
+              error "port hold: no launch clock delay on the path from [get_full_name $port] in $scene"
+            }
+            set early [early_clock_arrival [dict get $references $clock] $clock $scene]
+            dict set offsets $clock [expr {$used - $early}]
+            puts [format "port hold: %s %s, reference %s, delay %.1f ps here against its early arrival %.1f ps" \
+              $scene $clock [get_full_name [dict get $references $clock]] $used $early]
+          }
+          set target [expr {$margin + max(0.0, [dict get $offsets $clock])}]
+          set slack [get_property $path slack]
+          set count 0
+          while {$slack < $target && $count < $port_hold_buffers_max} {
+            insert_buffer -load_pins $endpoint -buffer_cell $port_hold_buffer -buffer_name port_hold
+            incr count
+            set slack [get_property [lindex [find_timing_paths -from $port -to $endpoint -path_delay min \
+              -scenes $scene] 0] slack]
+          }
+          if {$count > 0} {
+            puts [format "port hold: %s to %s in %s, %d buffers, slack %.1f ps, target %.1f ps" \
+              [get_full_name $port] [get_full_name $endpoint] $scene $count $slack $target]
+            incr inserted $count
+          }
+        }
+      }
+    }
+  }
+  set_mode func
+  puts "port hold: $inserted buffers inserted"
+  return $inserted
+}
