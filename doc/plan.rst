@@ -774,8 +774,9 @@ after the other: ``variance_overshoot`` replays ``variance`` and then
 ``overshoot``, and ``freeze_all`` replays the three freeze cases. Each case
 keeps its own reset of both domains, and the generator writes a merged case
 only when it expects exactly what its cases expect alone. The phase case runs
-at both cfg_clk phases, 1300 ps and 3700 ps. The twelve runs take 26.5 s of
-simulation in the sign-off bench, within its limit of 40 s.
+at both cfg_clk phases, 1300 ps and 3700 ps. The twelve runs took 21.1 s and
+26.5 s of simulation in two runs of the sign-off bench, within its limit of
+40 s.
 
 The ``freeze`` run uses frames of 64 x 32 pixels in 8 x 8 blocks, so it
 replays in about a second. A copy at the end of a frame sets FREEZE, and the
