@@ -160,16 +160,16 @@ cases:
 # the sign-off bench may not do, so the project adds them to its own runs.
 GATE_CHECKS := tb/ltm_gate_checks.sv
 
-# The sign-off bench takes twelve runs, so the phase case at the default
-# cfg_clk phase runs in the project's own replay only.
-PROJECT_RUNS := +case=phase +cfg_phase_ps=1300
+# The sign-off bench replays these cases only inside merged runs, so the
+# project's own replay also runs each alone. One run per word.
+PROJECT_RUNS := +case=variance +case=overshoot +case=freeze +case=freeze_update +case=freeze_resets
 
 test:
 	python3 -m pytest -q model
-	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$(PROJECT_RUNS)" scripts/run_bench.sh
+	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$$(printf '%s\n' $(PROJECT_RUNS))" scripts/run_bench.sh
 
 sim:
-	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$(PROJECT_RUNS)" scripts/run_bench.sh
+	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$$(printf '%s\n' $(PROJECT_RUNS))" scripts/run_bench.sh
 
 # The clock gate checks, each seen to fail on a broken gate
 gate-checks:
