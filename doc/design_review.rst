@@ -156,3 +156,43 @@ H3     low       The east eighth of the core is nearly empty,    The free sites 
                  register block, the frame controller and the    (8,068 to 33,538), and every new cell went
                  sequencer.                                      within 4.9 um of the middle of its pins.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Release 1.4 was reviewed as a base-layer re-spin of release 1.3's function,
+built by the whole flow from ``rtl/`` with release 1.3's abstract:
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Finding                                         Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+J1     medium    The released RTL was a patch applied into       ``rtl/`` holds release 1.3's function in the    every sign-off and CI run; the cases'
+                 ``build/``, and ``design.json`` named           files that own the logic, and ``design.json``   expected outputs are unchanged
+                 generated files.                                and both configurations name it. The patch,
+                                                                 the ECO's scripts and ``make base`` left the
+                                                                 tree; release 1.3 is built from its commit.
+J2     medium    ``equiv`` proved release 1.3's layout against   The layout is the whole flow's, and             run r26, ``equiv`` of both grades
+                 a netlist made by the same patch, and four      ``files.synth`` is its own synthesis.
+                 next states stayed undecided against the
+                 RTL's own synthesis.
+J3     medium    The whole flow missed the placed-cell goal      Synthesis grew in ``u_solver`` alone: the       ``scripts/synth_units.py`` (run r26);
+                 (43,298) and the shift hold at FF (-0.5 ps),    tone and strength lookups, built from a         port hold lines of the route stage;
+                 and its synthesis grew by 1,158 cells for a     summed index as two whole tables, took 1,485    sign-off ``slack`` of both grades
+                 23-cell function.                               and 428 cells where release 1.2.1 had 304 and
+                                                                 102. The lookups now decode the bin and the
+                                                                 step (301 and 106). The port hold miss came
+                                                                 from the layout tool timing an input delay's
+                                                                 reference 16 ps later than sign-off, which
+                                                                 the route stage now measures and adds
+                                                                 (``repair_port_hold``).
+J4     low       The sign-off bench dropped the 1300 ps phase    Merged runs (``variance_overshoot``,            sign-off ``bench``, 12 runs
+                 run to make room for the freeze run.            ``freeze_all``) replay every command of their
+                                                                 parts, so both phase runs are back.
+J5     low       No case set FREEZE while a solve runs, and two  ``freeze_update`` sets FREEZE with UPDATE on    ``make freeze-mutants`` (22 mutants);
+                 FREEZE mutants were held by one register read   each side of the copy step, ``freeze_resets``   the two reset mutants still fail on
+                 each.                                           judges each reset by the next frames. The two   reads alone (open)
+                                                                 reset mutants still die on reads only,
+                                                                 because the next copy overwrites either bit
+                                                                 before a solve can read it.
+J6     low       The route-stage balance left -13.5 ps of skew   Open. See run r26: the balance's moves are      stage tables of run r26 at 889 and
+                 on a ten-worst path of the whole flow at 800    bounded by hold, the spread and the clock       800 ps
+                 ps.                                             buffer count, and the ten worst paths keep
+                                                                 down to -37.1 ps.
+=====  ========  ==============================================  ==============================================  ==========================================

@@ -4,12 +4,20 @@ Integration notes
 ``ltm`` is delivered as a hard macro of 187.164 x 126.360 um. The
 application processor places two instances, one for each ISP pipe, and each
 instance needs its own clocks, resets and register window. ``make handoff``
-writes every view of the macro from the signed-off routed database
-(``build/ltm_eco/final.odb``, release 1.3's functional ECO) into
-``build/ltm_eco/handoff/``, reads each view back and compares it with the
-others. The figures in this guide come from release 1.3's routed database
-as run r25 rebuilt it from the release commit, where the guide names no
-other run (section Releases of the README).
+writes every view of the macro from a signed-off routed database into the
+layout's ``handoff/`` folder, reads each view back and compares it with the
+others. The release is 1.3: run ``make signoff`` and ``make handoff`` in a
+checkout of its commit (``779fd5b``), which write
+``build/ltm_eco/handoff/``. The figures in this guide come from release
+1.3's routed database as run r25 rebuilt it from that commit, where the
+guide names no other run (section Releases of the README).
+
+Today's ``rtl/`` and ``flow/`` build release 1.3's function by the whole
+flow into ``build/ltm`` (run r26). That layout keeps release 1.3's
+abstract: the same pins and outline, and a LEF whose sha256 is release
+1.3's. Software sees no change. Its netlists, Liberty views, SPEF and GDS
+differ, since every cell is placed anew. It is not released, because it
+misses two of release 1.2.1's clock figures (the README's Status).
 
 Changes in release 1.3
 ----------------------

@@ -981,13 +981,11 @@ the specification's limits at 889 ps, and ``signoff/ltm_1250.toml``, which
 includes the limits of the 1.25 GHz grade at 800 ps with its own design
 description (``design_1250.json``) and functional constraints
 (``constraints/func_1250.sdc``). The layout is closed at 800 ps. There is no
-hierarchy, so flat timing across levels does not apply. From release 1.3 on,
-both configurations judge the functional ECO's layout (``build/ltm_eco``) and
-hold it to release 1.2.1's routed layout with a ``[frozen]`` table: ports,
-placement, pins, pin order, outline and the clock tree, whose only change is
-the four added flip-flops. Their synthesized netlist is release 1.2.1's with
-the same change, so the equivalence check proves that the layout changed no
-logic, and the RTL check proves the layout against release 1.3's RTL.
+hierarchy, so flat timing across levels does not apply. Both
+configurations judge the whole flow's layout (``build/ltm``), with its own
+synthesis as the equivalence check's reference, and hold its ports, pins,
+pin order and outline to release 1.3's with a ``[frozen]`` table
+(``signoff/ltm_release_1_3.def``).
 The project's own checks cover what the command does not measure: the
 starting utilization, pin sides and order, macro orientation and chains
 (``scripts/check_floorplan.py``), the SLVT share (``scripts/vt_share.py``),
