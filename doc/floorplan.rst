@@ -439,6 +439,28 @@ simulation, and ``final_physical.v`` with every cell and supply). Run
 scene before and after, the cells added, resized, removed and moved, and
 the number of nets rerouted.
 
+Before that, and only when nothing failed, the stage tunes the clock tree
+on the extracted wires by the same kind of swap. A clock gate or tree
+buffer takes the next faster or slower Vt of its master, which moves its
+registers by about 5 to 15 ps at SS, and no wire changes. First each early
+gate steps slower while it holds the earliest registers of ``clk`` and the
+register spread at SS is over 59.5 ps (``tuned_spread_max``, release
+1.2.1's 60.9 ps less a guard): in the whole flow of run r26 the geometry
+gate's RVT flavor moved its group from 46 to 33 ps before the mean, which
+took the spread from 67.4 to 53.8 ps. Then, for each of the ten worst
+endpoints at SS (``balance_paths``) whose skew is more than 3 ps against
+it, the stage weighs the leaf buffer and the two cells above it, slower on
+the capture's side or faster on the launch's, and takes the step that
+leaves the registers' other paths the most setup slack. A step must leave
+those paths no more than 2 ps below the worst setup slack
+(``clock_vt_setup_give``), hold at least 5 ps, and no path that has been
+among the worst more against its skew; a round whose steps take the spread
+over its budget is undone. The paths that pay may join the worst, and the
+next round steps their own clock cells, so a pipeline whose stages lean
+against the data is set upright from its end (up to 12 rounds,
+``clock_vt_rounds``). ``grep '^clock vt' build/ltm/logs/11_eco.log`` lists
+each path, the options weighed and the step taken.
+
 Spare setup slack goes back as leakage through higher-Vt cells. The LEF
 views of a cell's SLVT, LVT and RVT masters differ only in their Vt implant
 layers, so a swap moves no pin and no wire. Logic cells that are neither

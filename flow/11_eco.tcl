@@ -151,6 +151,136 @@ proc swap_flavor {inst master} {
   replace_cell $inst [dict get $vt_lib_cells $master]
 }
 
+# Clock latency of each register of clk at the slow corner, in ps
+# A register's latency is midway between its early and late arrival, as
+# the clock latency report counts it; the memories are left out.
+proc register_latencies {} {
+  set latencies {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set latencies $inst $latency
+    }
+  }
+  return $latencies
+}
+
+proc latency_range {latencies} {
+  set values [dict values $latencies]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Registers below a clock cell, through buffers
+proc clock_cell_registers {cell} {
+  set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+  set registers {}
+  set nets [list [[$cell findITerm $output] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* $master]} {
+        lappend nets [[$load findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match {[DS]DF*} $master]} {
+        lappend registers $load
+      }
+    }
+  }
+  return $registers
+}
+
+# Clock cells above a register, from the one at its clock pin upwards
+proc clock_cells {register} {
+  set cells {}
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input CLK
+    } elseif {[string match BUF* $master]} {
+      set input A
+    } else {
+      break
+    }
+    lappend cells $driver
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $cells
+}
+
+# Worst slack at the registers' pins, in ps: setup at the slow corner or
+# hold at the fast one in either mode
+proc registers_slack {registers names check} {
+  set pins {}
+  foreach register $registers {
+    foreach name $names {
+      if {[$register findITerm $name] ne "NULL"} {
+        lappend pins [get_pins [$register getName]/$name]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    return 1e6
+  }
+  if {$check eq "setup"} {
+    set ends [find_timing_paths -path_delay max -scenes slow -through $pins]
+  } else {
+    set ends [find_timing_paths -path_delay min -scenes {fast shift_fast} -through $pins]
+  }
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Step a clock cell to the next slower or faster flavor, or return {}
+proc clock_flavor {cell direction} {
+  set master [[$cell getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
+    return {}
+  }
+  set next [dict get [expr {$direction eq "slower" ? {SL L L R R {}} : {R L L SL SL {}}}] $flavor]
+  if {$next eq ""} {
+    return {}
+  }
+  return $stem$next
+}
+
+# Skew of the worst setup path between two registers, in ps
+proc pair_skew {launch endpoint} {
+  set ends [find_timing_paths -path_delay max -scenes slow -from [get_pins [$launch getName]/CLK] -to $endpoint]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  set path_end [lindex $ends 0]
+  return [expr {[$path_end target_clk_delay] * 1e12 - [get_property [get_pins [$launch getName]/CLK] arrival_max_rise] \
+    + [$path_end check_crpr] * 1e12}]
+}
+
+# Least skew of a list of register pairs, in ps
+proc least_skew {pairs} {
+  set least 1e6
+  foreach {launch endpoint} $pairs {
+    set least [expr {min($least, [pair_skew $launch $endpoint])}]
+  }
+  return $least
+}
+
 # Time the routed layout on extracted wires
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_scenes eco_before
@@ -249,6 +379,168 @@ if {$violations_before > 0} {
   set power_start [clock seconds]
   set vt_lib_cells {}
   set next_flavor {SL L L R}
+
+  # Tune the clock tree by threshold voltage
+  # A clock gate or buffer can take a faster or slower flavor of its
+  # master, whose footprint and pins are the same, so no wire changes. The
+  # early gates step slower while clk's register spread at SS is over its
+  # budget. Then, for each worst path whose skew is against it, the leaf or
+  # one of the two cells above it steps, on the capture's side slower or on
+  # the launch's faster. A step may be taken only if the other paths of its
+  # registers keep the worst setup slack less clock_vt_setup_give, hold
+  # keeps the tree's margin and no path that has been among the worst turns
+  # or grows against its skew. Of those, the step that leaves its registers
+  # the most setup slack is taken, and a round is undone if the spread
+  # leaves its budget. The paths that pay may join the worst, and a later
+  # round steps their own clock cells, so a pipeline whose stages lean
+  # against the data is set upright from its end.
+  set clock_floor [expr {[worst_setup_slack] - $clock_vt_setup_give}]
+  set latencies [register_latencies]
+  lassign [latency_range $latencies] low high
+  puts [format "clock vt: registers of clk from %.1f to %.1f ps at SS, setup floor %.1f ps" $low $high $clock_floor]
+  foreach {name levels} $early_gates {
+    set gate [$block findInst $name]
+    set registers [clock_cell_registers $gate]
+    while {$high - $low > $tuned_spread_max} {
+      set group {}
+      foreach register $registers {
+        if {[dict exists $latencies $register]} {
+          lappend group [dict get $latencies $register]
+        }
+      }
+      if {[llength $group] == 0} {
+        break
+      }
+      set group_low [tcl::mathfunc::min {*}$group]
+      set master [clock_flavor $gate slower]
+      if {$group_low > $low + 0.05 || $master eq ""} {
+        break
+      }
+      set old_master [[$gate getMaster] getName]
+      swap_flavor [get_cells [$gate getName]] $master
+      if {[registers_slack $registers {Q QN} setup] < $clock_floor} {
+        swap_flavor [get_cells [$gate getName]] $old_master
+        puts "clock vt: $name stays $old_master, since its registers' paths would fall below the floor"
+        break
+      }
+      set latencies [register_latencies]
+      lassign [latency_range $latencies] low high
+      puts [format "clock vt: %s to %s, registers of clk from %.1f to %.1f ps" $name $master $low $high]
+    }
+  }
+  set tuned {}
+  set watched {}
+  for {set round 1} {$round <= $clock_vt_rounds} {incr round} {
+    set steps 0
+    set round_steps {}
+    set ends [lrange [find_timing_paths -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 \
+      -sort_by_slack] 0 [expr {$balance_paths - 1}]]
+    foreach path_end $ends {
+      set start [$path_end startpoint]
+      if {![get_property $start is_port]} {
+        dict set watched [$path_end pin] [sta::sta_to_db_inst [$start instance]]
+      }
+    }
+    foreach path_end $ends {
+      set start [$path_end startpoint]
+      if {[get_property $start is_port] || [$path_end target_clk] eq "NULL"} {
+        continue
+      }
+      set launch [sta::sta_to_db_inst [$start instance]]
+      set capture [sta::sta_to_db_inst [[[$path_end path] pin] instance]]
+      if {![string match {[DS]DF*} [[$launch getMaster] getName]] || ![string match {[DS]DF*} [[$capture getMaster] getName]]} {
+        continue
+      }
+      set skew [expr {[$path_end target_clk_delay] * 1e12 - [get_property [get_pins [$launch getName]/CLK] arrival_max_rise] \
+        + [$path_end check_crpr] * 1e12}]
+      if {$skew >= -$register_balance_tolerance} {
+        continue
+      }
+      set path_name "[$launch getName] -> [$capture getName]"
+      set endpoint [$path_end pin]
+      set others {}
+      dict for {other_end other_launch} $watched {
+        if {$other_end ne $endpoint} {
+          lappend others $other_launch $other_end
+        }
+      }
+      set others_before [least_skew $others]
+      set done 0
+      set launch_cells [clock_cells $launch]
+      set capture_cells [clock_cells $capture]
+      set options {}
+      foreach {own other direction checks} [list $capture_cells $launch_cells slower {{Q QN} setup {D SI} hold} \
+          $launch_cells $capture_cells faster {D setup {Q QN} hold}] {
+        foreach cell [lrange $own 0 2] {
+          if {$cell ni $other} {
+            lappend options $cell $direction $checks
+          }
+        }
+      }
+      set best {}
+      set weighed {}
+      foreach {leaf direction checks} $options {
+        if {[dict exists $round_steps $leaf] || ([dict exists $tuned $leaf] && [dict get $tuned $leaf] ne $direction)} {
+          continue
+        }
+        set master [clock_flavor $leaf $direction]
+        if {$master eq ""} {
+          continue
+        }
+        set old_master [[$leaf getMaster] getName]
+        set registers [clock_cell_registers $leaf]
+        if {[llength $registers] == 0} {
+          continue
+        }
+        swap_flavor [get_cells [$leaf getName]] $master
+        lassign $checks setup_pins - hold_pins -
+        set setup [registers_slack $registers $setup_pins setup]
+        set hold [registers_slack $registers $hold_pins hold]
+        set others_after [least_skew $others]
+        set new_skew [pair_skew $launch $endpoint]
+        swap_flavor [get_cells [$leaf getName]] $old_master
+        lappend weighed [format "%s %s: setup %.1f, hold %.1f, skew %+.1f, others %+.1f" [$leaf getName] $master \
+          $setup $hold $new_skew $others_after]
+        if {$setup < $clock_floor || $hold < $hold_margin || $new_skew <= $skew ||
+            ($others_after < -$register_balance_tolerance && $others_after < $others_before - 0.5)} {
+          continue
+        }
+        if {$best eq "" || $setup > [lindex $best 4]} {
+          set best [list $leaf $direction $master $old_master $setup $hold]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best leaf direction master old_master setup hold
+        swap_flavor [get_cells [$leaf getName]] $master
+        dict set tuned $leaf $direction
+        dict set round_steps $leaf $old_master
+        incr steps
+        set done 1
+        puts [format "clock vt: %s, slack %.1f ps, skew %+.1f ps: %s %s to %s, its registers keep setup %.1f and hold %.1f ps" \
+          $path_name [expr {[$path_end slack] * 1e12}] $skew [$leaf getName] $old_master $master $setup $hold]
+      }
+      if {!$done} {
+        puts [format "clock vt: %s, slack %.1f ps, skew %+.1f ps: no clock cell step keeps the floor, hold and the other paths' skew" \
+          $path_name [expr {[$path_end slack] * 1e12}] $skew]
+        foreach line $weighed {
+          puts "clock vt:   weighed $line"
+        }
+      }
+    }
+    set latencies [register_latencies]
+    lassign [latency_range $latencies] low high
+    puts [format "clock vt: round %d, %d leaf steps, registers of clk from %.1f to %.1f ps" $round $steps $low $high]
+    if {$high - $low > $tuned_spread_max} {
+      puts "clock vt: the spread is over [format %.1f $tuned_spread_max] ps, so this round's steps are undone"
+      dict for {leaf old_master} $round_steps {
+        swap_flavor [get_cells [$leaf getName]] $old_master
+      }
+      break
+    }
+    if {$steps == 0} {
+      break
+    }
+  }
   report_scenes power_before
   set setup_before [endpoint_slacks max]
   set hold_before [endpoint_slacks min]

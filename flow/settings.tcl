@@ -188,6 +188,16 @@ set route_hold_margin 8
 set port_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_buffers_max 4
 
+# Clock tuning by threshold voltage in the ECO stage, on extracted wires.
+# The spread budget is release 1.2.1's 60.9 ps, less a guard for the
+# sign-off's own extraction.
+set tuned_spread_max 59.5
+set clock_vt_rounds 12
+# The paths that pay for a step may end up to this much below the worst
+# setup slack, since a stage that leans against its data would otherwise
+# keep its skew for a fraction of a picosecond.
+set clock_vt_setup_give 2
+
 # Power recovery
 # Logic cells take a higher threshold voltage in the ECO stage while every
 # setup endpoint at the slow corner keeps this much, or the slack of the
