@@ -191,8 +191,12 @@ J5     low       No case set FREEZE while a solve runs, and two  ``freeze_update
                                                                  reset mutants still die on reads only,
                                                                  because the next copy overwrites either bit
                                                                  before a solve can read it.
-J6     low       The route-stage balance left -13.5 ps of skew   Open. See run r26: the balance's moves are      stage tables of run r26 at 889 and
-                 on a ten-worst path of the whole flow at 800    bounded by hold, the spread and the clock       800 ps
-                 ps.                                             buffer count, and the ten worst paths keep
-                                                                 down to -37.1 ps.
+J6     low       The route-stage balance left -13.5 ps of skew   Tree taps move a group by 30 to 45 ps, which    stage tables of run r27 at 889 and
+                 on a ten-worst path of the whole flow at 800    its other paths, hold or the clock buffer       800 ps: the ten worst have +13.6 to
+                 ps.                                             budget could not pay for (run r26). The ECO     +20.5 ps; clock latency report, 53.8 ps
+                                                                 stage now steps clock gates and buffers to      of spread at SS
+                                                                 another Vt on the extracted wires (5 to 15
+                                                                 ps each, no wire changes), judged on routed
+                                                                 arrivals: the geometry gate for the spread,
+                                                                 then 20 cells for the worst paths.
 =====  ========  ==============================================  ==============================================  ==========================================

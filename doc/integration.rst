@@ -4,20 +4,25 @@ Integration notes
 ``ltm`` is delivered as a hard macro of 187.164 x 126.360 um. The
 application processor places two instances, one for each ISP pipe, and each
 instance needs its own clocks, resets and register window. ``make handoff``
-writes every view of the macro from a signed-off routed database into the
-layout's ``handoff/`` folder, reads each view back and compares it with the
-others. The release is 1.3: run ``make signoff`` and ``make handoff`` in a
-checkout of its commit (``779fd5b``), which write
-``build/ltm_eco/handoff/``. The figures in this guide come from release
-1.3's routed database as run r25 rebuilt it from that commit, where the
-guide names no other run (section Releases of the README).
+writes every view of the macro from the signed-off routed database
+(``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
+and compares it with the others. The figures in this guide come from
+release 1.4's routed database as run r27 built it, where the guide names
+no other run (section Releases of the
+README).
 
-Today's ``rtl/`` and ``flow/`` build release 1.3's function by the whole
-flow into ``build/ltm`` (run r26). That layout keeps release 1.3's
-abstract: the same pins and outline, and a LEF whose sha256 is release
-1.3's. Software sees no change. Its netlists, Liberty views, SPEF and GDS
-differ, since every cell is placed anew. It is not released, because it
-misses two of release 1.2.1's clock figures (the README's Status).
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a base-layer re-spin: release 1.3's function, built again
+by the whole flow, with every cell placed anew. Nothing changes for
+software, and ID still reads 0x4C544D02. The abstract is release 1.3's: the
+pins, the outline and the LEF, whose sha256 equals release 1.3's, so the
+chip's top level needs no change. The GDS, both netlists, the Liberty
+views, the SPEF files and the SDC are written anew and must replace release
+1.3's, because the insertion delays, the port timing and the scan chains'
+order inside the macro changed (sections Clocks and resets, Timing views
+and Test).
 
 Changes in release 1.3
 ----------------------
@@ -56,16 +61,16 @@ so choose the grade by the constraints that you time the macro with:
 =========  ==========  =====================  ===========================  ================
 Grade      ``clk``     Constraints            Power on the workload        Setup slack, SS
 =========  ==========  =====================  ===========================  ================
-1.125 GHz  0.889 ns    ``ltm_func.sdc``       23.1 mW                      +133.9 ps
-1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  24.0 mW                      +44.9 ps
+1.125 GHz  0.889 ns    ``ltm_func.sdc``       22.9 mW                      +119.0 ps
+1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  23.8 mW                      +30.0 ps
 =========  ==========  =====================  ===========================  ================
 
 The layout was closed at 800 ps and signed off under the limits of each
-grade, from the same database (run r25). Everything else in this guide
+grade, from the same database (run r27). Everything else in this guide
 holds for both grades: pins, port budgets, resets, register map, latency,
 timing views and scan. The Liberty views hold arcs, not periods, so the
 same three views serve both. Hold slack does not depend on the period and
-is +3.6 ps in both. Cycle counts are the same at both clocks, and times in
+is +5.3 ps in both. Cycle counts are the same at both clocks, and times in
 this guide are given at 1.125 GHz unless the 1.25 GHz figure is named.
 
 Hand-off files
@@ -140,15 +145,15 @@ x = 17.56 + 21.6k um, and VSS has 9 at x = 6.76 + 21.6k um, from y 2.151 um
 to 124.46 um (124.209 um for VSS). Connect them from horizontal straps of
 the chip grid on the Pad layer, with V9 vias at every crossing.
 
-Sign-off of run r25 found a static drop of 1.13% on VDD (7.91 mV at
-``clkbuf_leaf_20_clk``) and 1.11% on VSS (7.79 mV at ``_56360_``) at 0.7 V,
-with the workload's 24.0 mW at 1.25 GHz and every M9 strap held at the
-supply along its whole length. At 1.125 GHz the drop is 1.02% on VDD and
-1.01% on VSS. The drops of the chip grid and of the macro add up within the
-specification's limit of 3% per rail. The chip's grid may therefore drop
-at most 1.87% on VDD and 1.89% on VSS from the bumps to the worst point on
-the M9 straps of each instance at 1.25 GHz, and 1.98% on VDD and 1.99% on
-VSS at 1.125 GHz.
+Sign-off of run r27 found a static drop of 0.93% on VDD (6.51 mV) and
+0.81% on VSS (5.67 mV) at 0.7 V, with the workload's 23.8 mW at 1.25 GHz
+and every M9 strap held at the supply along its whole length. At 1.125 GHz
+the drop is 0.86% on VDD and 0.75% on VSS. Release 1.3 (run r25) dropped
+1.13% and 1.11% at 1.25 GHz. The drops of the chip grid and of the macro
+add up within the specification's limit of 3% per rail. The chip's grid
+may therefore drop at most 2.07% on VDD and 2.19% on VSS from the bumps to
+the worst point on the M9 straps of each instance at 1.25 GHz, and 2.14%
+on VDD and 2.25% on VSS at 1.125 GHz.
 
 Power consumption
 -----------------
@@ -162,24 +167,24 @@ power table of the routed database by group and gives each memory's duty
 cycle on the workload.
 
 ======================  ======  ==========  ==========  ==========  ==========
-Group                    Cells   1.2 (r17)   1.2.1       1.3         1.3
-                                             (r21)       (r25)       (r25)
+Group                    Cells   1.2.1       1.3         1.4         1.4
+                                 (r21)       (r25)       (r27)       (r27)
                                  1.125 GHz   1.125 GHz   1.125 GHz   1.25 GHz
 ======================  ======  ==========  ==========  ==========  ==========
-SRAMs (four)                 4    0.811 mW    0.811 mW    0.811 mW    0.844 mW
+SRAMs (four)                 4    0.811 mW    0.811 mW    0.812 mW    0.844 mW
 Register files (two)         2    1.270 mW    1.270 mW    1.270 mW    1.381 mW
-Flip-flops               9,395    2.714 mW    2.714 mW    2.714 mW    3.008 mW
-Clock buffers              466    1.765 mW    1.784 mW    1.784 mW    1.973 mW
-Clock gates                192    0.303 mW    0.290 mW    0.290 mW    0.320 mW
-Hold buffers             1,364    0.072 mW    0.084 mW    0.084 mW    0.093 mW
-Logic                   30,777    2.251 mW    2.120 mW    2.120 mW    2.347 mW
+Flip-flops               9,395    2.714 mW    2.714 mW    2.636 mW    2.922 mW
+Clock buffers              466    1.784 mW    1.784 mW    1.807 mW    2.000 mW
+Clock gates                192    0.290 mW    0.290 mW    0.307 mW    0.338 mW
+Hold buffers             1,150    0.084 mW    0.084 mW    0.086 mW    0.096 mW
+Logic                   30,280    2.120 mW    2.120 mW    2.016 mW    2.234 mW
 Assumed memory power         6   14.000 mW   14.000 mW   14.000 mW   14.000 mW
-Total                            23.184 mW   23.072 mW   23.072 mW   23.967 mW
+Total                            23.072 mW   23.072 mW   22.933 mW   23.815 mW
 ======================  ======  ==========  ==========  ==========  ==========
 
-The cell counts are r25's; r21 had 9,391 flip-flops and 30,758 logic cells,
-r17 had 462 clock buffers and 1,233 hold buffers, and release 1.1 (run r10)
-took 23.074 mW. Release 1.0 (run r09) took 45.876 mW, with its memories
+The cell counts are r27's; r25 had 1,364 hold buffers and 30,777 logic
+cells, r21 9,391 flip-flops and 30,758 logic cells, release 1.2 (run r17)
+took 23.184 mW and release 1.1 (run r10) 23.074 mW. Release 1.0 (run r09) took 45.876 mW, with its memories
 clocked in every cycle. The memories' power is almost all leakage (0.129 mW
 each) and the specification's assumed 14 mW, which sign-off adds whatever
 the memories do. Of the flip-flops, 96.4% stand behind a clock gate; the
@@ -191,8 +196,12 @@ slack that its stages have to spare back through higher-Vt cells: 7,543
 logic cells step up, and the logic takes 0.131 mW less than in release 1.2
 at 1.125 GHz, while the balance's four clock buffers and 131 more hold
 buffers take 0.031 mW. Release 1.3's four flip-flops and 19 gates leave
-every group as release 1.2.1 had it, to the microwatt shown. At 1.125 GHz the total is 23.072 mW against the
-release's goal of 24.5 mW.
+every group as release 1.2.1 had it, to the microwatt shown. Release 1.4's
+new synthesis and layout take 0.139 mW less at 1.125 GHz: 0.104 mW less in
+the logic, which has 497 fewer cells, and 0.078 mW less in the flip-flops,
+against 0.040 mW more in the clock buffers and gates, 13 of which the clock
+tuning made faster. At 1.125 GHz the total is 22.933
+mW against the goal of 23.30 mW.
 
 The workload's 8 x 8 blocks make the memories far busier than a large
 frame does, because most accesses come once per block column of a line or
@@ -251,41 +260,40 @@ insertion delay, so a tree built against them does so. ``make
 clock-latency`` measures the arrival at every register and memory clock
 pin from an ideal edge at the macro pin. Each arrival is the midpoint of
 its early and late value, which takes out the on-chip derate. On release
-1.3's routed database, as run r25 rebuilt it, it gives:
+1.4's routed database it gives:
 
 ======  =========  ==========  =====  ========  =========  ========  ===========
 Corner  Clock      Sinks       Count  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  =========  ==========  =====  ========  =========  ========  ===========
-SS      clk        registers   8,530     154.7      186.8     215.6         60.9
-SS      clk        memories        6     106.2      152.9     165.2         58.9
-SS      cfg_clk    registers     865     113.9      117.1     121.8          7.9
-TT      clk        registers   8,530     116.5      140.1     158.6         42.1
-TT      clk        memories        6      79.4      112.5     122.1         42.7
-TT      cfg_clk    registers     865      86.2       88.6      92.3          6.1
-FF      clk        registers   8,530      94.4      114.2     127.9         33.5
-FF      clk        memories        6      64.2       90.1      98.3         34.1
-FF      cfg_clk    registers     865      70.3       72.8      76.4          6.1
+SS      clk        registers   8,530     155.0      187.6     208.8         53.8
+SS      clk        memories        6     120.8      145.2     169.9         49.1
+SS      cfg_clk    registers     865     105.8      109.7     113.1          7.3
+TT      clk        registers   8,530     114.9      139.9     156.4         41.5
+TT      clk        memories        6      91.3      108.6     126.3         35.1
+TT      cfg_clk    registers     865      80.2       83.8      87.3          7.1
+FF      clk        registers   8,530      92.2      114.1     128.2         36.0
+FF      clk        memories        6      75.1       88.7     102.9         27.8
+FF      cfg_clk    registers     865      65.3       69.1      72.7          7.5
 ======  =========  ==========  =====  ========  =========  ========  ===========
 
-The four new flip-flops of release 1.3 sit on clock nets of the tree as
-built, so the figures are release 1.2.1's (run r21) but for two more
-sinks of each clock and memory arrivals within 0.5 ps.
+Release 1.3 (run r25) had a mean of 186.8 ps and a spread of 60.9 ps for
+``clk``'s registers at SS.
 
 Some register groups are clocked early or late on purpose, to lend time to
 the worst stages (*Concarneau-LTM specification*, Clock tree taps): the
 frame geometry and the statistics multiplier's operands one tree buffer
-earlier, and, from release 1.2.1, eight gated groups that the route stage
-moved one buffer earlier or later to balance the worst paths. These taps
-widen the spread of ``clk``'s registers at SS from 44.0 ps (run r17) to
-60.9 ps; the mean moves by 0.3 ps.
+earlier, and, from release 1.4, 21 clock gates and tree buffers stepped to
+a faster or slower threshold voltage after routing, which moves their
+registers by 5 to 15 ps. These keep the spread of ``clk``'s registers at SS
+within 53.8 ps.
 
 Each memory's clock gate taps the tree where the memory receives the edge
 nearest 50 ps ahead of the registers' mean at the slow corner, because the
 memories' inputs need 50 ps of hold and have setup to spare. The taps of
 the tree put them 21 to 81 ps ahead at SS. A driver in front of the pin
-adds its own delay. Sign-off of run r25, which drives each input through a
-BUFx4 as the constraints do, gave a clock latency of 212.8 ps (its
-``clock_latency_ns`` figure; run r21 gave 213.0 ps).
+adds its own delay. Sign-off of run r27, which drives each input through a
+BUFx4 as the constraints do, gave a clock latency of 213.6 ps (its
+``clock_latency_ns`` figure; run r25 gave 212.8 ps).
 
 Timing views
 ------------
@@ -303,7 +311,7 @@ latest and earliest arrival of its data, all counted from the clock edge at
 the macro's clock pin. These figures do not depend on the port budgets. The
 view must match within 2 ps at each of the 306 figures. It is written from
 the same timing graph, so it differs only by table interpolation and
-rounding, 0.9 ps at most on run r25. The faults that matter are larger.
+rounding, 0.5 ps at most on run r27. The faults that matter are larger.
 Timed without the derate on run r04, the view was 17 ps off at
 ``reg_rdata[9]``, and a view that held the clock uncertainty would be off by
 8 ps at every hold figure.
@@ -392,9 +400,8 @@ Test
 
 Scan uses nine chains: chains 0 to 7 are clocked by ``clk`` and chain 8 by
 ``cfg_clk``. ``scan_en`` must be 0 in functional mode. The chain lengths and
-order are printed by the scan stitching stage into its log, for release 1.3
-by the ECO stage into ``build/ltm_eco/reports/freeze_chains.rpt``, and
-checked by ``make scan-shift``.
+order are printed by the scan stitching stage into its log
+(``build/ltm/logs/6_scan_stitch.log``) and checked by ``make scan-shift``.
 
 Estimates
 ---------

@@ -7,12 +7,12 @@ ltm,core_area_um2,22314.3
 ltm,die_area_um2,23650
 ltm,excepted_endpoints,22415
 ltm,exceptions,16
-ltm,hold_slack_ns,0.007613
+ltm,hold_slack_ns,0.005341
 ltm,latency_spread,0
 ltm,max_delays_ns,15.889
 ltm,period_ns,0.889
-ltm,power_mw,22.9257
-ltm,setup_slack_ns,0.11567
+ltm,power_mw,22.9332
+ltm,setup_slack_ns,0.118977
 ltm,synth_cells,37977
 ltm,timed_endpoints,48965
 ltm,wire_length_um,233391
@@ -24,12 +24,12 @@ ltm_1250,core_area_um2,22314.3
 ltm_1250,die_area_um2,23650
 ltm_1250,excepted_endpoints,22415
 ltm_1250,exceptions,16
-ltm_1250,hold_slack_ns,0.007613
+ltm_1250,hold_slack_ns,0.005341
 ltm_1250,latency_spread,0
 ltm_1250,max_delays_ns,15.8
 ltm_1250,period_ns,0.8
-ltm_1250,power_mw,23.8069
-ltm_1250,setup_slack_ns,0.02667
+ltm_1250,power_mw,23.8153
+ltm_1250,setup_slack_ns,0.029977
 ltm_1250,synth_cells,37977
 ltm_1250,timed_endpoints,48965
 ltm_1250,wire_length_um,233391
