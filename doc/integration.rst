@@ -7,8 +7,8 @@ instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
 (``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
 and compares it with the others. The figures in this guide come from
-release 1.4's routed database as run r27 built it, where the guide names
-no other run (section Releases of the
+release 1.4's routed database as run r28 rebuilt it from the release
+commit, byte for byte as run r27, where the guide names no other run (section Releases of the
 README).
 
 Changes in release 1.4

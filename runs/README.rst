@@ -38,6 +38,7 @@ r24    1.3 functional ECO, --record         GDS         +44.9 *    0        +3.6
 r25    release 1.3, --release, both         GDS         +45.3 *    0        +4.2        0         0      182.8 x 122.0     42,397
 r26    whole flow of 1.3's function         GDS         +26.7 *    0        +7.6        0         0      182.8 x 122.0     41,684
 r27    clock tuning by Vt, --record         GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
+r28    release 1.4, --release, both         GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -68,10 +69,11 @@ Records:
 * ``r25_release.rst``
 * ``r26_whole_flow.rst``
 * ``r27_release_candidate.rst``
+* ``r28_release.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
 889 ps. Runs r17 and r18 have +133.3 ps at 889 ps, r20 +135.1 ps, r21, r22
-and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps and r27 +119.0 ps. For r14 the row gives trial C at
+and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps, r27 and r28 +119.0 ps. For r14 the row gives trial C at
 global route. Run r19's figures are the flow's, from its ECO stage, since
 only the sign-off's power item ran; its DRC deck did not run, and the
 router left no marker.
