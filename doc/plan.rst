@@ -553,51 +553,58 @@ the stage has 106.3 ps at 800 ps without that tap (run r14), inside both
 grades' windows, so the tap was dropped.
 
 The route stage then balances the worst paths on the global routes, whose
-clock arrivals match the routed layout's within about 2 ps (run r19). The
-tree stage's placement estimate put the pixel weights' launching group
-within 20 ps of the registers' mean, and routing put it 37.6 ps after
-(*Concarneau-LTM floorplan*, Clock tree and routing). A launching gate taps
-the tree one buffer higher, or a capturing gate drives its registers
-through one more buffer, only while every path that pays for the move keeps
-the tenth worst endpoint's slack. On the release layout it made eight
-moves, each for the path named; skew is the capture clock less the launch
-clock plus the reconvergence credit, at the slow corner:
+clock arrivals match the routed layout's within about 2 ps (run r19). A
+launching gate taps the tree one buffer higher, or a capturing gate drives
+its registers through one more buffer, only while every path that pays for
+the move keeps the tenth worst endpoint's slack. From release 1.4 a move
+must also leave no hold path that it shortens below zero, keep the moved
+registers within 60 ps of both ends of ``clk``'s latency range at SS and
+keep the clock buffers within 466, and single registers of the worst paths
+can move as well (*Concarneau-LTM floorplan*, Clock tree and routing). On
+release 1.4's layout no gate move met these, and two registers moved
+(``u_stats.m1_held[10]`` and ``[11]``, 36 ps earlier). Release 1.2.1 made
+eight gate moves, which its own commit documents.
 
-=======================================  ==============  ====================================  ==============  ==============
-Gate                                     Move            Path it lends time to                 Skew on the     Skew routed,
-                                                                                               global routes   run r21
-                                                                                               before
-=======================================  ==============  ====================================  ==============  ==============
-``u_pixel.u_weights.u_square_gate``      36.3 ps         ``u_pixel.u_weights.t_q[6]`` to       -18.1 ps        +15.3 ps
-                                         earlier         ``w0[6]``, pixel s3
-``u_vinterp.u_weights.u_square_gate``    26.9 ps         ``u_vinterp.u_weights.t_q[3]`` to     -10.4 ps        +9.1 ps
-                                         earlier         ``w0[6]``
-``u_pixel.u_s6_gate``                    30.0 ps later   ``u_pixel.s5_rgb[7]`` to              -25.5 ps        -17.7 ps
-                                                         ``s6_pixel[2]``, pixel s6
-``u_stats.g_queue[0].u_slot_gate``       30.0 ps later   ``u_stats.total4[3]`` to              -23.6 ps        -6.6 ps
-                                                         ``g_queue[0].entry[70]``, stats s5
-``u_stats.g_queue[1].u_slot_gate``       30.0 ps later   ``u_stats.total4[3]`` to              -21.5 ps        -8.9 ps
-                                                         ``g_queue[1].entry[70]``, stats s5
-``u_pixel.u_s5_gate``                    30.0 ps later   ``u_pixel.s4_p2[1]`` to               -21.1 ps        -4.9 ps
-                                                         ``s5_gain[15]``, pixel s5
-``u_vinterp.u_setup_gate``               26.6 ps         ``u_vinterp.ty[1]`` to                -45.2 ps        -23.8 ps
-                                         earlier         ``u_weights.u_square[20]``
-``u_vinterp.u_line_gate``                44.1 ps         ``u_vinterp.line[1]`` to              -29.3 ps        +14.5 ps
-                                         earlier         ``line_offset[25]``
-=======================================  ==============  ====================================  ==============  ==============
+The ECO stage then tunes the tree on the extracted wires by threshold
+voltage, which moves a cell's registers by 5 to 15 ps and changes no wire.
+On release 1.4's layout the geometry gate took its RVT flavor
+(``ICGx8DC``, LVT to RVT), which moved its group from 46 to 33 ps before the
+mean and the spread of ``clk``'s registers at SS from 67.4 to 53.8 ps. Then
+20 steps set the pixel pipeline, the interpolator and the statistics
+stages upright, each for the worst path named; skew is the capture clock
+less the launch clock plus the reconvergence credit at the slow corner,
+before the step:
 
-A later move is planned with the global route delay of one leaf buffer
-(30 ps) and an earlier one with the delay of the buffer skipped. Some moves
-give less than planned once routed, because the added buffer's load differs
-from the estimate and the second repair round adds hold buffers. In run r21
-the ten worst paths at 800 ps have -5.8 to +1.1 ps of skew, and the stage
-tables list the pairs above with their slack and clocks
-(``runs/balance_paths.txt``). Paths beyond the ten keep the tree's skew.
-From 66.2 ps on, where the ECO stage's power recovery brings the paths with
-slack to spare, some have up to 42.6 ps against them (``u_pixel.position``
-to ``u_weights.t_square``, for which no move kept the paths that would pay
-for it), and clock gate enables up to 68.3 ps, since a gate's clock pin
-sits above the buffers of its registers.
+============================================  ============================  ====================================================  =========
+Cell                                          Master and Vt step            Path it was taken for                                 Skew
+============================================  ============================  ====================================================  =========
+``clkbuf_leaf_43_clk``                        BUFx12f, L to SL (faster)     ``u_pixel.u_weights.w2[1]`` to ``s4_p2[22]``          -19.0 ps
+``u_pixel.u_s4_gate.u_icg``                   ICGx8DC, SL to L (slower)     ``u_pixel.u_weights.w3[1]`` to ``s4_p3[23]``          -13.3 ps
+``clkbuf_leaf_0__10100_``                     BUFx6f, L to SL (faster)      ``u_pixel.s5_rgb[26]`` to ``s6_pixel[28]``            -14.9 ps
+``u_vinterp.u_line_gate.u_icg``               ICGx3, L to SL (faster)       ``u_vinterp.line[3]`` to ``line_offset[20]``          -36.9 ps
+``clkbuf_leaf_3__10159_``                     BUFx4, L to SL (faster)       ``u_stats.m1_held[2]`` to ``middle_low[15]``          -14.7 ps
+``clkbuf_leaf_4__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p2[7]`` to ``s5_gain[15]``               -19.2 ps
+``clkbuf_leaf_7__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p0[0]`` to ``s5_gain[10]``               -23.7 ps
+``clkbuf_leaf_2__10100_``                     BUFx6f, L to R (slower)       ``u_pixel.s4_p2[7]`` to ``s5_gain[14]``               -13.2 ps
+``u_pixel.u_weights.u_square_gate.u_icg``     ICGx5p33DC, L to SL (faster)  ``u_pixel.u_weights.t_q[1]`` to ``w0[3]``             -26.5 ps
+``clkbuf_leaf_2__10107_``                     BUFx6f, L to SL (faster)      ``u_pixel.u_weights.t_q[1]`` to ``w0[2]``             -20.6 ps
+``clkbuf_leaf_0__10099_``                     BUFx6f, L to R (slower)       ``u_pixel.s5_rgb[31]`` to ``s6_pixel[30]``            -26.6 ps
+``u_pixel.u_s5_gate.u_icg``                   ICGx4DC, L to SL (faster)     ``u_pixel.s5_rgb[31]`` to ``s6_pixel[28]``            -26.3 ps
+``clkbuf_leaf_5__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p3[7]`` to ``s5_gain[15]``               -20.9 ps
+``clkbuf_leaf_3__10125_``                     BUFx8, L to SL (faster)       ``u_vinterp.ty[2]`` to ``t_square[19]``               -36.8 ps
+``clkbuf_leaf_6__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p2[2]`` to ``s5_gain[10]``               -21.5 ps
+``clkbuf_leaf_16_clk``                        BUFx12f, L to SL (faster)     ``u_pixel.u_weights.w2[1]`` to ``s4_p2[22]``          -11.4 ps
+``clkbuf_leaf_3__10111_``                     BUFx6f, L to R (slower)       ``u_vinterp.b_p2[7]`` to ``lbuf_wdata[16]``           -31.8 ps
+``u_vinterp.u_weights.u_weight_gate.u_icg``   ICGx8DC, SL to L (slower)     ``u_vinterp.u_weights.w2_slope[8]`` to ``w2[9]``      -20.0 ps
+``clkbuf_leaf_1__10116_``                     BUFx6f, L to R (slower)       ``u_vinterp.u_weights.w0[1]`` to ``b_p0[23]``         -17.6 ps
+``clkbuf_leaf_2__10116_``                     BUFx6f, L to R (slower)       ``u_vinterp.u_weights.w2[2]`` to ``b_p2[24]``         -16.0 ps
+============================================  ============================  ====================================================  =========
+
+In run r28 the ten worst paths at 800 and 889 ps have +13.6 to +20.5 ps of
+skew in their favour. The eleventh worst endpoint at 800 ps
+(``u_pixel.s4_p2[7]`` to ``s5_gain[15]``) keeps -13.8 ps, and paths beyond
+it keep the tree's skew. The stage tables also list the pairs that release
+1.2.1's balance moved (``runs/balance_paths.txt``).
 
 Sequence timing
 ---------------
