@@ -91,6 +91,13 @@ view is written anew from the new layout.
 What changed, and why, is in runs r26 (synthesis, port hold, the guarded
 balance) and r27 (clock tuning by threshold voltage).
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed 13 of 13 checks, its installs included, on a clean
+clone of ``4abc6f4`` (this record's commit, which changes only records and
+documents after the release commit) in 12 minutes.
+
 Not checked
 -----------
 
