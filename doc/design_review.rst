@@ -129,9 +129,9 @@ G4     low       The east eighth of the core held no cells       Measured in run
                  dense vertical routing.                         and the channels use 11 to 30% of their
                                                                  tracks. The density stays at 0.60; the
                                                                  floorplan document says why.
-G5     low       Releases 1.0 and 1.1 predate the 1.25 GHz       The README's Releases section says so and       runs r15 and r16
-                 limits, so beside today's locked files their    gives the steps that rebuild each release to
-                 sign-off fails the lock item.                   its own record.
+G5     low       Releases 1.0 and 1.1 predate the 1.25 GHz       *Concarneau-LTM runs*, section Releases, says   runs r15 and r16
+                 limits, so beside today's locked files their    so and gives the steps that rebuild each
+                 sign-off fails the lock item.                   release to its own record.
 =====  ========  ==============================================  ==============================================  ==========================================
 
 Release 1.3 was reviewed as a functional ECO on release 1.2.1's layout:
@@ -199,4 +199,28 @@ J6     low       The route-stage balance left -13.5 ps of skew   Tree taps move 
                                                                  ps each, no wire changes), judged on routed
                                                                  arrivals: the geometry gate for the spread,
                                                                  then 20 cells for the worst paths.
+=====  ========  ==============================================  ==============================================  ==========================================
+
+The README and the hold buffer check were reviewed after release 1.4:
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Finding                                         Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+K1     low       The README showed ``runs/layout.png``, 2.8 MB   ``scripts/small_picture.sh`` scales it to 800   README, its picture
+                 at 1599 x 1118 pixels.                          pixels wide with a 256-colour palette into
+                                                                 ``runs/layout_small.png`` (800 x 559, 166 kB),
+                                                                 which the README shows. *Concarneau-LTM runs*
+                                                                 says what writes it.
+K2     low       The README had grown to 268 lines, with the     Both moved to *Concarneau-LTM runs*, sections   README (219 lines) and *Concarneau-LTM
+                 steps that rebuild each release and the items   Releases and Closed in release 1.4. The README  runs*
+                 closed in release 1.4.                          keeps the design, the picture, the targets,
+                                                                 the status, the make targets, the tools, the
+                                                                 documents and the Releases table.
+K3     low       The README's release 1.3 entry for static IR    The entry reads VDD 1.02%, VSS 1.01%, at 1.125  ``runs/r28_release.rst``, Release 1.3
+                 drop (1.02% and 1.13%) gave VDD at both         GHz, and the README says which figures of that  against release 1.4
+                 grades, where the other columns give VDD and    column are at which grade.
+                 VSS at one grade.
+K4     low       ``make hold-buffers`` failed only above 1,885   The check now fails above 1,364 for each        ``make hold-buffers``
+                 while releases since 1.2.1 are held to 1,364.   block, and the README's row of ``make
+                                                                 hold-buffers`` says so.
 =====  ========  ==============================================  ==============================================  ==========================================

@@ -82,3 +82,70 @@ router left no marker.
 ``ltm`` and ``ltm_1250``, which later sign-off runs are held to. The
 overflow of runs r24 and r25 is that of the ECO's incremental global route,
 which reported no congestion.
+
+``runs/layout_small.png``, the README's picture, is written by
+``scripts/small_picture.sh`` from ``runs/layout.png`` at 800 pixels wide.
+Write it again whenever ``runs/layout.png`` changes:
+
+.. code-block:: sh
+
+    scripts/small_picture.sh runs/layout.png runs/layout_small.png
+
+Releases
+--------
+
+Each release is built from its own commit. Release 1.4's commit builds its
+layout by the whole flow from ``rtl/`` into ``build/ltm``. Release 1.3's
+commit builds release 1.2.1's layout from its own ``rtl/`` and ``flow/``
+into ``build/base`` and makes the functional ECO on it into
+``build/ltm_eco``. The commits of releases 1.2.1 and 1.2 build their own
+layouts. Each commit carries the ``runs/signoff.csv`` that its release run
+compares with.
+
+To rebuild a release to its own record, clone the repository beside the
+locked limits, check out the release's commit and point ``build/`` at an
+empty folder. Copy every locked file into the clone at its own path without
+committing it, and run the release run and the hand-off. For release 1.0:
+
+.. code-block:: sh
+
+    git checkout 116f39c
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The commits of releases 1.2 to 1.4 hold every locked file, so nothing is
+copied (``git checkout 779fd5b`` for release 1.3). Releases 1.0 and 1.1
+predate the locked limits of the 1.25 GHz grade. Signed off as committed
+beside today's locked files, each of them fails the lock item and that
+alone, and its figures match its own ``runs/signoff.csv`` (runs r15 and
+r16). For them the copy adds only ``signoff/ltm_1250.limits.toml``, which
+no configuration of those commits reads, so the lock item then passes and
+every other check is as in the release run. That is inferred, since runs
+r15 and r16 repeated only the lock check after the copy.
+
+Closed in release 1.4
+---------------------
+
+* ``rtl/`` holds release 1.3's function in the files that own the logic,
+  and ``design.json`` and both configurations name it. The ECO's patch and
+  scripts and ``make base`` left the tree, and earlier releases are built
+  from their own commits (section Releases).
+* ``files.synth`` is the layout's own synthesis, and ``equiv`` decides
+  every point in both grades.
+* Placed cells are 41,684. The growth of release 1.3's whole flow (1,158
+  cells) lay in the solver's tone and strength lookups, which synthesis had
+  built from a summed index as two whole tables. They now decode the bin
+  and the lookup step (``scripts/synth_units.py``, run r26).
+* The shift hold of ``scan_in[0]`` is met. The layout tool timed an input
+  delay's reference 16 ps later than sign-off, and the route stage now
+  measures that difference and adds it to every port path
+  (*Concarneau-LTM floorplan*, Clock tree and routing).
+* Hold buffers are 1,150 and clock buffers 466. The route stage's clock
+  balance may no longer shorten a hold path below zero or add a clock
+  buffer past 466.
+* ``clk``'s register spread at SS is 53.8 ps, and the ten worst paths at
+  both clocks have their skew in their favour. The ECO stage tunes the
+  clock tree by threshold voltage on the extracted wires (run r27).
+* The sign-off bench replays both phase runs again, with merged runs. New
+  cases set FREEZE with UPDATE on each side of the copy step and judge each
+  reset by the next frames (``freeze_update``, ``freeze_resets``).
