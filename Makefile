@@ -6,7 +6,21 @@ SHELL := bash
 .SUFFIXES:
 
 DESIGN := ltm
-BUILD ?= build/$(DESIGN)
+
+# Blocks
+# Both blocks are the same design. ltm_compact is a derivative of ltm in a
+# smaller outline, laid out with the settings file that BLOCK_SETTINGS names
+# on top of the flow's own and closed at the 1.125 GHz clock.
+BLOCKS := ltm ltm_compact
+BLOCK ?= ltm
+BLOCK_SETTINGS_ltm :=
+BLOCK_SETTINGS_ltm_compact := flow/blocks/ltm_compact.tcl
+BLOCK_SETTINGS := $(BLOCK_SETTINGS_$(BLOCK))
+export BLOCK_SETTINGS
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK must be one of $(BLOCKS))
+endif
+BUILD ?= build/$(BLOCK)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
@@ -28,9 +42,11 @@ SHIFT_SDC ?= constraints/shift.sdc
 # FLOW_GRADE, and sign-off judges it under the limits of every grade.
 GRADE_SDC_1125 := $(FUNC_SDC)
 GRADE_SDC_1250 := $(FUNC_1250_SDC)
-GRADE_CONFIG_1125 := signoff/$(DESIGN).toml
-GRADE_CONFIG_1250 := signoff/$(DESIGN)_1250.toml
-FLOW_GRADE ?= 1250
+GRADE_CONFIG_1125 := signoff/$(BLOCK).toml
+GRADE_CONFIG_1250 := signoff/$(BLOCK)_1250.toml
+FLOW_GRADE_ltm := 1250
+FLOW_GRADE_ltm_compact := 1125
+FLOW_GRADE ?= $(FLOW_GRADE_$(BLOCK))
 FLOW_SDC ?= $(GRADE_SDC_$(FLOW_GRADE))
 JUDGED_GRADES_1125 := 1125
 JUDGED_GRADES_1250 := 1125 1250
@@ -39,13 +55,13 @@ SDC_FILES := $(FLOW_SDC) $(SHIFT_SDC)
 FLOW_DIR ?= flow
 FLOW_STAGES := $(wildcard $(FLOW_DIR)/[0-9]_*.tcl $(FLOW_DIR)/[0-9][0-9]_*.tcl)
 FLOW_SHARED := $(filter-out $(FLOW_STAGES),$(wildcard $(FLOW_DIR)/*.tcl))
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 CHECK_FLOORPLAN ?= scripts/check_floorplan.py
 
 # Layout
-# build/ltm holds the whole flow's layout, which sign-off judges and the
-# analysis targets read.
-MAIN_BUILD := build/$(DESIGN)
+# build/BLOCK holds the whole flow's layout of a block, which sign-off judges
+# and the analysis targets read.
+MAIN_BUILD := build/$(BLOCK)
 
 include tools/tools.mk
 
@@ -59,7 +75,7 @@ ANALYSIS_ONLY := $(if $(MAKECMDGOALS),$(if $(filter-out $(ANALYSIS_GOALS),$(MAKE
 
 .PHONY: all synth floorplan place cts route gds cases test sim gate-checks freeze-mutants bench early \
 	equivalence \
-	check-floorplan check-floorplan-final check-vt stage-slack-early picture ci signoff clean FORCE
+	check-floorplan check-floorplan-final check-vt stage-slack-early picture readme-picture ci signoff signoff-block clean FORCE
 
 all: place equivalence early check-floorplan check-vt picture
 
@@ -94,7 +110,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth | $(LOGS) $(REPORTS)
 # the stage check and the previous database.
 define layout_stage
 $(STAMPS)/$(1): $(3) FORCE | $(STAMPS)
-	+@scripts/stamp.sh $$@ $(2) $(FLOW_SHARED) $(SDC_FILES) $(PNR_INPUTS) $(3) -- $$(PNR) $(4)
+	+@scripts/stamp.sh $$@ $(2) $(FLOW_SHARED) $(BLOCK_SETTINGS) $(SDC_FILES) $(PNR_INPUTS) $(3) -- $$(PNR) $(4)
 
 $(BUILD)/$(1).odb $(5) &: $(STAMPS)/$(1) | $(LOGS) $(REPORTS)
 	@scripts/run_step.sh $(1) $(LOGS)/$(1).log $$(PNR) $(2)
@@ -148,6 +164,10 @@ $(BUILD)/7_place.png: $(BUILD)/7_place.def scripts/picture.tcl
 
 picture: $(BUILD)/7_place.png
 
+# Small picture of the routed layout for the README
+readme-picture: runs/layout.png scripts/small_picture.sh
+	scripts/small_picture.sh $< runs/layout_small.png
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/7_place.def
 	python3 $(CHECK_FLOORPLAN) --def $< --floorplan $(BUILD)/2_floorplan.def
@@ -195,8 +215,17 @@ early: $(BUILD)/7_place.def
 	done; \
 	exit $$status
 
-# The sign-off command for every grade, then the project's own checks; all always run
-signoff: gds
+# Every block in turn
+signoff:
+	@status=0; \
+	for block in $(BLOCKS); do \
+		$(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
+	done; \
+	exit $$status
+
+# One block: the sign-off command for every grade that it serves, then the
+# project's own checks; all always run
+signoff-block: gds
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -352,9 +381,9 @@ fi;
 endef
 
 # Hold buffers of the routed database by mode and class
-# Release 1.0 (run r08) had 1,885, and no later release may have more.
+# Release 1.2.1 had 1,364, and no later release of either block may have more.
 HOLD_DB ?= $(RELEASE)/final.odb
-HOLD_BUFFER_LIMIT ?= 1885
+HOLD_BUFFER_LIMIT ?= 1364
 
 hold-buffers: $(HOLD_DB) | $(RREPORTS) $(RLOGS)
 	@echo "hold-buffers: counting in $<, log in $(RLOGS)/hold_buffers.log"
@@ -375,8 +404,8 @@ hold-buffers: $(HOLD_DB) | $(RREPORTS) $(RLOGS)
 # The table and the activity are read from the sign-off output of the same
 # database. The limits give the power assumed for each memory.
 POWER_DB ?= $(RELEASE)/final.odb
-POWER_SIGNOFF ?= build/signoff/$(DESIGN)
-POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
+POWER_SIGNOFF ?= build/signoff/$(BLOCK)
+POWER_LIMITS ?= signoff/$(BLOCK).limits.toml
 
 power: $(POWER_DB) | $(RREPORTS) $(RLOGS)
 	@echo "power: classing the cells of $<, log in $(RLOGS)/power.log"

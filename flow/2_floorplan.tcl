@@ -50,7 +50,7 @@ if {$core_width eq "" || $core_height eq ""} {
 } else {
   puts "floorplan: frozen core_width $core_width core_height $core_height"
 }
-if {$core_height < $stack_height} {
+if {$macro_arrangement eq "stacked" && $core_height < $stack_height} {
   error "floorplan: core height $core_height um is below the memory stack's $stack_height um"
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -102,42 +102,74 @@ set u_grid1 [find_macro $block $sram_master u_grid1]
 set u_sums [find_macro $block $sums_master u_sums]
 set u_lbuf [find_macro $block $lbuf_master u_lbuf]
 
-# Work out the macro columns
-set sram_width [expr {[[$u_mean getMaster] getWidth] / double($dbu)}]
-set pair_width [expr {2 * $sram_width + $channel_width}]
-set snap [expr {$site_width * 10}]
-set stats_x $core_margin
-set grid_x [expr {$core_margin + $core_width / 2 - $pair_width / 2}]
-set grid_x_min [expr {$stats_x + $pair_width + 2 * $macro_halo + $min_row_width}]
-if {$grid_x < $grid_x_min} {
-  puts "floorplan: grid pair moved east to keep $min_row_width um of rows beside the statistics pair"
-  set grid_x $grid_x_min
-}
-set grid_x [expr {$core_margin + ceil(($grid_x - $core_margin) / $snap) * $snap}]
-
 # Place the facing pairs
 proc place_fixed {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
-set east_x [expr {$stats_x + $sram_width + $channel_width}]
-place_fixed $u_mean $stats_x $core_margin MY
-place_fixed $u_var $east_x $core_margin R0
+proc place_pair {west east x} {
+  set width [expr {[[$west getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  place_fixed $west $x $::core_margin MY
+  place_fixed $east [expr {$x + $width + $::channel_width}] $::core_margin R0
+}
 
-set east_x [expr {$grid_x + $sram_width + $channel_width}]
-place_fixed $u_grid0 $grid_x $core_margin MY
-place_fixed $u_grid1 $east_x $core_margin R0
-
-# Stand the register files on the east SRAMs, flush with the north core edge
-# Their origin is rounded down to the M4 pitch so that their pins lie on
-# tracks.
-set track_pitch [expr {round($pin_track_pitch * $dbu)}]
-foreach inst [list $u_sums $u_lbuf] east_sram [list $u_var $u_grid1] {
-  set top [expr {round(($core_margin + $core_height) * $dbu)}]
+# Stand a register file against the north core edge
+# Its origin is rounded down to the M4 pitch so that its pins lie on tracks.
+proc place_upper {inst x} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set track_pitch [expr {round($::pin_track_pitch * $dbu)}]
+  set top [expr {round(($::core_margin + $::core_height) * $dbu)}]
   set y [expr {($top - [[$inst getMaster] getHeight]) / $track_pitch * $track_pitch / double($dbu)}]
-  set x [expr {[[$east_sram getBBox] xMin] / double($dbu)}]
   place_fixed $inst $x $y R0
+}
+
+set sram_width [expr {[[$u_mean getMaster] getWidth] / double($dbu)}]
+set pair_width [expr {2 * $sram_width + $channel_width}]
+set stats_x $core_margin
+
+switch $macro_arrangement {
+  stacked {
+    # Centre the grid pair, leaving rows for taps beside the statistics pair
+    set snap [expr {$site_width * 10}]
+    set grid_x [expr {$core_margin + $core_width / 2 - $pair_width / 2}]
+    set grid_x_min [expr {$stats_x + $pair_width + 2 * $macro_halo + $min_row_width}]
+    if {$grid_x < $grid_x_min} {
+      puts "floorplan: grid pair moved east to keep $min_row_width um of rows beside the statistics pair"
+      set grid_x $grid_x_min
+    }
+    set grid_x [expr {$core_margin + ceil(($grid_x - $core_margin) / $snap) * $snap}]
+    place_pair $u_mean $u_var $stats_x
+    place_pair $u_grid0 $u_grid1 $grid_x
+
+    # Stand the register files on the east SRAMs
+    foreach inst [list $u_sums $u_lbuf] east_sram [list $u_var $u_grid1] {
+      place_upper $inst [expr {[[$east_sram getBBox] xMin] / double($dbu)}]
+    }
+  }
+  split {
+    # Put the grid pair against the east core edge
+    set grid_x [expr {$core_margin + $core_width - $pair_width}]
+    place_pair $u_mean $u_var $stats_x
+    place_pair $u_grid0 $u_grid1 $grid_x
+
+    # Stand each register file beside the inner SRAM of its pair, halo to halo
+    set upper_x [expr {[[$u_var getBBox] xMax] / double($dbu) + 2 * $macro_halo}]
+    place_upper $u_sums $upper_x
+    set upper_x [expr {[[$u_grid0 getBBox] xMin] / double($dbu) - 2 * $macro_halo \
+      - [[$u_lbuf getMaster] getWidth] / double($dbu)}]
+    place_upper $u_lbuf $upper_x
+
+    # Check that the middle keeps rows wide enough for taps
+    set middle [expr {($upper_x - $macro_halo) - ([[$u_sums getBBox] xMax] / double($dbu) + $macro_halo)}]
+    puts [format "floorplan: %.3f um of rows between the register files" $middle]
+    if {$middle < $min_row_width} {
+      error "floorplan: the rows between the register files are narrower than $min_row_width um"
+    }
+  }
+  default {
+    error "floorplan: unknown macro_arrangement $macro_arrangement"
+  }
 }
 
 # Record halos around every macro
@@ -149,6 +181,20 @@ foreach inst [$block getInsts] {
     puts [format "floorplan: %-28s %-4s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] \
       [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# Keep M5 off the register files' pin edges
+# A pin reached by a via from M5 gets a small M4 patch from the router, and
+# the patch can run onto the supply rail of the memory beside the pin. With
+# M5 kept off the edge, every pin is reached along M4 from outside.
+if {$regfile_pin_m5_keepout > 0} {
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set keepout [expr {round($regfile_pin_m5_keepout * $dbu)}]
+  foreach inst [list $u_sums $u_lbuf] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $keepout}] [$box yMin] \
+      [expr {[$box xMin] + $keepout}] [$box yMax]
   }
 }
 

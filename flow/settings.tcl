@@ -60,10 +60,16 @@ set core_width 182.844
 set core_height 122.040
 
 # Macro placement
+# stacked: both SRAM pairs from the west edge, each register file standing on
+# an SRAM. split: the pairs against the west and east edges, each register
+# file beside the inner SRAM of its pair (flow/2_floorplan.tcl).
+set macro_arrangement stacked
 set sram_master fakeram_256x128
 set sums_master fakeregfile_64x64
 set lbuf_master fakeregfile_128x64
 set macro_halo 1.08
+# M5 keep-out on each side of a register file's pin edge, none if 0
+set regfile_pin_m5_keepout 0
 set channel_width 18.36
 set min_row_width 14.0
 
@@ -225,3 +231,11 @@ foreach vt {L R SL} {
   lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 set layoutless_cells {fake(ram|regfile)_.*}
+
+# Settings of a derivative block
+# The file that BLOCK_SETTINGS names, from the repository root, overrides
+# the settings above.
+set block_settings [env_or BLOCK_SETTINGS ""]
+if {$block_settings ne ""} {
+  source [file join $repo_dir $block_settings]
+}

@@ -317,10 +317,17 @@ def check_macros(checker, settings, design, macros, found, core):
         checker.check(f"pair {west}/{east} on the south core edge", flush)
     if "u_mean" in boxes:
         checker.check("statistics pair on the west core edge", abs(boxes["u_mean"][0] - core[0]) < 0.001)
-    if "u_grid0" in boxes and "u_grid1" in boxes:
+    arrangement = settings["macro_arrangement"]
+    if arrangement not in ("stacked", "split"):
+        checker.check("known macro arrangement", False, arrangement)
+        return
+    if "u_grid0" in boxes and "u_grid1" in boxes and arrangement == "stacked":
         centre = (core[0] + core[2]) / 2
         checker.check("grid pair south of the centre", boxes["u_grid0"][0] < centre < boxes["u_grid1"][2],
                       f"spans {boxes['u_grid0'][0]:.1f} to {boxes['u_grid1'][2]:.1f}, centre {centre:.1f}")
+    if "u_grid1" in boxes and arrangement == "split":
+        checker.check("grid pair on the east core edge", abs(boxes["u_grid1"][2] - core[2]) < 0.001,
+                      f"ends at {boxes['u_grid1'][2]:.3f}, core at {core[2]:.3f}")
     # Register files stand on the east SRAM of their pair, against the north core edge
     for upper in ("u_sums", "u_lbuf"):
         if upper not in boxes:
@@ -330,11 +337,22 @@ def check_macros(checker, settings, design, macros, found, core):
         gap = core[3] - boxes[upper][3]
         checker.check(f"{upper} against the north core edge", 0 <= gap < float(settings["pin_track_pitch"]),
                       f"{gap:.3f} um below it")
+    halo = float(settings["macro_halo"])
     for upper, lower in (("u_sums", ("u_mean", "u_var")), ("u_lbuf", ("u_grid0", "u_grid1"))):
-        if upper in boxes and all(name in boxes for name in lower):
-            above = boxes[upper][1] >= max(boxes[name][3] for name in lower) + 2 * float(settings["macro_halo"]) and \
+        if upper not in boxes or not all(name in boxes for name in lower):
+            continue
+        if arrangement == "stacked":
+            above = boxes[upper][1] >= max(boxes[name][3] for name in lower) + 2 * halo and \
                 boxes[lower[0]][0] <= boxes[upper][0] and boxes[upper][2] <= boxes[lower[1]][2]
             checker.check(f"{upper} north of its pair", above)
+        else:
+            # Halo to halo beside the inner SRAM: east of the statistics pair, west of the grid pair
+            if upper == "u_sums":
+                gap = boxes[upper][0] - boxes[lower[1]][2]
+            else:
+                gap = boxes[lower[0]][0] - boxes[upper][2]
+            checker.check(f"{upper} beside the inner SRAM of its pair", abs(gap - 2 * halo) < 0.001,
+                          f"{gap:.3f} um between them")
 
 
 def check_keepouts(checker, settings, design, macros, found):
