@@ -388,12 +388,13 @@ if {$violations_before > 0} {
   # one of the two cells above it steps, on the capture's side slower or on
   # the launch's faster. A step may be taken only if the other paths of its
   # registers keep the worst setup slack less clock_vt_setup_give, hold
-  # keeps the tree's margin and no path that has been among the worst turns
-  # or grows against its skew. Of those, the step that leaves its registers
-  # the most setup slack is taken, and a round is undone if the spread
-  # leaves its budget. The paths that pay may join the worst, and a later
-  # round steps their own clock cells, so a pipeline whose stages lean
-  # against the data is set upright from its end.
+  # keeps the tree's margin, the spread keeps its budget and no path that
+  # has been among the worst turns or grows against its skew. Of those, the
+  # step that leaves its registers the most setup slack is taken, and a
+  # round is undone if the spread still leaves its budget. The paths that
+  # pay may join the worst, and a later round steps their own clock cells,
+  # so a pipeline whose stages lean against the data is set upright from its
+  # end.
   set clock_floor [expr {[worst_setup_slack] - $clock_vt_setup_give}]
   set latencies [register_latencies]
   lassign [latency_range $latencies] low high
@@ -498,10 +499,12 @@ if {$violations_before > 0} {
         set hold [registers_slack $registers $hold_pins hold]
         set others_after [least_skew $others]
         set new_skew [pair_skew $launch $endpoint]
+        lassign [latency_range [register_latencies]] step_low step_high
+        set spread [expr {$step_high - $step_low}]
         swap_flavor [get_cells [$leaf getName]] $old_master
-        lappend weighed [format "%s %s: setup %.1f, hold %.1f, skew %+.1f, others %+.1f" [$leaf getName] $master \
-          $setup $hold $new_skew $others_after]
-        if {$setup < $clock_floor || $hold < $hold_margin || $new_skew <= $skew ||
+        lappend weighed [format "%s %s: setup %.1f, hold %.1f, skew %+.1f, others %+.1f, spread %.1f" [$leaf getName] \
+          $master $setup $hold $new_skew $others_after $spread]
+        if {$setup < $clock_floor || $hold < $hold_margin || $new_skew <= $skew || $spread > $tuned_spread_max ||
             ($others_after < -$register_balance_tolerance && $others_after < $others_before - 0.5)} {
           continue
         }
