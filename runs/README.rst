@@ -1,5 +1,5 @@
-Runs
-====
+Concarneau-LTM runs
+===================
 
 Each row is a layout or sign-off run that decided something. Slack is at the
 slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold,

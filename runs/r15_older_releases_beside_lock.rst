@@ -38,4 +38,4 @@ passed in both clones. The whole release run was not repeated after the
 copy, so that a release passes in full with the copy is inferred from the
 two runs above, not shown by a run.
 
-The README's section Releases gives these steps for each release.
+*Concarneau-LTM runs*, section Releases, gives these steps for each release.
