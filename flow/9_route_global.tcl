@@ -546,7 +546,7 @@ if {$register_moved > 0} {
 # Repair hold at the input ports as sign-off times it
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_port_hold $route_hold_margin
+repair_port_hold $port_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/9_route_global_congestion.rpt

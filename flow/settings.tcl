@@ -191,6 +191,7 @@ set hold_margin 5
 # input delay's reference (repair_port_hold), which release 1.2.1's margin
 # of 12 ps had to cover.
 set route_hold_margin 8
+set port_hold_margin $route_hold_margin
 set port_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_buffers_max 4
 

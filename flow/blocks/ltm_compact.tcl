@@ -17,3 +17,9 @@ set regfile_pin_m5_keepout 0.1
 # Packed to 0.70, the placement had 6% less wire and met the clock, and the
 # router still found no overflow.
 set placement_density 0.70
+
+# Routing
+# Detailed routing took 12 ps of hold from scan_in[0]'s path (18.1 ps on the
+# global routes, 6.1 ps on the extracted wires), which left 1.1 ps at
+# sign-off, so port paths keep twice the route stage's margin.
+set port_hold_margin 16
