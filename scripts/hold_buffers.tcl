@@ -71,8 +71,9 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 set scenes [lmap scene [sta::scenes] {$scene name}]
 
 # Count the standard cells and find the hold buffers
-# Hold repair names every buffer it inserts hold<N>, and nothing else in the
-# flow uses that name. A later resize keeps the name.
+# Hold repair names every buffer it inserts hold<N>, and the route stage's
+# port hold repair names its own port_hold<N>. Nothing else in the flow uses
+# these names, and a later resize keeps them.
 set cell_count 0
 set hold_buffers {}
 set not_buffers {}
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cell_count
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {![regexp {^(port_)?hold[0-9]+$} [$inst getName]]} {
     continue
   }
   set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
@@ -163,10 +164,11 @@ set classes {
 set total [llength $hold_buffers]
 puts $report "Hold buffers of $design_db"
 puts $report ""
-puts $report "A hold buffer is an instance named hold<N>, as hold repair names its"
-puts $report "insertions, whose master is a buffer. It is classed by the worst hold path"
-puts $report "through it over both corners and both modes, on extracted wires. The mode"
-puts $report "is the one that the path serves, since the timer checks hold at SI in both."
+puts $report "A hold buffer is an instance named hold<N> or port_hold<N>, as hold repair"
+puts $report "and port hold repair name their insertions, whose master is a buffer. It"
+puts $report "is classed by the worst hold path through it over both corners and both"
+puts $report "modes, on extracted wires. The mode is the one that the path serves, since"
+puts $report "the timer checks hold at SI in both."
 puts $report ""
 puts $report [format "%-6s %-18s %8s %7s" mode class buffers share]
 foreach key $classes {
@@ -249,7 +251,7 @@ proc scan_source {iterm} {
     if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return [list $driver $holds]
     }
-    if {[regexp {^hold[0-9]+$} [$driver getName]]} {
+    if {[regexp {^(port_)?hold[0-9]+$} [$driver getName]]} {
       incr holds
     }
     set net [[$driver findITerm A] getNet]

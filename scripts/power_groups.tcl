@@ -138,8 +138,9 @@ proc clock_source {iterm} {
 }
 
 # Class every instance
-# Hold repair names every buffer it inserts hold<N>, as the hold buffer
-# count takes it. A buffer of that name on a clock net is a clock buffer.
+# Hold repair names every buffer it inserts hold<N>, and port hold repair
+# port_hold<N>, as the hold buffer count takes them. A buffer of that name
+# on a clock net is a clock buffer.
 puts "power groups: classing [llength [$block getInsts]] instances"
 set out [open $class_file w]
 puts $out [join {instance master group unit clock} "\t"]
@@ -174,7 +175,7 @@ foreach inst [$block getInsts] {
             && [info exists clock_root([$net getName])]} {
     set group clock_buffer
     set clock $clock_root([$net getName])
-  } elseif {$kind eq "buffer" && [regexp {^hold[0-9]+$} $name]} {
+  } elseif {$kind eq "buffer" && [regexp {^(port_)?hold[0-9]+$} $name]} {
     set group hold_buffer
   } elseif {$kind eq "sequential"} {
     set group flip_flop
