@@ -1002,3 +1002,16 @@ grade's clock, with every arithmetic stage at 0 to 222 ps at 889 ps and at 0
 to 200 ps at 800 ps (``make own-checks``). Since a stage's slack at 889 ps is
 its slack at 800 ps plus 89 ps, both windows together hold every arithmetic
 stage at 0 to 133 ps at 800 ps.
+
+A second block, ``ltm_compact``, is the same design in a smaller outline
+for a processor with less room for the ISP. It has the same RTL,
+constraints, ports, pin order and pin edges, and is synthesized and closed
+at 889 ps only. Its outline is sized for 65% starting utilization of its
+own synthesis (5,696 um2 of standard cells and 6,133 um2 of macros), a core
+of 165.240 x 110.160 um inside a die of 169.560 x 114.480 um (19,411 um2),
+and is frozen in its settings file. The specification's limits for it
+(``signoff/ltm_compact.limits.toml``) are the 1.125 GHz limits with a die
+of at most 19,550 um2, and ``signoff/ltm_compact.toml`` holds its ports and
+pin order to release 1.3's. *Concarneau-LTM floorplan*, section Compact
+derivative, describes its macro arrangement. The project's own checks run
+on it as on ``ltm``, with the floorplan check held to its 65%.
