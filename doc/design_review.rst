@@ -211,16 +211,18 @@ K1     low       The README showed ``runs/layout.png``, 2.8 MB   ``scripts/small
                                                                  ``runs/layout_small.png`` (800 x 559, 166 kB),
                                                                  which the README shows. *Concarneau-LTM runs*
                                                                  says what writes it.
-K2     low       The README had grown to 268 lines, with the     Both moved to *Concarneau-LTM runs*, sections   README (219 lines) and *Concarneau-LTM
-                 steps that rebuild each release and the items   Releases and Closed in release 1.4. The README  runs*
+K2     low       The README had grown to 268 lines, with the     Both moved to *Concarneau-LTM runs*, sections   README (243 lines with the derivative) and
+                 steps that rebuild each release and the items   Releases and Closed in release 1.4. The README  *Concarneau-LTM runs*
                  closed in release 1.4.                          keeps the design, the picture, the targets,
                                                                  the status, the make targets, the tools, the
                                                                  documents and the Releases table.
-K3     low       The README's release 1.3 entry for static IR    The entry reads VDD 1.02%, VSS 1.01%, at 1.125  ``runs/r28_release.rst``, Release 1.3
-                 drop (1.02% and 1.13%) gave VDD at both         GHz, and the README says which figures of that  against release 1.4
-                 grades, where the other columns give VDD and    column are at which grade.
-                 VSS at one grade.
-K4     low       ``make hold-buffers`` failed only above 1,885   The check now fails above 1,364 for each        ``make hold-buffers``
-                 while releases since 1.2.1 are held to 1,364.   block, and the README's row of ``make
-                                                                 hold-buffers`` says so.
+K3     low       The README's release 1.3 entry for static IR    The release 1.3 column left the README for the  ``runs/r28_release.rst``, Release 1.3
+                 drop (1.02% and 1.13%) gave VDD at both         derivative's, and the README points to run      against release 1.4
+                 grades, where the other columns give VDD and    r28's record, whose table gives VDD 1.02% and
+                 VSS at one grade.                               VSS 1.01% at 1.125 GHz, and VDD 1.13% and VSS
+                                                                 1.11% at 1.25 GHz.
+K4     low       ``make hold-buffers`` failed only above 1,885   The check now fails above 1,364 for each        ``make hold-buffers``; run r29 saw
+                 while releases since 1.2.1 are held to 1,364.   block, and the README's row of ``make           it fail with a limit of 1,072
+                                                                 hold-buffers`` says so. It also counts the
+                                                                 port hold repair's buffers.
 =====  ========  ==============================================  ==============================================  ==========================================

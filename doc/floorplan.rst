@@ -245,18 +245,21 @@ after stages 7, 8, 10 and 12, and ``make signoff`` builds the GDS first.
 Detailed routing and the ECO stage run on ``ROUTE_THREADS`` (8) threads.
 The scripts read these environment variables.
 
-============  ===============================  ======================================
-Variable      Default                          Use
-============  ===============================  ======================================
-NETLIST       ``build/ltm/1_synth.v``          synthesized netlist
-SDC_FILE      ``constraints/func.sdc``         functional constraints; the Makefile
-                                               passes those of ``FLOW_GRADE``
-SHIFT_SDC     ``constraints/shift.sdc``        scan shift constraints, from the tree on
-RESULTS_DIR   ``build/ltm``                    databases, DEF and Verilog
-REPORTS_DIR   ``RESULTS_DIR/reports``          timing and IR reports
-PLATFORM_DIR  ``$FLOW_HOME/platforms/asap7``   ASAP7 views
-NUM_THREADS   4                                threads
-============  ===============================  ======================================
+==============  ===============================  ======================================
+Variable        Default                          Use
+==============  ===============================  ======================================
+NETLIST         ``build/ltm/1_synth.v``          synthesized netlist
+SDC_FILE        ``constraints/func.sdc``         functional constraints; the Makefile
+                                                 passes those of ``FLOW_GRADE``
+SHIFT_SDC       ``constraints/shift.sdc``        scan shift constraints, from the tree on
+RESULTS_DIR     ``build/ltm``                    databases, DEF and Verilog
+REPORTS_DIR     ``RESULTS_DIR/reports``          timing and IR reports
+PLATFORM_DIR    ``$FLOW_HOME/platforms/asap7``   ASAP7 views
+NUM_THREADS     4                                threads
+BLOCK_SETTINGS  none                             settings file of a derivative, read
+                                                 after ``flow/settings.tcl``; the
+                                                 Makefile passes that of ``BLOCK``
+==============  ===============================  ======================================
 
 ==================================  ====================================
 Script                              Writes
@@ -503,11 +506,13 @@ Checking the floorplan
 ``2_floorplan.def`` and ``7_place.def`` from the results folder and checks
 the floorplan and scan targets. Its limits are these:
 
-* utilization at the floorplan within 2 points of 53%,
+* utilization at the floorplan within 2 points of 53% (65% for
+  ``ltm_compact``),
 * core wider than high, at 1.5 +- 0.05,
 * the six macros fixed in the core, in the orientations, columns and
   channel widths above, with their pins on M4 tracks, and each register file
-  on the east SRAM of its pair against the north core edge,
+  on the east SRAM of its pair against the north core edge (for
+  ``ltm_compact``, the arrangement of section Compact derivative),
 * a halo of at least 1.08 um round every macro, with no cell or row in it,
   and every row at least 14 um wide,
 * exactly the pixel buses on the north edge, in the neighbours' order and
@@ -587,3 +592,115 @@ product stages of ``u_pixel``, from its input registers into the luma of
 multiplier of ``u_stats``. The global route is tightest over the south end of
 ``u_grid1``, where only M5 to M7 are free, at 119% of what detailed routing
 can fill, and about 1% of the die is above 100%.
+
+Compact derivative
+------------------
+
+``ltm_compact`` is the same design in a smaller outline. It has ``ltm``'s
+RTL, constraints, ports, pin order and pin edges, and is synthesized and
+closed at 889 ps. ``flow/blocks/ltm_compact.tcl`` holds every setting in
+which it differs, on top of ``flow/settings.tcl``. Give ``BLOCK=ltm_compact``
+to any make target to build or check it. Its build folder is
+``build/ltm_compact`` and its configuration ``signoff/ltm_compact.toml``.
+``make signoff`` builds and signs off both blocks.
+
+At 889 ps synthesis gives 37,084 cells with 5,696.3 um2 of standard cells.
+With the macros' 6,132.9 um2 the floorplan stage sized the core for 65% at
+1.5:1, and the settings file holds that outline frozen.
+
+=============================  =====================  ==========================
+Item                           ``ltm_compact``        ``ltm``
+=============================  =====================  ==========================
+Core                           165.240 x 110.160 um   182.844 x 122.040 um
+Sites and rows                 3,060 and 408          3,386 and 452
+Die                            169.560 x 114.480 um   187.164 x 126.360 um
+Die area                       19,411 um2             23,650 um2
+Utilization at the floorplan   65.0%                  53.3% (release 1.4)
+=============================  =====================  ==========================
+
+A memory stack is 119.76 um high, taller than this core, so the register
+files cannot stand on the SRAMs. The pairs keep their form, facing across
+an 18.36 um channel from the south edge, but stand at the two ends of the
+core (``macro_arrangement split``). The statistics pair is flush with the
+west edge and the grid pair with the east edge. Each register file stands
+against the north edge beside the inner SRAM of its pair, with only the
+two halos between them, unmirrored so that its pins face west. ``u_sums``
+then faces the rows over the statistics pair, where the statistics
+pipeline and the register logic lie. ``u_lbuf`` faces the middle of the
+north edge, where the pixel pipeline folds under its pins. The middle of the
+core, 38.4 um of rows between the register files and 59.5 um between the
+pairs below them, holds the solver between the memories that it reads and
+writes. Over each pair lie 25.1 um of rows.
+
+==========  ===========  ==================  ================================
+Macro       Orientation  Place               Lower left to upper right (um)
+==========  ===========  ==================  ================================
+u_mean      MY           west edge           (2.160, 2.160) (18.880, 86.160)
+u_var       R0           channel east        (37.240, 2.160) (53.960, 86.160)
+u_sums      R0           beside ``u_var``    (56.120, 84.288) (64.480, 112.288)
+u_lbuf      R0           beside ``u_grid0``  (105.080, 78.720) (113.440, 112.320)
+u_grid0     MY           channel west        (115.600, 2.160) (132.320, 86.160)
+u_grid1     R0           east edge           (150.680, 2.160) (167.400, 86.160)
+==========  ===========  ==================  ================================
+
+The units' registers settle round their memories. The table gives the mean
+place of each unit's flip-flops on the routed layouts of run r29 and of
+release 1.4.
+
+==========  ==========  ==================  ==================
+Unit        Registers   ``ltm_compact``     ``ltm``
+==========  ==========  ==================  ==================
+u_solver    2,566       (88.0, 19.4)        (137.2, 26.5)
+u_stats     2,329       (54.3, 83.3)        (57.6, 96.5)
+u_vinterp   1,309       (122.0, 51.9)       (130.8, 50.1)
+u_pixel     967         (122.5, 95.1)       (140.1, 100.5)
+u_cdc       864         (69.3, 45.0)        (69.1, 51.4)
+u_regs      814         (64.4, 45.1)        (61.2, 52.4)
+u_frame     538         (58.9, 74.9)        (91.5, 88.2)
+==========  ==========  ==================  ==================
+
+A register file's pins are 0.024 um squares on M4 at its edge, and the
+memory's own M4 supply rails begin 0.048 um inside it. Where an M5 track
+falls on the pins, as it does at ``u_lbuf``'s place here, the router lands
+on them from M5 and adds an M4 patch that reaches the rails: the first
+layout of run r29 had 73 shorts there, and LVS found them too. The
+floorplan therefore obstructs M5 within 0.1 um of each register file's pin
+edge (``regfile_pin_m5_keepout``), so that every pin is reached along M4
+from the west, as in ``ltm``.
+
+The pins follow the same rules as in ``ltm``. Their spans are:
+
+==============================  =====  ========  ======================
+Group                           Layer  Pitch     Span (um)
+==============================  =====  ========  ======================
+Pixel input and output buses    M5     0.864 um  x 51.516 to 118.044
+Register port and irq           M4     0.48 um   y 73.692 to 111.612
+clk, rst_n, cfg_clk, cfg_rst_n  M4     0.96 um   y 67.452 to 70.332
+scan_en, scan_in, scan_out      M4     0.96 um   y 46.332 to 63.612
+==============================  =====  ========  ======================
+
+The power grid has ``ltm``'s straps at ``ltm``'s pitches, so the narrower
+die carries 7 VDD and 8 VSS straps on M9. The block draws nearly the same
+power in 82% of the area. Sign-off found a static drop of 0.99% on VDD and
+1.40% on VSS (run r29), the worst points in the north rows beside
+``u_lbuf``, against 0.86% and 0.75% for ``ltm``. That is under half of the limit, so
+the grid is kept.
+
+Global placement packs to a density of 0.70. At the flow's 0.60 the cells
+spread over almost every free row, 57% of which they fill, and the routed
+layout needed 1,388 hold buffers and 497 clock buffers, over the budgets of
+1,364 and 466. At 0.70 the placement had 6% less wire and met the clock,
+and the routed layout took 1,032 hold buffers and 466 clock buffers, with a
+register spread of 43.2 ps at SS against 54.5 ps (run r29). Global routing
+ended without overflow, its tightest gcell over ``u_lbuf``.
+
+Port paths keep 16 ps of hold at the route stage (``port_hold_margin``),
+twice the route stage's margin, because detailed routing took 12 ps from
+``scan_in[0]``'s path and left 1.1 ps at sign-off. The clock tree, the
+memory taps, the early gates, the balance and the ECO stage's tuning use
+``ltm``'s settings.
+
+Run ``make check-floorplan BLOCK=ltm_compact``. The check holds the
+derivative to 65% within 2 points, the grid pair to the east core edge and
+each register file to its place beside the inner SRAM of its pair, with
+the same pin, keep-out, layer and chain checks as ``ltm``.

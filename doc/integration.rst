@@ -7,9 +7,63 @@ instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
 (``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
 and compares it with the others. The figures in this guide come from
-release 1.4's routed database as run r28 rebuilt it from the release
-commit, byte for byte as run r27, where the guide names no other run (section Releases of the
-README).
+release 1.4's routed database, which runs r28 and r30 rebuilt from the
+commits of releases 1.4 and 1.5 byte for byte as run r27, where the guide
+names no other run (section Releases of the README).
+
+The compact derivative
+----------------------
+
+Release 1.5 adds ``ltm_compact``, the same macro in an outline of 169.560
+x 114.480 um, for a processor with less room for the ISP. ``make handoff
+BLOCK=ltm_compact`` writes its views from ``build/ltm_compact/final.odb``
+into ``build/ltm_compact/handoff/`` and checks them as for ``ltm``. The
+views carry the cell name ``ltm``, the RTL's top module, so a chip's
+library holds one of the two blocks. It has one grade, 1.125 GHz, so it has
+no ``ltm_func_1250.sdc`` and no 800 ps stage table, and 13 files in all.
+
+Software sees no difference: the register map, ID (0x4C544D02), the
+sequences and their cycle counts, the latency of 8 cycles and the
+throughput are ``ltm``'s. The ports, their directions and widths, the pin
+layers, the order of the pins along each edge and the edges themselves are
+also ``ltm``'s, and sign-off holds the ports and pin order to release 1.3's.
+What differs is the size, the pins' positions, the supply straps and the
+figures that follow from the layout:
+
+==========================  =========================  =========================
+Item                        ``ltm_compact``            ``ltm``
+==========================  =========================  =========================
+Outline                     169.560 x 114.480 um       187.164 x 126.360 um
+Pixel buses, north, M5      0.864 um pitch, x 51.516   0.912 um pitch, x 58.476
+                            to 118.044                 to 128.700
+Register port and ``irq``,  y 73.692 to 111.612        y 85.548 to 123.468
+west, M4
+Clocks and resets, west     y 67.452 to 70.332         y 79.308 to 82.188
+Scan ports, west            y 46.332 to 63.612         y 58.188 to 75.468
+VDD straps on M9            7, west edges at x 17.56   8, west edges at x 17.56
+                            + 21.6k, y 2.151 to        + 21.6k, y 2.151 to
+                            112.329                    124.46
+VSS straps on M9            8, west edges at x 6.76    9, west edges at x 6.76
+                            + 21.6k, y 2.151 to        + 21.6k, y 2.151 to
+                            112.329                    124.209
+Setup slack at 889 ps, SS   +45.0 ps                   +119.0 ps
+Hold slack                  +8.1 ps                    +5.3 ps
+Power on the workload       22.814 mW                  22.933 mW
+Static drop, VDD and VSS    0.99% and 1.40%            0.86% and 0.75%
+``clk`` registers at SS     mean 177.1 ps, spread      mean 187.6 ps, spread
+                            43.2 ps                    53.8 ps
+==========================  =========================  =========================
+
+The input bus of the derivative spans x 51.516 to 84.348 um and the output
+bus x 85.212 to 118.044 um, in the order of *Concarneau-LTM interface*,
+section Pin placement. The straps are 1.6 um wide, as in ``ltm``. The
+chip's grid may drop at most 2.01% on VDD and 1.60% on VSS from the bumps
+to the worst point on the derivative's M9 straps. Its memories are clocked
+47 to 54 ps ahead of the registers' mean at SS, and sign-off gives a clock
+latency of 200.9 ps from a BUFx4 in front of ``clk`` (run r29). The
+figures of the derivative are from run r29, whose layout the release run
+rebuilt. Everything else in this guide holds for both blocks, with the
+derivative's figures where the table gives them.
 
 Changes in release 1.4
 ----------------------

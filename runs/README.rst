@@ -39,6 +39,9 @@ r25    release 1.3, --release, both         GDS         +45.3 *    0        +4.2
 r26    whole flow of 1.3's function         GDS         +26.7 *    0        +7.6        0         0      182.8 x 122.0     41,684
 r27    clock tuning by Vt, --record         GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
 r28    release 1.4, --release, both         GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
+r29    ``ltm_compact``, --record            GDS         +45.0      0        +8.1        0         0      165.2 x 110.2     40,378
+r30    release 1.5, ``ltm``, --release      GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
+r30    release 1.5, ``ltm_compact``         GDS         +45.0      0        +8.1        0         0      165.2 x 110.2     40,378
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -70,31 +73,35 @@ Records:
 * ``r26_whole_flow.rst``
 * ``r27_release_candidate.rst``
 * ``r28_release.rst``
+* ``r29_compact_derivative.rst``
+* ``r30_release.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
 889 ps. Runs r17 and r18 have +133.3 ps at 889 ps, r20 +135.1 ps, r21, r22
-and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps, r27 and r28 +119.0 ps. For r14 the row gives trial C at
+and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps, r27, r28 and r30 +119.0 ps. For r14 the row gives trial C at
 global route. Run r19's figures are the flow's, from its ECO stage, since
 only the sign-off's power item ran; its DRC deck did not run, and the
 router left no marker.
 
-``signoff.csv`` holds the main figures of r27 under both configurations,
-``ltm`` and ``ltm_1250``, which later sign-off runs are held to. The
+``signoff.csv`` holds the main figures of r27 under both configurations of
+``ltm``, ``ltm`` and ``ltm_1250``, and of r29 under ``ltm_compact``, which
+later sign-off runs are held to. Runs r29 and later are of ``ltm_compact``
+where the row names it. The
 overflow of runs r24 and r25 is that of the ECO's incremental global route,
 which reported no congestion.
 
 ``runs/layout_small.png``, the README's picture, is written by
 ``scripts/small_picture.sh`` from ``runs/layout.png`` at 800 pixels wide.
-Write it again whenever ``runs/layout.png`` changes:
-
-.. code-block:: sh
-
-    scripts/small_picture.sh runs/layout.png runs/layout_small.png
+Write it again with ``make readme-picture`` whenever ``runs/layout.png``
+changes. ``runs/layout_compact.png`` is ``build/ltm_compact/final.png`` of
+run r29, ``ltm_compact``'s layout.
 
 Releases
 --------
 
-Each release is built from its own commit. Release 1.4's commit builds its
+Each release is built from its own commit. Release 1.5's commit builds
+``ltm`` into ``build/ltm`` and ``ltm_compact`` into ``build/ltm_compact``,
+both by the whole flow from ``rtl/``. Release 1.4's commit builds its
 layout by the whole flow from ``rtl/`` into ``build/ltm``. Release 1.3's
 commit builds release 1.2.1's layout from its own ``rtl/`` and ``flow/``
 into ``build/base`` and makes the functional ECO on it into
@@ -113,15 +120,18 @@ committing it, and run the release run and the hand-off. For release 1.0:
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-The commits of releases 1.2 to 1.4 hold every locked file, so nothing is
-copied (``git checkout 779fd5b`` for release 1.3). Releases 1.0 and 1.1
-predate the locked limits of the 1.25 GHz grade. Signed off as committed
-beside today's locked files, each of them fails the lock item and that
-alone, and its figures match its own ``runs/signoff.csv`` (runs r15 and
-r16). For them the copy adds only ``signoff/ltm_1250.limits.toml``, which
-no configuration of those commits reads, so the lock item then passes and
-every other check is as in the release run. That is inferred, since runs
-r15 and r16 repeated only the lock check after the copy.
+Release 1.5's commit holds every locked file, so nothing is copied. The
+commits of releases 1.2 to 1.4 lack only ``signoff/ltm_compact.limits.toml``,
+which the lock gained with release 1.5 (``git checkout 779fd5b`` for
+release 1.3). Releases 1.0 and 1.1 predate the locked limits of the
+1.25 GHz grade as well. Signed off as committed beside the locked files that
+added that grade, each of them failed the lock item and that alone, and its
+figures matched its own ``runs/signoff.csv`` (runs r15 and r16). The copy
+adds only limits files that no configuration of those commits reads, so
+the lock item then passes and every other check is as in the release run.
+That is inferred, since runs r15 and r16 repeated only the lock check after
+the copy, and no older release was signed off beside the lock of release
+1.5.
 
 Closed in release 1.4
 ---------------------
