@@ -75,8 +75,9 @@ Density  HPWL, placed    WNS, placed    Hold        Clock       Spread, SS   Ten
 The hold and clock buffer columns are counted on each routed layout as the
 own check counted them then, without port hold buffers, of which these
 layouts had none. 0.75 was only placed. 0.70 met the clock at placement
-and gave the narrowest spread, and global routing ended without overflow
-(its tightest gcell, over ``u_lbuf``, 115% before the extra iteration).
+and gave the narrowest spread. Global routing ended without overflow, its
+tightest gcell over ``u_lbuf`` at 115% of what detailed routing can fill
+and 0.3% of the die above 100%, and detailed routing left no marker.
 
 The third layout, at 0.70, passed every check but ``record``, with hold
 +1.1 ps at sign-off on ``scan_in[0]`` to a solver flip-flop's SI (shift,

@@ -143,6 +143,15 @@ leaves 553 of 29,103 compare points on random cycles in ``ltm`` and 554 in
 ``ltm_compact``; ``equiv`` decides every point of both against each
 layout's own synthesis.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed 20 of 20 checks, its installs included, on a clean
+clone of ``6031808`` (this record's first commit, which changes only
+records and documents after the release commit) in 14 minutes. The
+derivative's seven checks, synthesis to the floorplan and Vt checks, took
+two minutes of it, most of them in its early sign-off.
+
 Not checked
 -----------
 
