@@ -211,7 +211,7 @@ K1     low       The README showed ``runs/layout.png``, 2.8 MB   ``scripts/small
                                                                  ``runs/layout_small.png`` (800 x 559, 166 kB),
                                                                  which the README shows. *Concarneau-LTM runs*
                                                                  says what writes it.
-K2     low       The README had grown to 268 lines, with the     Both moved to *Concarneau-LTM runs*, sections   README (243 lines with the derivative) and
+K2     low       The README had grown to 268 lines, with the     Both moved to *Concarneau-LTM runs*, sections   README (244 lines with the derivative) and
                  steps that rebuild each release and the items   Releases and Closed in release 1.4. The README  *Concarneau-LTM runs*
                  closed in release 1.4.                          keeps the design, the picture, the targets,
                                                                  the status, the make targets, the tools, the
