@@ -13,8 +13,8 @@ foreach vt {LVT SLVT RVT} {
 }
 
 # Read the macro views last, since their units differ
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-    read_liberty $lib_dir/$macro.lib
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
 }
 
 # Bar cells that the layout does not take
@@ -34,8 +34,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the RTL
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Read the RTL with the defines of the design description
+set defines {}
+foreach name $::env(RTL_DEFINES) {
+    lappend defines -define $name=1
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 
 # Constrain for the functional mode
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)

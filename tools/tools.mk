@@ -14,11 +14,11 @@ comma := ,
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach vt,LVT SLVT RVT,$(sort $(wildcard \
 	$(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
-MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeregfile_64x64.lib fakeregfile_128x64.lib)
+MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(DESIGN_MACROS)))
 
 # Synthesis
 SYNTH_INPUTS := tools/synth.tcl
-SYNTH = env TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) \
+SYNTH = env TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" MACRO_LIBS="$(MACRO_LIBS)" SDC_FILE=$(FLOW_SDC) \
 	RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_THREADS=$(NUM_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn tools/synth.tcl
@@ -50,7 +50,7 @@ picture = env QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) PLATFORM_D
 EQUIV_INPUTS := tools/eqcheck.yaml scripts/strip_ports.py
 EQUIV = eqcheck --config job.yaml
 EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-	--remove-port scan_out --threads $(NUM_THREADS)
+	$(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out --threads $(NUM_THREADS)
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))
 
 # Equivalence check: netlist, log
