@@ -8,13 +8,16 @@ SHELL := bash
 DESIGN := ltm
 
 # Blocks
-# Both blocks are the same design. ltm_compact is a derivative of ltm in a
-# smaller outline, laid out with the settings file that BLOCK_SETTINGS names
-# on top of the flow's own and closed at the 1.125 GHz clock.
-BLOCKS := ltm ltm_compact
+# All blocks are the same design. ltm_compact is a derivative of ltm in a
+# smaller outline; ltm_wide keeps ltm's outline and holds the block means and
+# variances in one 256x256 SRAM, which its design description selects. Each
+# derivative is laid out with the settings file that BLOCK_SETTINGS names on
+# top of the flow's own and closed at the 1.125 GHz clock.
+BLOCKS := ltm ltm_compact ltm_wide
 BLOCK ?= ltm
 BLOCK_SETTINGS_ltm :=
 BLOCK_SETTINGS_ltm_compact := flow/blocks/ltm_compact.tcl
+BLOCK_SETTINGS_ltm_wide := flow/blocks/ltm_wide.tcl
 BLOCK_SETTINGS := $(BLOCK_SETTINGS_$(BLOCK))
 export BLOCK_SETTINGS
 ifeq ($(filter $(BLOCK),$(BLOCKS)),)
@@ -30,9 +33,17 @@ PLACE_THREADS ?= $(NUM_THREADS)
 ROUTE_THREADS ?= 8
 
 # Sources and settings
-# design.json lists the RTL in rtl/.
-DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The design description lists the RTL in rtl/, its defines and the macros.
+DESIGN_JSON_ltm := design.json
+DESIGN_JSON_ltm_compact := design.json
+DESIGN_JSON_ltm_wide := design_wide.json
+DESIGN_JSON ?= $(DESIGN_JSON_$(BLOCK))
+export DESIGN_JSON
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
+DESIGN_RTL := $(call design_key,files)
 RTL_FILES ?= $(DESIGN_RTL)
+RTL_DEFINES ?= $(call design_key,defines)
+DESIGN_MACROS ?= $(call design_key,macros)
 FUNC_SDC ?= constraints/func.sdc
 FUNC_1250_SDC ?= constraints/func_1250.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -46,6 +57,7 @@ GRADE_CONFIG_1125 := signoff/$(BLOCK).toml
 GRADE_CONFIG_1250 := signoff/$(BLOCK)_1250.toml
 FLOW_GRADE_ltm := 1250
 FLOW_GRADE_ltm_compact := 1125
+FLOW_GRADE_ltm_wide := 1125
 FLOW_GRADE ?= $(FLOW_GRADE_$(BLOCK))
 FLOW_SDC ?= $(GRADE_SDC_$(FLOW_GRADE))
 JUDGED_GRADES_1125 := 1125
@@ -96,8 +108,9 @@ ifeq ($(ANALYSIS_ONLY),)
 # run shows the stages whose own inputs changed. A later stage follows in a
 # real run when the earlier one writes a database of other content.
 $(STAMPS)/1_synth: FORCE | $(STAMPS)
-	+@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
-	+@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(wildcard design.json) $(RTL_FILES) $(FLOW_SDC) -- $(SYNTH)
+	+@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL"; exit 1; }
+	+@test -n "$(DESIGN_MACROS)" || { echo "synth: $(DESIGN_JSON) lists no macros"; exit 1; }
+	+@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) -- $(SYNTH)
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth | $(LOGS) $(REPORTS)
 	@scripts/run_step.sh synth $(LOGS)/1_synth.log $(SYNTH)

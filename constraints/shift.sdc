@@ -25,11 +25,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM and register file models have a typical view only, so they take
-# twice the derate of the cells, which have slow and fast views.
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
-}
+# twice the derate of the cells, which have slow and fast views. The patterns
+# take the memories of whichever block is loaded.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # Drive and load of every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

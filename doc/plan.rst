@@ -161,6 +161,22 @@ consecutive cycles when the last block column is one pixel wide, so a
 two-entry queue stands ahead of the reciprocal multiplier. The statistics are
 drained when that queue and the staging word are empty.
 
+The derivative ``ltm_wide`` holds the means and variances in one 256x256
+SRAM, ``u_mv`` (``ltm_sram_256x256``, fakeram7_256x256), which its design
+description selects with the define ``LTM_WIDE_STATS``. The statistics unit
+writes the mean and the variance of a word's blocks in the same cycle at the
+same address, and the solver reads both at one address, so the pair shares
+one port: word ``br * WPR + bc / 8`` holds the means in bits 127:0 and the
+variances in bits 255:128, cell ``bc % 8`` of each half at
+``16 * (bc % 8) + 15 : 16 * (bc % 8)`` of that half, that is the mean in bits
+``16 * (bc % 8) + 15 : 16 * (bc % 8)`` and the variance in bits
+``128 + 16 * (bc % 8) + 15 : 128 + 16 * (bc % 8)`` of the word. Its clock
+gate opens with ``ce``, as those of ``u_mean`` and ``u_var`` do. The grid
+SRAMs stay two memories in every block: in the blend sweep the solver reads
+the front grid and writes the back grid at another address in the same
+cycle (see *Solver* and *Clock gates*), which one single-port memory cannot
+do.
+
 Solver
 ------
 
@@ -463,6 +479,7 @@ A memory is clocked only in the cycles that access it:
 Memories and port                                   Gate              Their clock pin rises only if
 ==================================================  ================  =============================
 ``u_mean``, ``u_var``, ``u_grid0``, ``u_grid1``     ``u_clock_gate``  ``ce_in`` is high
+``u_mv`` (``ltm_wide`` only)                        ``u_clock_gate``  ``ce_in`` is high
 ``u_sums``, ``u_lbuf``, read port                   ``u_read_gate``   ``ren_in`` is high
 ``u_sums``, ``u_lbuf``, write port                  ``u_write_gate``  ``wen_in`` is high
 ==================================================  ================  =============================
@@ -1015,3 +1032,14 @@ of at most 19,550 um2, and ``signoff/ltm_compact.toml`` holds its ports and
 pin order to release 1.3's. *Concarneau-LTM floorplan*, section Compact
 derivative, describes its macro arrangement. The project's own checks run
 on it as on ``ltm``, with the floorplan check held to its 65%.
+
+A third block, ``ltm_wide``, is the same design with the block means and
+variances in one 256x256 SRAM (*Statistics*), for a chip whose memory
+library offers the wider macro. It keeps release 1.3's abstract: the same
+ports, pins, pin order and outline (die 187.164 x 126.360 um), so a chip
+places it where ``ltm`` was, and ``signoff/ltm_wide.toml`` holds all four to
+release 1.3's. It is synthesized and closed at 889 ps only, from
+``design_wide.json`` with its own settings file. The specification's limits
+for it (``signoff/ltm_wide.limits.toml``) are the 1.125 GHz limits with ltm's
+die and 6.0 mW assumed for the 256x256 SRAM in the static drop. The
+project's own checks run on it as on ``ltm``.

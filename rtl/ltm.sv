@@ -355,6 +355,24 @@ module ltm #(
   assign mv_write = solver_active ? 1'b0 : mv_we;
   assign mv_addr  = solver_active ? solver_mv_addr : stats_mv_addr;
 
+`ifdef LTM_WIDE_STATS
+  // One 256x256 SRAM holds both: the mean in bits 127:0 of a word and the
+  // variance of the same blocks in bits 255:128
+  logic [255:0] mv_rdata;
+
+  ltm_sram_256x256 u_mv (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mv_ce),
+    .we      (mv_write),
+    .addr    (mv_addr),
+    .wdata   ({var_wdata, mean_wdata}),
+    .rdata   (mv_rdata)
+  );
+
+  assign mean_rdata = mv_rdata[127:0];
+  assign var_rdata  = mv_rdata[255:128];
+`else
   ltm_sram_256x128 u_mean (
     .clk     (clk),
     .scan_en (scan_en),
@@ -374,6 +392,7 @@ module ltm #(
     .wdata   (var_wdata),
     .rdata   (var_rdata)
   );
+`endif
 
   // ------------------------------------------------------------------
   // Grid memories
