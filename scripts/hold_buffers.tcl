@@ -330,6 +330,97 @@ foreach scene [sta::scenes] {
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 
+# Kind of a master from its Liberty cell
+array set master_kind {}
+proc master_kind {master_name} {
+  if {![info exists ::master_kind($master_name)]} {
+    set cell [lindex [get_lib_cells -quiet */$master_name] 0]
+    set kind other
+    if {[string match ICG* $master_name]} {
+      set kind gate
+    } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      set kind buffer
+    }
+    set ::master_kind($master_name) $kind
+  }
+  return $::master_kind($master_name)
+}
+
+# Trace the clock trees from the clock ports
+# A net joins a tree through a buffer, an inverter or the clock pin of a
+# clock gate. Each buffer or inverter that drives a tree net is a clock
+# buffer, as the power groups class them. The clock gates are not counted.
+puts "hold buffers: tracing the clock trees from [join $clock_ports { and }]"
+array set tree_net {}
+array set clock_buffer_count {}
+array set clock_master_count {}
+foreach port $clock_ports {
+  set clock_buffer_count($port) 0
+  set bterm [$block findBTerm $port]
+  if {![check [expr {$bterm ne "NULL" && [$bterm getNet] ne "NULL"}] "clock port $port drives no net"]} {
+    continue
+  }
+  set queue [list [$bterm getNet]]
+  set tree_net([[$bterm getNet] getName]) $port
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set kind [master_kind $master_name]
+      if {$kind ne "buffer" && !($kind eq "gate" && [$iterm getSigType] eq "CLOCK")} {
+        continue
+      }
+      set next NULL
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getSigType] eq "SIGNAL"} {
+          set next [$output getNet]
+        }
+      }
+      if {$next eq "NULL" || [info exists tree_net([$next getName])]} {
+        continue
+      }
+      set tree_net([$next getName]) $port
+      lappend queue $next
+      if {$kind eq "buffer"} {
+        incr clock_buffer_count($port)
+        incr clock_master_count($master_name,$port)
+      }
+    }
+  }
+  check [expr {$clock_buffer_count($port) > 0}] "the tree of $port has no buffer, so the trace is not the one expected"
+}
+set clock_buffers [tcl::mathop::+ {*}[lmap port $clock_ports {set clock_buffer_count($port)}]]
+puts "hold buffers: $clock_buffers clock buffers on [array size tree_net] clock nets"
+
+# Report the clock buffers by master
+puts $report ""
+puts $report "Clock buffers, the buffers and inverters that drive a net of the trees"
+puts $report "traced from the clock ports through buffers, inverters and clock gates."
+puts $report "The clock gates are not counted."
+puts $report [format "%-24s %s %8s" master [join [lmap port $clock_ports {format %8s $port}]] cells]
+set masters [lsort -unique [lmap key [array names clock_master_count] {lindex [split $key ,] 0}]]
+foreach master_name $masters {
+  set counts [lmap port $clock_ports {
+    expr {[info exists clock_master_count($master_name,$port)] ? $clock_master_count($master_name,$port) : 0}
+  }]
+  puts $report [format "%-24s %s %8d" $master_name [join [lmap count $counts {format %8d $count}]] \
+    [tcl::mathop::+ {*}$counts]]
+}
+puts $report [format "%-24s %s %8d" all [join [lmap port $clock_ports {format %8d $clock_buffer_count($port)}]] \
+  $clock_buffers]
+
+# Hold the clock buffers to their budget
+# Unlike the hold budget, this one is always judged, so a missing limit fails.
+set clock_limit [env_or CLOCK_BUFFER_LIMIT ""]
+if {[check [string is integer -strict $clock_limit] "clock buffer limit '$clock_limit' is not a count"]} {
+  check [expr {$clock_buffers <= $clock_limit}] "$clock_buffers clock buffers, over the budget of $clock_limit"
+  puts $report "Clock buffers: $clock_buffers, budget $clock_limit"
+}
+
 if {$report ne "stdout"} {
   puts "hold buffers: report in $::env(HOLD_REPORT)"
 }

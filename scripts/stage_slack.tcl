@@ -323,21 +323,30 @@ if {[info exists members(unassigned)]} {
 # reconvergence credit, so a positive skew lends the path time.
 puts $report ""
 puts $report "Worst setup endpoints, one path each"
+proc clock_figures {path_end} {
+    set start [$path_end startpoint]
+    if {[get_property $start is_port] || [$path_end target_clk] eq "NULL"} {
+        return {}
+    }
+    set clock_pin [lindex [get_pins -of_objects [$start instance] -filter "is_register_clock == 1"] 0]
+    set launch [get_property $clock_pin arrival_max_rise]
+    set capture [expr {[$path_end target_clk_delay] * 1e12}]
+    set credit [expr {[$path_end check_crpr] * 1e12}]
+    list $launch $capture $credit [expr {$capture - $launch + $credit}]
+}
 proc clock_row {path_end} {
     set start [$path_end startpoint]
     set launch_text -
     set capture_text -
     set credit_text -
     set skew_text -
-    if {![get_property $start is_port] && [$path_end target_clk] ne "NULL"} {
-        set clock_pin [lindex [get_pins -of_objects [$start instance] -filter "is_register_clock == 1"] 0]
-        set launch [get_property $clock_pin arrival_max_rise]
-        set capture [expr {[$path_end target_clk_delay] * 1e12}]
-        set credit [expr {[$path_end check_crpr] * 1e12}]
+    set figures [clock_figures $path_end]
+    if {[llength $figures]} {
+        lassign $figures launch capture credit skew
         set launch_text [format %.1f $launch]
         set capture_text [format %.1f $capture]
         set credit_text [format %.1f $credit]
-        set skew_text [format %+.1f [expr {$capture - $launch + $credit}]]
+        set skew_text [format %+.1f $skew]
     }
     return [format "%9.1f %9s %9s %7s %7s  %s -> %s" [expr {[$path_end slack] * 1e12}] \
         $launch_text $capture_text $credit_text $skew_text [get_full_name $start] [get_full_name [[$path_end path] pin]]]
@@ -345,8 +354,58 @@ proc clock_row {path_end} {
 set clock_header [format "%9s %9s %9s %7s %7s  %s" "slack ps" "launch" "capture" "credit" "skew" "start -> end"]
 puts $report $clock_header
 set worst [find_timing_paths -path_delay max -group_path_count 40 -sort_by_slack]
-foreach path_end [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $worst] 0 39] {
+set worst [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $worst] 0 39]
+foreach path_end $worst {
     puts $report [clock_row $path_end]
+}
+
+# Hold the skew of the worst endpoints to its budget, if judged
+# SKEW_PATHS worst endpoints may have at most SKEW_LIMIT ps of skew against
+# them. A path from a port or without a capture clock has no skew and passes.
+# Ideal clocks have no skew either, so the check needs the routed database.
+if {[info exists ::env(SKEW_LIMIT)]} {
+    set skew_limit $::env(SKEW_LIMIT)
+    set skew_paths [expr {[info exists ::env(SKEW_PATHS)] ? $::env(SKEW_PATHS) : ""}]
+    set skew_problems {}
+    if {![string is double -strict $skew_limit] || ![string is integer -strict $skew_paths] || $skew_paths < 1} {
+        lappend skew_problems "skew budget: limit '$skew_limit' ps over '$skew_paths' paths is not a budget"
+    } elseif {![string match routed* $source]} {
+        lappend skew_problems "skew budget: the design is not routed ($source), so its clocks have no skew"
+    } elseif {[llength $worst] < $skew_paths} {
+        lappend skew_problems "skew budget: [llength $worst] setup endpoints timed, fewer than $skew_paths"
+    } else {
+        puts "stage slack: judging the skew of the $skew_paths worst endpoints"
+        set skews {}
+        set rank 0
+        foreach path_end [lrange $worst 0 [expr {$skew_paths - 1}]] {
+            incr rank
+            set figures [clock_figures $path_end]
+            if {[llength $figures] == 0} {
+                continue
+            }
+            set skew [lindex $figures 3]
+            lappend skews $skew
+            if {$skew < -$skew_limit} {
+                lappend skew_problems [format "endpoint %d (%s -> %s): skew %+.1f ps, more than %s ps against the path" \
+                    $rank [get_full_name [$path_end startpoint]] [get_full_name [[$path_end path] pin]] $skew $skew_limit]
+            }
+        }
+        if {[llength $skews]} {
+            set skew_range [format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+        } else {
+            set skew_range "none, every path at a port"
+        }
+        set skew_line "Skew of the $skew_paths worst endpoints: $skew_range, at most $skew_limit ps against a path"
+        puts $report ""
+        puts $report $skew_line
+        puts "stage slack: $skew_line"
+    }
+    if {[llength $skew_problems]} {
+        incr failed
+        lappend problems {*}$skew_problems
+    } else {
+        incr passed
+    }
 }
 
 # List named paths, with their clocks
