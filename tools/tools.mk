@@ -34,7 +34,7 @@ PNR = env NETLIST=$(BUILD)/1_synth.v SDC_FILE=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC)
 	laypnr -no_init -no_splash -threads $(PLACE_THREADS) -exit
 
 # Stage check: database, checks
-stage_check = env STAGE_DB=$(1) STAGE_CHECKS="$(2)" SDC_FILE=$(FLOW_SDC) \
+stage_check = env STAGE_DB=$(1) STAGE_CHECKS="$(2)" SDC_FILE=$(FLOW_SDC) MACRO_LIBS="$(MACRO_LIBS)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS) \
 	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit tools/hooks/stage_check.tcl
 

@@ -16,8 +16,8 @@ foreach vt {LVT SLVT RVT} {
         read_liberty $lib
     }
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-    read_liberty $lib_dir/$macro.lib
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
 }
 read_db $stage_db
 set block [ord::get_db_block]
