@@ -246,7 +246,7 @@ signoff-block: gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-floorplan-final check-vt-final scan-shift reset-x netlist-latency stage-slack hold-buffers
+own-checks: check-floorplan-final check-vt-final scan-shift reset-x netlist-latency stage-slack hold-buffers clock-latency
 
 # Finished layout for the analysis targets
 # The whole flow's layout by default; RELEASE names another build folder.
@@ -354,8 +354,21 @@ $(RREPORTS)/clock_latency.rpt: $(HANDOFF_DB) $(FUNC_SDC) $(FLOW_SHARED) scripts/
 	done
 	@mv $@.part $@
 
+# Release 1.2.1's spread of clk's registers at the slow corner, in ps, which
+# no later release of either block may exceed. The report is remade only when
+# its inputs change, so the spread is judged on it at every run.
+CLOCK_SPREAD_LIMIT_PS ?= 60.9
+
 clock-latency: $(RREPORTS)/clock_latency.rpt
 	@cat $<
+	@awk -v limit=$(CLOCK_SPREAD_LIMIT_PS) ' \
+		$$1 == "ss" && $$2 == "clk" && $$3 == "registers" && $$8 ~ /^[0-9.]+$$/ { spread = $$8; found = 1 } \
+		END { \
+			if (!found) { print "clock-latency: FAIL: no spread of clk registers at ss in $<"; exit 1 } \
+			if (limit !~ /^[0-9.]+$$/) { print "clock-latency: FAIL: spread limit \"" limit "\" is not a figure in ps"; exit 1 } \
+			print "clock-latency: clk register spread at ss " spread " ps, budget " limit " ps"; \
+			if (spread + 0 > limit + 0) { print "clock-latency: FAIL: spread " spread " ps, over the budget of " limit " ps"; exit 1 } \
+		}' $<
 
 .PHONY: clock-latency
 
@@ -365,6 +378,11 @@ clock-latency: $(RREPORTS)/clock_latency.rpt
 # judged at the clock of each grade that it serves.
 STAGE_SLACK_WINDOW_1125 := 0 222
 STAGE_SLACK_WINDOW_1250 := 0 200
+
+# Release 1.2.1 balanced the clocks of the ten worst endpoints, and since then
+# none of them may have more than this skew against it at any grade, in ps.
+WORST_SKEW_PATHS ?= 10
+WORST_SKEW_AGAINST_LIMIT_PS ?= 6
 
 # The stage tables also list the register pairs of the route stage's clock
 # moves, each with its launch and capture clocks.
@@ -380,35 +398,39 @@ define stage_slack_grade
 echo "stage-slack: timing $(1) at the slow corner with $(GRADE_SDC_$(2)), log in $(RLOGS)/$(notdir $(3:.rpt=.log))"; \
 rm -f $(3); \
 code=0; \
-$(call stage_slack,$(1),$(3),$(STAGE_SLACK_WINDOW_$(2)),$(GRADE_SDC_$(2))) > $(RLOGS)/$(notdir $(3:.rpt=.log)) 2>&1 || code=$$?; \
+SKEW_LIMIT=$(WORST_SKEW_AGAINST_LIMIT_PS) SKEW_PATHS=$(WORST_SKEW_PATHS) \
+	$(call stage_slack,$(1),$(3),$(STAGE_SLACK_WINDOW_$(2)),$(GRADE_SDC_$(2))) > $(RLOGS)/$(notdir $(3:.rpt=.log)) 2>&1 || code=$$?; \
 if [[ ! -s $(3) ]]; then \
 	tail -n 20 $(RLOGS)/$(notdir $(3:.rpt=.log)); \
 	echo "stage-slack: no report, exit code $$code"; \
 	status=1; \
 else \
 	sed -n '/^stage  *kind/,/^$$/p' $(3); \
-	grep -E '^(FAIL|stages:)' $(3); \
+	grep -E '^(Skew of|FAIL|stages:)' $(3); \
 	echo "stage-slack: full table in $(3)"; \
 	if (( code != 0 )); then status=1; fi; \
 fi;
 endef
 
-# Hold buffers of the routed database by mode and class
-# Release 1.2.1 had 1,364, and no later release of either block may have more.
+# Hold buffers of the routed database by mode and class, and clock buffers
+# Release 1.2.1 had 1,364 hold buffers and 466 clock buffers, and no later
+# release of any block may have more.
 HOLD_DB ?= $(RELEASE)/final.odb
 HOLD_BUFFER_LIMIT ?= 1364
+CLOCK_BUFFER_LIMIT ?= 466
 
 hold-buffers: $(HOLD_DB) | $(RREPORTS) $(RLOGS)
 	@echo "hold-buffers: counting in $<, log in $(RLOGS)/hold_buffers.log"
 	@rm -f $(RREPORTS)/hold_buffers.rpt
 	@status=0; \
-	HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) $(call hold_buffers,$<,$(RREPORTS)/hold_buffers.rpt) > $(RLOGS)/hold_buffers.log 2>&1 || status=$$?; \
+	HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) CLOCK_BUFFER_LIMIT=$(CLOCK_BUFFER_LIMIT) \
+		$(call hold_buffers,$<,$(RREPORTS)/hold_buffers.rpt) > $(RLOGS)/hold_buffers.log 2>&1 || status=$$?; \
 	if [[ ! -s $(RREPORTS)/hold_buffers.rpt ]]; then \
 		tail -n 20 $(RLOGS)/hold_buffers.log; \
 		echo "hold-buffers: no report, exit code $$status"; \
 		exit 1; \
 	fi; \
-	sed -n '/^mode /,/^$$/p;/^Scan pairs/,/^$$/p' $(RREPORTS)/hold_buffers.rpt; \
+	sed -n '/^mode /,/^$$/p;/^Scan pairs/,/^$$/p;/^Clock buffers, /,/^$$/p' $(RREPORTS)/hold_buffers.rpt; \
 	grep -E '^(FAIL|hold buffers:)' $(RREPORTS)/hold_buffers.rpt; \
 	echo "hold-buffers: full report in $(RREPORTS)/hold_buffers.rpt"; \
 	exit $$status
