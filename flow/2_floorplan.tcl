@@ -50,7 +50,7 @@ if {$core_width eq "" || $core_height eq ""} {
 } else {
   puts "floorplan: frozen core_width $core_width core_height $core_height"
 }
-if {$macro_arrangement eq "stacked" && $core_height < $stack_height} {
+if {$macro_arrangement in {stacked wide} && $core_height < $stack_height} {
   error "floorplan: core height $core_height um is below the memory stack's $stack_height um"
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -95,8 +95,12 @@ proc find_macro {block master_name wrapper} {
   return [lindex $found 0]
 }
 
-set u_mean [find_macro $block $sram_master u_mean]
-set u_var [find_macro $block $sram_master u_var]
+if {$stats_memory eq "wide"} {
+  set u_mv [find_macro $block $wide_sram_master u_mv]
+} else {
+  set u_mean [find_macro $block $sram_master u_mean]
+  set u_var [find_macro $block $sram_master u_var]
+}
 set u_grid0 [find_macro $block $sram_master u_grid0]
 set u_grid1 [find_macro $block $sram_master u_grid1]
 set u_sums [find_macro $block $sums_master u_sums]
@@ -116,15 +120,15 @@ proc place_pair {west east x} {
 
 # Stand a register file against the north core edge
 # Its origin is rounded down to the M4 pitch so that its pins lie on tracks.
-proc place_upper {inst x} {
+proc place_upper {inst x {orient R0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set track_pitch [expr {round($::pin_track_pitch * $dbu)}]
   set top [expr {round(($::core_margin + $::core_height) * $dbu)}]
   set y [expr {($top - [[$inst getMaster] getHeight]) / $track_pitch * $track_pitch / double($dbu)}]
-  place_fixed $inst $x $y R0
+  place_fixed $inst $x $y $orient
 }
 
-set sram_width [expr {[[$u_mean getMaster] getWidth] / double($dbu)}]
+set sram_width [expr {[[$u_grid0 getMaster] getWidth] / double($dbu)}]
 set pair_width [expr {2 * $sram_width + $channel_width}]
 set stats_x $core_margin
 
@@ -167,6 +171,35 @@ switch $macro_arrangement {
       error "floorplan: the rows between the register files are narrower than $min_row_width um"
     }
   }
+  wide {
+    # Put the wide SRAM on the west edge, its pins facing east
+    if {$stats_memory ne "wide"} {
+      error "floorplan: macro_arrangement wide needs stats_memory wide"
+    }
+    place_fixed $u_mv $stats_x $core_margin MY
+    set stats_right [expr {[[$u_mv getBBox] xMax] / double($dbu)}]
+
+    # Centre the grid pair unless its place is set, leaving rows for taps
+    set snap [expr {$site_width * 10}]
+    if {$grid_pair_x eq ""} {
+      set grid_x [expr {$core_margin + $core_width / 2 - $pair_width / 2}]
+    } else {
+      set grid_x $grid_pair_x
+    }
+    set grid_x_min [expr {$stats_right + 2 * $macro_halo + $min_row_width}]
+    if {$grid_x < $grid_x_min} {
+      puts "floorplan: grid pair moved east to keep $min_row_width um of rows beside the wide SRAM"
+      set grid_x $grid_x_min
+    }
+    set grid_x [expr {$core_margin + ceil(($grid_x - $core_margin) / $snap) * $snap}]
+    place_pair $u_grid0 $u_grid1 $grid_x
+
+    # Stand u_sums on the wide SRAM with its pins in line with the SRAM's,
+    # and u_lbuf on the east grid SRAM as in stacked
+    set sums_width [expr {[[$u_sums getMaster] getWidth] / double($dbu)}]
+    place_upper $u_sums [expr {$stats_right - $sums_width}] MY
+    place_upper $u_lbuf [expr {[[$u_grid1 getBBox] xMin] / double($dbu)}]
+  }
   default {
     error "floorplan: unknown macro_arrangement $macro_arrangement"
   }
@@ -193,8 +226,9 @@ if {$regfile_pin_m5_keepout > 0} {
   set keepout [expr {round($regfile_pin_m5_keepout * $dbu)}]
   foreach inst [list $u_sums $u_lbuf] {
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $keepout}] [$box yMin] \
-      [expr {[$box xMin] + $keepout}] [$box yMax]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    odb::dbObstruction_create $block $m5 [expr {$edge - $keepout}] [$box yMin] \
+      [expr {$edge + $keepout}] [$box yMax]
   }
 }
 

@@ -32,7 +32,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # Reach the M4 supply pins of the SRAMs
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo $macro_grid_halo
+set sram_masters [list $sram_master]
+if {$stats_memory eq "wide"} {
+  lappend sram_masters $wide_sram_master
+}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters -halo $macro_grid_halo
 add_pdn_stripe -grid srams -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -69,6 +69,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name eq $sram_master} {
     set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+  } elseif {$master_name eq $wide_sram_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $wide_sram_power
   } elseif {$master_name in [list $sums_master $lbuf_master]} {
     set_pdnsim_inst_power -inst [$inst getName] -power $regfile_power
   }

@@ -62,9 +62,16 @@ set core_height 122.040
 # Macro placement
 # stacked: both SRAM pairs from the west edge, each register file standing on
 # an SRAM. split: the pairs against the west and east edges, each register
-# file beside the inner SRAM of its pair (flow/2_floorplan.tcl).
+# file beside the inner SRAM of its pair. wide: the wide statistics SRAM on
+# the west edge with u_sums standing on it, and the grid pair as in stacked
+# (flow/2_floorplan.tcl).
 set macro_arrangement stacked
 set sram_master fakeram_256x128
+# Statistics memories: pair (u_mean and u_var) or wide (u_mv)
+set stats_memory pair
+set wide_sram_master fakeram7_256x256
+# West edge of the grid pair in wide, or empty to centre it as in stacked
+set grid_pair_x {}
 set sums_master fakeregfile_64x64
 set lbuf_master fakeregfile_128x64
 set macro_halo 1.08
@@ -138,6 +145,7 @@ set placement_density 0.60
 set ir_activity 0.2
 set ir_supply 0.63
 set sram_power 3e-3
+set wide_sram_power 6e-3
 set regfile_power 1e-3
 
 # Clock tree
@@ -231,7 +239,7 @@ set cell_gds_files {}
 foreach vt {L R SL} {
   lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
-set layoutless_cells {fake(ram|regfile)_.*}
+set layoutless_cells {fake(ram7?|regfile)_.*}
 
 # Settings of a derivative block
 # The file that BLOCK_SETTINGS names, from the repository root, overrides

@@ -263,11 +263,14 @@ def check_outline(checker, settings, floorplan, macros):
 
 
 def find_macros(checker, settings, design, macros):
-    wanted = {
-        "u_mean": settings["sram_master"], "u_var": settings["sram_master"],
+    if settings["stats_memory"] == "wide":
+        wanted = {"u_mv": settings["wide_sram_master"]}
+    else:
+        wanted = {"u_mean": settings["sram_master"], "u_var": settings["sram_master"]}
+    wanted.update({
         "u_grid0": settings["sram_master"], "u_grid1": settings["sram_master"],
         "u_sums": settings["sums_master"], "u_lbuf": settings["lbuf_master"],
-    }
+    })
     found = {}
     for wrapper, master in wanted.items():
         names = [name for name, component in design["components"].items()
@@ -317,31 +320,52 @@ def check_macros(checker, settings, design, macros, found, core):
         checker.check(f"pair {west}/{east} on the south core edge", flush)
     if "u_mean" in boxes:
         checker.check("statistics pair on the west core edge", abs(boxes["u_mean"][0] - core[0]) < 0.001)
+    if "u_mv" in boxes:
+        orient = design["components"][found["u_mv"]]["orient"]
+        checker.check("wide SRAM faces east", orient == "FN", f"orientation {orient}")
+        flush = abs(boxes["u_mv"][0] - core[0]) < 0.001 and abs(boxes["u_mv"][1] - core[1]) < 0.001
+        checker.check("wide SRAM in the south-west core corner", flush)
     arrangement = settings["macro_arrangement"]
-    if arrangement not in ("stacked", "split"):
+    if arrangement not in ("stacked", "split", "wide"):
         checker.check("known macro arrangement", False, arrangement)
         return
-    if "u_grid0" in boxes and "u_grid1" in boxes and arrangement == "stacked":
+    checker.check("arrangement fits the statistics memory",
+                  (arrangement == "wide") == (settings["stats_memory"] == "wide"),
+                  f"{arrangement} with {settings['stats_memory']}")
+    centred = arrangement == "stacked" or (arrangement == "wide" and not settings["grid_pair_x"])
+    if "u_grid0" in boxes and "u_grid1" in boxes and centred:
         centre = (core[0] + core[2]) / 2
         checker.check("grid pair south of the centre", boxes["u_grid0"][0] < centre < boxes["u_grid1"][2],
                       f"spans {boxes['u_grid0'][0]:.1f} to {boxes['u_grid1'][2]:.1f}, centre {centre:.1f}")
+    if "u_grid0" in boxes and arrangement == "wide" and settings["grid_pair_x"]:
+        wanted = float(settings["grid_pair_x"])
+        snap = 10 * float(settings["site_width"])
+        checker.check("grid pair at its set place", 0 <= boxes["u_grid0"][0] - wanted < snap,
+                      f"u_grid0 at x {boxes['u_grid0'][0]:.3f}, set {wanted}")
     if "u_grid1" in boxes and arrangement == "split":
         checker.check("grid pair on the east core edge", abs(boxes["u_grid1"][2] - core[2]) < 0.001,
                       f"ends at {boxes['u_grid1'][2]:.3f}, core at {core[2]:.3f}")
     # Register files stand on the east SRAM of their pair, against the north core edge
+    # In wide, u_sums faces east with its pins in line with the wide SRAM's.
     for upper in ("u_sums", "u_lbuf"):
         if upper not in boxes:
             continue
         orient = design["components"][found[upper]]["orient"]
-        checker.check(f"{upper} faces its channel", orient == "N", f"orientation {orient}")
+        facing = "FN" if arrangement == "wide" and upper == "u_sums" else "N"
+        checker.check(f"{upper} faces its channel", orient == facing, f"orientation {orient}")
         gap = core[3] - boxes[upper][3]
         checker.check(f"{upper} against the north core edge", 0 <= gap < float(settings["pin_track_pitch"]),
                       f"{gap:.3f} um below it")
     halo = float(settings["macro_halo"])
+    if arrangement == "wide" and "u_sums" in boxes and "u_mv" in boxes:
+        above = boxes["u_sums"][1] >= boxes["u_mv"][3] + 2 * halo
+        checker.check("u_sums north of the wide SRAM", above)
+        edge = boxes["u_sums"][2] - boxes["u_mv"][2]
+        checker.check("u_sums pins in line with the wide SRAM's", abs(edge) < 0.001, f"{edge:.3f} um apart")
     for upper, lower in (("u_sums", ("u_mean", "u_var")), ("u_lbuf", ("u_grid0", "u_grid1"))):
         if upper not in boxes or not all(name in boxes for name in lower):
             continue
-        if arrangement == "stacked":
+        if arrangement in ("stacked", "wide"):
             above = boxes[upper][1] >= max(boxes[name][3] for name in lower) + 2 * halo and \
                 boxes[lower[0]][0] <= boxes[upper][0] and boxes[upper][2] <= boxes[lower[1]][2]
             checker.check(f"{upper} north of its pair", above)

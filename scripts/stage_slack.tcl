@@ -144,7 +144,7 @@ foreach vt {LVT SLVT RVT} {
         read_liberty $lib
     }
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64} {
     read_liberty $lib_dir/$macro.lib
 }
 
