@@ -2,15 +2,14 @@
 # Pixel latency of a netlist against the RTL
 
 import argparse
-import json
 import os
 import re
 import shlex
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sim_support import (CLOCK_GATE_MODEL, MACRO_MODELS, REPO, CheckError, Tally, cell_models, make_variable,
-                         read_netlist, run, run_check)
+from sim_support import (CLOCK_GATE_MODEL, REPO, CheckError, Tally, cell_models, define_sources, design_path,
+                         macro_models, make_variable, read_design, read_netlist, run, run_check)
 
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)")
 PROGRESS = re.compile(r"(frame \d+|BENCH|FIGURE|ERROR)")
@@ -60,11 +59,11 @@ def main():
         os.makedirs(args.work, exist_ok=True)
         if not os.path.isfile(args.netlist):
             raise CheckError(f"{args.netlist} not found")
-        with open("design.json") as handle:
-            design = json.load(handle)
+        tally.say(f"reading {design_path()}")
+        design = read_design()
         bench = design.get("bench") or {}
         if not bench.get("top") or not bench.get("files"):
-            raise CheckError("design.json names no bench")
+            raise CheckError(f"{design_path()} names no bench")
         for extra in args.bench_extra:
             if not os.path.isfile(extra):
                 raise CheckError(f"{extra} not found")
@@ -80,11 +79,12 @@ def main():
             raise CheckError(f"no case tests/cases/{args.case}")
 
         # Replay the case on the RTL and on the netlist
-        rtl_files = [CLOCK_GATE_MODEL] + MACRO_MODELS + design["files"]
+        defines = define_sources(design, args.work)
+        rtl_files = defines + [CLOCK_GATE_MODEL] + macro_models(design) + design["files"]
         rtl, _ = bench_run(tally, "rtl", rtl_files, bench, plusargs, args.work, args.rtl_timeout)
         tally.say(f"reading {args.netlist}")
         cells, _ = read_netlist(args.netlist)
-        files = cell_models(cells, args.work, tally) + [args.netlist]
+        files = defines + cell_models(cells, args.work, tally, design) + [args.netlist]
         netlist, _ = bench_run(tally, "netlist", files, bench, plusargs, args.work, args.netlist_timeout)
 
         # Compare the latencies, which the bench prints only when they were constant

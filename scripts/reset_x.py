@@ -2,24 +2,22 @@
 # Four-state reset check of the RTL and a netlist
 
 import argparse
-import json
 import os
 import re
 import shlex
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sim_support import (CLOCK_GATE_MODEL, MACRO_MODELS, REPO, CheckError, Tally, cell_models, make_variable,
-                         read_netlist, run, run_check)
+from sim_support import (CLOCK_GATE_MODEL, REPO, CheckError, Tally, cell_models, define_sources, design_path,
+                         macro_models, make_variable, read_design, read_netlist, run, run_check)
 
 SCENARIOS = ["both", "core", "cfg"]
 VERDICT = re.compile(r"^CHECK (\S+) (\S+) (PASS|FAIL) (.*)$")
 
 
-def rtl_files(replacements):
+def rtl_files(design, replacements):
     """Return the design's sources, with any file swapped for a replacement of the same name."""
-    with open("design.json") as handle:
-        files = json.load(handle)["files"]
+    files = design["files"]
     by_name = {os.path.basename(path): path for path in replacements}
     for name, path in by_name.items():
         if name not in {os.path.basename(source) for source in files}:
@@ -70,7 +68,10 @@ def main():
         os.makedirs(args.work, exist_ok=True)
 
         # Run the RTL with the clock gate and memory models
-        files = [CLOCK_GATE_MODEL] + MACRO_MODELS + rtl_files(args.replace)
+        tally.say(f"reading {design_path()}")
+        design = read_design()
+        defines = define_sources(design, args.work)
+        files = defines + [CLOCK_GATE_MODEL] + macro_models(design) + rtl_files(design, args.replace)
         simulate(tally, "rtl", files, args.work, args.timeout)
 
         # Run the netlist with cell models
@@ -80,7 +81,7 @@ def main():
             raise CheckError(f"{args.netlist} not found")
         tally.say(f"reading {args.netlist}")
         cells, _ = read_netlist(args.netlist)
-        files = cell_models(cells, args.work, tally) + [args.netlist]
+        files = defines + cell_models(cells, args.work, tally, design) + [args.netlist]
         simulate(tally, "netlist", files, args.work, args.timeout)
 
     run_check(tally, body)

@@ -9,7 +9,7 @@ import shlex
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sim_support import REPO, CheckError, Tally, cell_models, make_variable, read_netlist, run, run_check
+from sim_support import REPO, CheckError, Tally, cell_models, make_variable, read_design, read_netlist, run, run_check
 
 CHAIN_COUNT = 9
 STITCH_REPORT = re.compile(r"scan stitch: chain (\d+) on \S+\s+(\d+) flip-flops")
@@ -131,7 +131,7 @@ def main():
             for port in (f"scan_in[{index}]", f"scan_out[{index}]"):
                 if port not in ports:
                     raise CheckError(f"{args.netlist} has no port {port}")
-        files = cell_models(cells, args.work, tally)
+        files = cell_models(cells, args.work, tally, read_design())
         tally.say(f"{len(cells)} cells; tracing the chains")
         chains = trace_chains(cells, buffer_polarity(files[0]), tally)
 
