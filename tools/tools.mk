@@ -91,12 +91,12 @@ handoff_views = $(call handoff_env,$(1),$(2),$(3)) $(HANDOFF_PNR) scripts/handof
 # A faster grade's functional constraints: database, folder, scratch folder, grade, constraints
 handoff_grade = $(call handoff_env,$(1),$(2),$(3)) GRADE=$(4) SDC_FILE=$(5) $(HANDOFF_PNR) scripts/handoff.tcl
 handoff_timing = $(call handoff_env,$(1),$(2),$(3)) CORNER=$(4) $(HANDOFF_PNR) scripts/handoff_timing.tcl
-# Read-back check: folder, netlist
-handoff_check = env HANDOFF_DIR=$(1) NETLIST=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+# Read-back check: folder, netlist, view name
+handoff_check = env HANDOFF_DIR=$(1) NETLIST=$(2) VIEW_NAME=$(or $(3),$(DESIGN)) MACROS="$(DESIGN_MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/handoff_check.tcl
 
-# Timing view against the database: folder, scratch folder, corner, tolerance in ps
-handoff_model = env HANDOFF_DIR=$(1) WORK_DIR=$(2) CORNER=$(3) TOLERANCE_PS=$(4) \
+# Timing view against the database: folder, scratch folder, corner, tolerance in ps, view name
+handoff_model = env HANDOFF_DIR=$(1) WORK_DIR=$(2) CORNER=$(3) TOLERANCE_PS=$(4) VIEW_NAME=$(or $(5),$(DESIGN)) DESIGN_TOP=$(DESIGN) \
 	sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/handoff_model.tcl
 
 # Clock insertion delay: database, corner, report, scratch folder
