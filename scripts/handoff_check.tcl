@@ -3,7 +3,8 @@
 set platform_dir $::env(PLATFORM_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set netlist $::env(NETLIST)
-set design ltm
+set design $::env(VIEW_NAME)
+set macros $::env(MACROS)
 set failures 0
 
 proc fail {message} {
@@ -46,8 +47,7 @@ proc read_constraints {file} {
 
 # Read the abstract with the kit's views
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach view {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-              fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
+foreach view [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a {*}$macros] {
     read_lef $platform_dir/lef/$view.lef
 }
 read_lef $handoff_dir/$design.lef
@@ -111,7 +111,7 @@ set liberty_files {}
 foreach vt {LVT SLVT RVT} {
     lappend liberty_files {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_nldm_*.lib*]]
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
+foreach macro $macros {
     lappend liberty_files $lib_dir/$macro.lib
 }
 foreach lib $liberty_files {

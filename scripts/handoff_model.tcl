@@ -4,9 +4,9 @@ set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(WORK_DIR)
 set corner $::env(CORNER)
 set tolerance $::env(TOLERANCE_PS)
-set design ltm
+set design $::env(VIEW_NAME)
 set liberty_file $handoff_dir/${design}_$corner.lib
-set figures_file $work_dir/${design}_$corner.ports
+set figures_file $work_dir/$::env(DESIGN_TOP)_$corner.ports
 set failures 0
 
 proc fail {message} {
