@@ -18,9 +18,10 @@ Release 1.5 adds ``ltm_compact``, the same macro in an outline of 169.560
 x 114.480 um, for a processor with less room for the ISP. ``make handoff
 BLOCK=ltm_compact`` writes its views from ``build/ltm_compact/final.odb``
 into ``build/ltm_compact/handoff/`` and checks them as for ``ltm``. The
-views carry the cell name ``ltm``, the RTL's top module, so a chip's
-library holds one of the two blocks. It has one grade, 1.125 GHz, so it has
-no ``ltm_func_1250.sdc`` and no 800 ps stage table, and 13 files in all.
+views carry the block's own name, ``ltm_compact`` (section Cell names), so
+that a chip can hold both blocks. It has one grade, 1.125 GHz, so it has no
+``ltm_compact_func_1250.sdc`` and no 800 ps stage table, and 13 files in
+all.
 
 Software sees no difference: the register map, ID (0x4C544D02), the
 sequences and their cycle counts, the latency of 8 cycles and the
@@ -162,10 +163,92 @@ The register map is in *Concarneau-LTM interface*, section Register map
 (``model/README.rst``). Both are checked by the testbench, which compares
 every register read and output pixel with the model.
 
+A derivative's files carry its own name in place of ``ltm``, as in
+``ltm_compact.lef`` or ``ltm_compact_ss.lib``.
+
 The kit has one set of extraction rules, so the three SPEF files are equal.
 The GDS, SPEF, netlists and views are built, never committed. Run
 ``make handoff`` on a routed build, and it ends with ``every check passed``
 or names each view that failed.
+
+Cell names
+----------
+
+Each block's views carry the block's own name, so that ``ltm``,
+``ltm_compact`` and ``ltm_wide`` can stand side by side in one chip's
+libraries and GDS. A library or GDS merge that meets one name twice keeps
+the first cell that it reads, so two blocks under one name would leave the
+chip with two copies of one of them.
+
+===========================  ===================  ==============================
+Item                         ``ltm``              ``ltm_compact`` (``ltm_wide``
+                                                  likewise)
+===========================  ===================  ==============================
+File names                   ``ltm.lef``,         ``ltm_compact.lef``,
+                             ``ltm_ss.lib``       ``ltm_compact_ss.lib``
+LEF ``MACRO`` and            ``ltm``              ``ltm_compact``
+``FOREIGN``
+GDS top cell                 ``ltm``              ``ltm_compact``
+Other GDS cells              the kit's names and  the kit's cells and memories
+                             the router's via     as in ``ltm``, every other
+                             names                cell prefixed ``ltm_compact_``
+Liberty library and cell     ``ltm_ss``, ``ltm``  ``ltm_compact_ss``,
+                                                  ``ltm_compact``
+Module of both netlists      ``ltm``              ``ltm_compact``
+SPEF ``*DESIGN``, SDC        ``ltm``              ``ltm_compact``
+``current_design``
+===========================  ===================  ==============================
+
+Every block is laid out and signed off from the same RTL, whose top module
+is ``ltm``, so the signed-off database of a derivative keeps that name. The
+names therefore change after sign-off. ``make handoff BLOCK=ltm_compact``
+writes the views from the database exactly as for ``ltm``, under the name
+``ltm``, into ``build/ltm_compact/handoff_work/signed/``, and renames each
+of them into ``build/ltm_compact/handoff/``. In the text views only the
+lines that carry the name change. In the GDS the top cell takes the block's
+name and the vias that the router made take it as a prefix
+(``ltm_compact_VIA_VIA12``). The standard cells keep their names because
+their layouts are the kit's own. The memories stay empty cells named after
+the kit's masters, so that the memories' layouts fill them in the chip's
+GDS. ``ltm``'s views are not renamed and keep the sha256 of release 1.5.
+
+``make handoff`` then shows that the renamed views hold the signed-off
+layout:
+
+==========================================  ======================================================
+Check                                       What it shows
+==========================================  ======================================================
+names (``scripts/handoff_renamed.py``)      Each renamed text view equals its signed-off view
+                                            line for line, apart from the lines that carry the
+                                            name, which name the block. Every layer of the
+                                            renamed GDS's flattened top has as many shapes as
+                                            in ``final.gds``, an empty XOR with it and the same
+                                            labels. Every cell but the top is prefixed, equal to
+                                            the kit's cell of its name, or an empty memory cell.
+GDS, ports, timing and read-back            The checks of section Hand-off files, on the
+                                            renamed views under the block's name.
+==========================================  ======================================================
+
+Run ``make handoff-merge`` once every block is handed off. It reads
+``build/BLOCK/handoff/BLOCK.gds`` of each block, compares the cells that
+more than one block defines under one name, and merges all the blocks into
+one layout as a chip's GDS merge would. It fails on a name that two
+blocks define with different content, on a cell that lost its shapes in the
+merge and on a missing GDS, so it fails until ``ltm_wide`` has its views.
+Set ``HANDOFF_MERGE_GDS`` to merge other files. The signed-off layouts,
+which both carry ``ltm``, show the fault:
+
+.. code-block:: text
+
+    $ make handoff-merge HANDOFF_MERGE_GDS="build/ltm/final.gds build/ltm_compact/final.gds"
+    handoff merge: 280 cell names, 216 defined in more than one block, 1 of them with different content
+    handoff merge: merged layout: 261 cells, tops ltm
+    handoff merge: FAIL: cell ltm is defined in build/ltm/final.gds and in build/ltm_compact/final.gds with different content
+    handoff merge: FAIL: 20 of the 235 cells under top ltm of build/ltm_compact/final.gds are missing or hold other shapes in the merged layout
+
+The hand-off views of ``ltm`` and ``ltm_compact`` merge into 295 cells under
+the tops ``ltm`` and ``ltm_compact``. Their 201 shared names, the kit's
+standard cells and the memories, have the same content in both.
 
 Placement and pins
 ------------------
@@ -485,3 +568,5 @@ to a copy of a view and run that check on the copy. A pin moved in the LEF
 slow view (``handoff_liberty_arc_slower.sed``) fails the timing check, and
 an unmatched name in an SDC (``handoff_sdc_unmatched.sed``) or a net taken
 out of a SPEF (``handoff_spef_net_removed.sed``) fails the read-back check.
+An inverter input moved to another net in a derivative's netlist
+(``handoff_netlist_input_moved.sed``) fails the names check.
