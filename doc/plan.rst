@@ -935,8 +935,8 @@ and a memory gate held open:
   none of the gates of a grid access open around it.
 * ``ltm_solver``, the front grid read request ``front_re`` stuck at 1: the
   same happens at the first edge of the first solve.
-* any of the eight memory gates held open: during the core reset, the
-  memory's clock pin rises with its access pin low.
+* any of the eight memory gates (seven in ``ltm_wide``) held open: during
+  the core reset, the memory's clock pin rises with its access pin low.
 
 Each of these fails all twelve runs of release 1.2.1. ``tests/gate_checks_mutants.sh``
 repeats the evidence: it applies each change (``tests/cases/gate_*.sed``) to
@@ -950,6 +950,22 @@ latches, so only the rule of the memory access pins would apply there.
 The project's latency check replays the bench on the routed netlist with
 this file, and there the resized ICG cells keep their instance names, so
 every rule applies.
+
+Under the define ``LTM_WIDE_STATS``, which ``design_wide.json`` sets, the
+checks expect five memories and hold ``u_mv`` and its gate to the memory
+rule in place of ``u_mean`` and ``u_var``. With ``BLOCK=ltm_wide`` the
+project's runs, ``make gate-checks`` and ``make freeze-mutants`` use that
+description and folders of their own, and ``gate_mv_open`` (``u_mv``'s gate
+held open) replaces the changes of ``u_mean`` and ``u_var``.
+
+The checks also count the cycles in which a solve reads one grid SRAM and
+writes the other at another address, which one single-port memory could
+not serve (*Statistics*), and print each solve's count and the total
+(``grid_pair_cycles``). In the ``workload`` run every solve after the first,
+which has no front grid to blend against, must show such cycles. The
+workload shows 223 in each of its two blending solves (all but one of the
+blend sweep's 224 word writes) on both blocks, and ``gate_front_re_closed``,
+which stops the solver's front reads, fails it.
 
 The checks have known gaps. The grid rule covers both grid SRAMs together
 and cannot tell a front read from a back read, and the south gate opens at

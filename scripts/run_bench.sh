@@ -4,15 +4,16 @@ set -euo pipefail
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "usage: scripts/run_bench.sh [CASE ...]"
-  echo "Replays every run of design.json and of BENCH_MORE_RUNS (one run per line), or the named"
-  echo "cases. BENCH_PLUSARGS adds plusargs, and BENCH_EXTRA more bench files."
+  echo "Replays every run of the design description (DESIGN_JSON, default design.json) and of"
+  echo "BENCH_MORE_RUNS (one run per line), or the named cases. BENCH_PLUSARGS adds plusargs,"
+  echo "BENCH_EXTRA more bench files, and BENCH_OUT sets the output folder (default build/bench)."
   exit 0
 fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 design=${DESIGN_JSON:-design.json}
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 jobs=${BENCH_JOBS:-4}
 mkdir -p "$out"
 
@@ -46,6 +47,8 @@ elif key == "period":
     print(design["clocks"][0]["period_ns"])
 elif key == "plusargs":
     print("\n".join(bench.get("plusargs") or []))
+elif key == "macros":
+    print("\n".join(design.get("macros") or []))
 EOF
 }
 mapfile -t rtl_files < <(json files)
@@ -62,20 +65,24 @@ timescale=$(json timescale)
 period=$(json period)
 
 # Add simulation models for the macros and cells
-# The kit's SRAM model ORs each write into the old word, so a corrected copy
-# is made when the project has no model of its own.
+# The kit's SRAM models OR each write into the old word, so a corrected copy
+# is made of any macro that the project has no model of.
 shopt -s nullglob
 models=(rtl/macro_models/*.v)
 shopt -u nullglob
-if ! grep -qs "module fakeram_256x128" "${rtl_files[@]}" "${models[@]}"; then
-  kit_ram=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/fakeram_256x128.v
-  sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' "$kit_ram" > "$out/fakeram_256x128.v"
-  if ! grep -q "<= wd_in;" "$out/fakeram_256x128.v"; then
-    echo "run_bench: could not correct the write of $kit_ram" >&2
+mapfile -t macros < <(json macros)
+for macro in "${macros[@]}"; do
+  if grep -qs "module $macro\b" "${rtl_files[@]}" "${models[@]}"; then
+    continue
+  fi
+  kit_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/$macro.v
+  sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' "$kit_model" > "$out/$macro.v"
+  if ! grep -q "<= wd_in;" "$out/$macro.v"; then
+    echo "run_bench: could not correct the write of $kit_model" >&2
     exit 1
   fi
-  models+=("$out/fakeram_256x128.v")
-fi
+  models+=("$out/$macro.v")
+done
 if ! grep -qs "module ICGx1_ASAP7_75t_L" "${rtl_files[@]}" "${models[@]}"; then
   models+=(tb/ICGx1_ASAP7_75t_L.v)
 fi

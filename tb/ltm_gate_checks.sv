@@ -4,7 +4,11 @@
 package ltm_gate_check_pkg;
 
   localparam int MAX_GATES = 1024;
+`ifdef LTM_WIDE_STATS
+  localparam int MEMORIES = 5;
+`else
   localparam int MEMORIES = 6;
+`endif
 
   // gate kinds
   localparam int KIND_CORE = 0;
@@ -22,6 +26,8 @@ package ltm_gate_check_pkg;
   string   memory_path[MEMORIES * 2];
   string   memory_name[MEMORIES * 2];
   longint  memory_access[MEMORIES * 2];
+  bit      memory_write[MEMORIES * 2];
+  bit [7:0] memory_address[MEMORIES * 2];
 
   // Published by the rules at falling clk edges
   string   top_path = "";
@@ -51,6 +57,8 @@ package ltm_gate_check_pkg;
     memory_path[memory_count] = path;
     memory_name[memory_count] = path;
     memory_access[memory_count] = -2;
+    memory_write[memory_count] = 1'b0;
+    memory_address[memory_count] = '0;
     memory_count++;
     return memory_count - 1;
   endfunction
@@ -149,8 +157,10 @@ endmodule
 
 // Probe of one SRAM
 module ltm_sram_probe (
-  input logic clk,
-  input logic ce_in
+  input logic       clk,
+  input logic       ce_in,
+  input logic       we_in,
+  input logic [7:0] addr_in
 );
 
   int id;
@@ -166,6 +176,8 @@ module ltm_sram_probe (
                                            ltm_gate_check_pkg::memory_at(id), ce_in,
                                            ltm_gate_check_pkg::edge_now()));
       ltm_gate_check_pkg::memory_access[id] = ltm_gate_check_pkg::edge_now();
+      ltm_gate_check_pkg::memory_write[id] = we_in === 1'b1;
+      ltm_gate_check_pkg::memory_address[id] = addr_in;
     end
   end
 
@@ -234,7 +246,27 @@ module ltm_gate_rules (
     "u_solver.u_mac.u_result_gate"
   };
 
-  // Gates without the reset term
+  // Gates without the reset term, and the memories behind them
+`ifdef LTM_WIDE_STATS
+  localparam int NO_RESET_GATES = 8;
+  localparam string NO_RESET[NO_RESET_GATES] = '{
+    "u_cdc.u_snapshot_gate",
+    "u_mv.u_clock_gate",
+    "u_grid0.u_clock_gate",
+    "u_grid1.u_clock_gate",
+    "u_sums.u_read_gate",
+    "u_sums.u_write_gate",
+    "u_lbuf.u_read_gate",
+    "u_lbuf.u_write_gate"
+  };
+  localparam string MEMORY[MEMORIES] = '{
+    "u_mv.u_ram",
+    "u_grid0.u_ram",
+    "u_grid1.u_ram",
+    "u_sums.u_rf",
+    "u_lbuf.u_rf"
+  };
+`else
   localparam int NO_RESET_GATES = 9;
   localparam string NO_RESET[NO_RESET_GATES] = '{
     "u_cdc.u_snapshot_gate",
@@ -247,6 +279,15 @@ module ltm_gate_rules (
     "u_lbuf.u_read_gate",
     "u_lbuf.u_write_gate"
   };
+  localparam string MEMORY[MEMORIES] = '{
+    "u_mean.u_ram",
+    "u_var.u_ram",
+    "u_grid0.u_ram",
+    "u_grid1.u_ram",
+    "u_sums.u_rf",
+    "u_lbuf.u_rf"
+  };
+`endif
 
   // edge times
   realtime edge_time = -1.0;
@@ -277,6 +318,16 @@ module ltm_gate_rules (
   int      staging_gate = -1;
   int      front_gate = -1;
 
+  // grid pair count
+  string   run_case = "";
+  int      solve_memory = -1;
+  int      solves = 0;
+  int      solves_since_reset = 0;
+  longint  solve_writes = 0;
+  longint  solve_pairs = 0;
+  longint  pair_cycles = 0;
+  longint  pair_same_address = 0;
+
   // tallies
   longint  reset_checks = 0;
   longint  cfg_checks = 0;
@@ -289,11 +340,15 @@ module ltm_gate_rules (
   int      cfg_gates = 0;
   int      no_reset_gates = 0;
 
-  initial top_path = $sformatf("%m");
+  initial begin
+    top_path = $sformatf("%m");
+    void'($value$plusargs("case=%s", run_case));
+  end
 
   // Name and sort the gates once every probe has listed itself
   function automatic void list_gates();
     int cut;
+    bit found;
 
     cut = -1;
     for (int i = 0; i < top_path.len(); i++)
@@ -323,6 +378,21 @@ module ltm_gate_rules (
 
     if (memory_count != MEMORIES)
       fail($sformatf("gate checks: %0d memories found, expected %0d", memory_count, MEMORIES));
+    foreach (MEMORY[i]) begin
+      found = 1'b0;
+      for (int id = 0; id < memory_count; id++)
+        found |= memory_name[id] == MEMORY[i];
+      if (!found)
+        fail($sformatf("gate checks: memory %s not found", MEMORY[i]));
+    end
+    foreach (GRID_MEMORY[i]) begin
+      grid_memory[i] = -1;
+      for (int id = 0; id < memory_count; id++)
+        if (memory_name[id] == GRID_MEMORY[i])
+          grid_memory[i] = id;
+      if (grid_memory[i] < 0)
+        fail($sformatf("gate checks: memory %s not found", GRID_MEMORY[i]));
+    end
     gates_present = gate_count > 0;
     if (!gates_present) begin
       $display("%t  gate checks: no ICGx1_ASAP7_75t_L instance in this netlist, so only the %0d memories are checked",
@@ -349,14 +419,9 @@ module ltm_gate_rules (
     front_gate = find_gate("u_solver.u_front_gate");
     if (vinterp_read_gate < 0 || staging_gate < 0 || front_gate < 0)
       fail($sformatf("gate checks: the gates of the grid accesses not found among %0d", gate_count));
-    foreach (GRID_MEMORY[i]) begin
-      grid_memory[i] = -1;
-      for (int id = 0; id < memory_count; id++)
-        if (memory_name[id] == GRID_MEMORY[i])
-          grid_memory[i] = id;
-      if (grid_memory[i] < 0)
-        fail($sformatf("gate checks: memory %s not found", GRID_MEMORY[i]));
-    end
+    foreach (NO_RESET[i])
+      if (find_gate(NO_RESET[i]) < 0)
+        fail($sformatf("gate checks: clock gate %s not found among %0d", NO_RESET[i], gate_count));
     $display("%t  gate checks: %0d clock gates (%0d core, %0d configuration, %0d without reset), %0d memories",
              $realtime, gate_count, core_gates, cfg_gates, no_reset_gates, memory_count);
   endfunction
@@ -442,6 +507,70 @@ module ltm_gate_rules (
     end
   endfunction
 
+  // Count the cycles in which one grid SRAM is written and the other read
+  // Only the solver writes a grid, so a write marks a solve, and the SRAM
+  // that it writes is the back grid. A solve ends at the first grid read of
+  // the interpolator (the line-0 pass after the swap), a write to the other
+  // SRAM, or a core reset.
+  function automatic void check_grid_pair();
+    int back;
+    int front;
+
+    back = -1;
+    foreach (grid_memory[i]) begin
+      if (grid_memory[i] < 0 || memory_access[grid_memory[i]] != core_edges)
+        continue;
+      if (memory_write[grid_memory[i]])
+        back = i;
+      else if (gates_present && vinterp_read_gate >= 0 && opened(vinterp_read_gate, edge_time_before))
+        end_solve();
+    end
+    if (back < 0)
+      return;
+    front = 1 - back;
+    if (back != solve_memory)
+      end_solve();
+    solve_memory = back;
+    solve_writes++;
+    if (grid_memory[front] < 0 || memory_access[grid_memory[front]] != core_edges || memory_write[grid_memory[front]])
+      return;
+    if (memory_address[grid_memory[front]] == memory_address[grid_memory[back]]) begin
+      pair_same_address++;
+    end else begin
+      pair_cycles++;
+      solve_pairs++;
+    end
+  endfunction
+
+  // Report the solve that has just ended
+  // The first solve after a core reset finds no valid front grid and skips
+  // the blend. Every later solve of the workload blends, and must read the
+  // front grid in cycles in which it writes the back grid.
+  function automatic void end_solve();
+    if (solve_memory < 0)
+      return;
+    solves++;
+    solves_since_reset++;
+    $display("%t  gate checks: solve %0d wrote %s in %0d cycles, %0d of them while %s was read at another address",
+             $realtime, solves, GRID_MEMORY[solve_memory], solve_writes, solve_pairs, GRID_MEMORY[1 - solve_memory]);
+    if (run_case == "workload" && solves_since_reset > 1 && solve_pairs == 0)
+      fail($sformatf("grid pair: workload solve %0d wrote %s in %0d cycles and read %s in none of them",
+                     solves, GRID_MEMORY[solve_memory], solve_writes, GRID_MEMORY[1 - solve_memory]));
+    solve_memory = -1;
+    solve_writes = 0;
+    solve_pairs = 0;
+  endfunction
+
+  // Print the grid pair at the end of the run
+  final begin
+    end_solve();
+    $display("FIGURE grid_pair_cycles %0d", pair_cycles);
+    $display("gate checks: grid pair: %0d cycles of %0d solves read the front grid and wrote the back grid at another address, %0d at the same address",
+             pair_cycles, solves, pair_same_address);
+    if (run_case == "workload" && !failed && pair_cycles == 0)
+      $display("BENCH FAIL grid pair: the workload's %0d solves never read the front grid while writing the back grid", solves);
+  end
+
   // Time the edges
   always @(posedge clk) begin
     edge_time_before = edge_time;
@@ -471,10 +600,15 @@ module ltm_gate_rules (
       check_core_edge(since_release, rst_n === 1'b1 && !reset_pulse);
     if (memory_armed && gates_present && !scan_seen)
       check_grid_edge();
+    if (memory_armed && !scan_seen)
+      check_grid_pair();
 
     if (rst_n !== 1'b1 || reset_pulse) begin
-      if (since_release != 0)
+      if (since_release != 0) begin
         reset_edges = 0;
+        end_solve();
+        solves_since_reset = 0;
+      end
       reset_edges++;
       memory_armed = core_armed;
       core_armed = 1'b1;
@@ -519,9 +653,20 @@ bind ICGx1_ASAP7_75t_L ltm_gate_probe u_gate_probe (
 );
 
 bind fakeram_256x128 ltm_sram_probe u_memory_probe (
-  .clk   (clk),
-  .ce_in (ce_in)
+  .clk     (clk),
+  .ce_in   (ce_in),
+  .we_in   (we_in),
+  .addr_in (addr_in)
 );
+
+`ifdef LTM_WIDE_STATS
+bind fakeram7_256x256 ltm_sram_probe u_memory_probe (
+  .clk     (clk),
+  .ce_in   (ce_in),
+  .we_in   (we_in),
+  .addr_in (addr_in)
+);
+`endif
 
 bind fakeregfile_64x64 ltm_regfile_probe u_memory_probe (
   .rclk   (rclk),

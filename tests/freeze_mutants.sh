@@ -7,8 +7,8 @@ if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "Applies each tests/cases/freeze_*.sed to a copy of the RTL in rtl/ and requires at least"
   echo "one of the freeze runs to fail, and the unchanged copy to pass them all. Each run's"
   echo "pixel and register mismatches are counted. RUNS sets the cases (default freeze"
-  echo "freeze_update freeze_resets), RTL_DIR the RTL (default rtl), WORK the scratch folder"
-  echo "(default build/freeze_mutants)."
+  echo "freeze_update freeze_resets), RTL_DIR the RTL (default rtl), DESIGN_JSON the design"
+  echo "description (default design.json), WORK the scratch folder (default build/freeze_mutants)."
   exit 0
 fi
 
@@ -32,6 +32,7 @@ for run in "${runs[@]}"; do
 done
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
+echo "freeze_mutants: $design with the RTL in $source_rtl, runs ${runs[*]}"
 
 # mutant, file it changes
 mutants=(
@@ -113,7 +114,7 @@ EOF
   # pixel differs and not only the first wrong read.
   if [ -z "$verdict" ]; then
     status=0
-    (cd "$copy" && DESIGN_JSON=design.json BENCH_JOBS=3 BENCH_PLUSARGS="+max_errors=1000" \
+    (cd "$copy" && DESIGN_JSON=design.json BENCH_OUT=build/bench BENCH_JOBS=3 BENCH_PLUSARGS="+max_errors=1000" \
       scripts/run_bench.sh "${runs[@]}") > "$copy/bench.txt" 2>&1 || status=$?
     failed_runs=0
     for run in "${runs[@]}"; do
