@@ -197,26 +197,35 @@ GATE_CHECKS := tb/ltm_gate_checks.sv
 # project's own replay also runs each alone. One run per word.
 PROJECT_RUNS := +case=variance +case=overshoot +case=freeze +case=freeze_update +case=freeze_resets
 
+# Simulation folders
+# Each derivative replays its design description into folders of its own,
+# so that runs of two blocks never mix; ltm keeps the plain names.
+SIM_SUFFIX := $(if $(filter ltm,$(BLOCK)),,_$(BLOCK))
+BENCH_OUT ?= build/bench$(SIM_SUFFIX)
+GATE_CHECKS_WORK ?= build/gate_checks$(SIM_SUFFIX)
+FREEZE_MUTANTS_WORK ?= build/freeze_mutants$(SIM_SUFFIX)
+CHECKS_WORK ?= build/checks$(SIM_SUFFIX)
+
 test:
 	python3 -m pytest -q model
-	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$$(printf '%s\n' $(PROJECT_RUNS))" scripts/run_bench.sh
+	BENCH_OUT=$(BENCH_OUT) BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$$(printf '%s\n' $(PROJECT_RUNS))" scripts/run_bench.sh
 
 sim:
-	BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$$(printf '%s\n' $(PROJECT_RUNS))" scripts/run_bench.sh
+	BENCH_OUT=$(BENCH_OUT) BENCH_EXTRA=$(GATE_CHECKS) BENCH_MORE_RUNS="$$(printf '%s\n' $(PROJECT_RUNS))" scripts/run_bench.sh
 
 # The clock gate checks, each seen to fail on a broken gate
 gate-checks:
-	tests/gate_checks_mutants.sh
+	WORK=$(GATE_CHECKS_WORK) tests/gate_checks_mutants.sh
 
 # Changes of the FREEZE logic, each of which the freeze run must catch
 freeze-mutants:
-	tests/freeze_mutants.sh
+	WORK=$(FREEZE_MUTANTS_WORK) tests/freeze_mutants.sh
 
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench$(SIM_SUFFIX)
 
 # Each grade's configuration judges the one layout
 SIGNOFF_CONFIGS ?= $(foreach grade,$(JUDGED_GRADES),$(GRADE_CONFIG_$(grade)))
@@ -469,12 +478,12 @@ CHECK_NETLIST ?= $(RELEASE)/final.v
 CHECK_TOOLS = CELL_MODELS="$(CELL_MODELS)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
 
 scan-shift: $(CHECK_NETLIST)
-	$(CHECK_TOOLS) python3 scripts/scan_shift.py --netlist $< --stitch-log $(STITCH_REPORT)
+	$(CHECK_TOOLS) python3 scripts/scan_shift.py --netlist $< --stitch-log $(STITCH_REPORT) --work $(CHECKS_WORK)/scan_shift
 
 reset-x: $(CHECK_NETLIST)
-	$(CHECK_TOOLS) python3 scripts/reset_x.py --netlist $<
+	$(CHECK_TOOLS) python3 scripts/reset_x.py --netlist $< --work $(CHECKS_WORK)/reset_x
 
 netlist-latency: $(CHECK_NETLIST)
-	$(CHECK_TOOLS) python3 scripts/netlist_latency.py --netlist $< --bench-extra $(GATE_CHECKS)
+	$(CHECK_TOOLS) python3 scripts/netlist_latency.py --netlist $< --bench-extra $(GATE_CHECKS) --work $(CHECKS_WORK)/netlist_latency
 
 .PHONY: handoff stage-slack hold-buffers power scan-shift reset-x netlist-latency own-checks check-vt-final
