@@ -298,36 +298,70 @@ HANDOFF_WORK := $(RELEASE)/handoff_work
 HANDOFF_DB := $(RELEASE)/final.odb
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE_PS := 2
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc)
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+# View names
+# Each block's views carry the block's name, so that two blocks can share a
+# chip's libraries and GDS. The signed-off databases all keep the RTL's top
+# name, so a derivative's views are written under it into a scratch folder
+# and renamed from there.
+HANDOFF_NAME := $(BLOCK)
+ifeq ($(HANDOFF_NAME),$(DESIGN))
+HANDOFF_SIGNED := $(HANDOFF)
+else
+HANDOFF_SIGNED := $(HANDOFF_WORK)/signed
+endif
 HANDOFF_GRADES := $(filter-out 1125,$(JUDGED_GRADES))
-HANDOFF_GRADE_SDC := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$(DESIGN)_func_$(grade).sdc)
-HANDOFF_STAGES := $(foreach grade,$(JUDGED_GRADES),$(HANDOFF)/$(notdir $(subst stage_slack,$(DESIGN)_stage_slack,$(call stage_report,$(grade)))))
-HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_GRADE_SDC) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN).gds $(HANDOFF_STAGES)
+HANDOFF_SUFFIXES := .lef .v _physical.v _func.sdc _shift.sdc $(foreach grade,$(HANDOFF_GRADES),_func_$(grade).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_SIGNED)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc)
+HANDOFF_SIGNED_FILES := $(addprefix $(HANDOFF_SIGNED)/$(DESIGN),$(HANDOFF_SUFFIXES))
+HANDOFF_STAGES := $(foreach grade,$(JUDGED_GRADES),$(HANDOFF)/$(notdir $(subst stage_slack,$(HANDOFF_NAME)_stage_slack,$(call stage_report,$(grade)))))
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(HANDOFF_NAME),$(HANDOFF_SUFFIXES) .gds) $(HANDOFF_STAGES)
 HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN)_$(corner).ports)
 HANDOFF_CHECKS := scripts/handoff_check.tcl scripts/handoff_model.tcl scripts/handoff_gds.py scripts/handoff_ports.py \
-	scripts/handoff_lef.py
+	scripts/handoff_lef.py scripts/handoff_renamed.py scripts/gds_cells.py
+HANDOFF_KIT_GDS := $(wildcard $(PLATFORM_DIR)/gds/*.gds)
+HANDOFF_KIT_LEF := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(DESIGN_MACROS)))
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_DB) $(SDC_FILES) $(FLOW_SHARED) scripts/handoff.tcl | $(RLOGS)
-	@scripts/run_step.sh handoff $(RLOGS)/handoff.log $(call handoff_views,$<,$(HANDOFF),$(HANDOFF_WORK))
+	@scripts/run_step.sh handoff $(RLOGS)/handoff.log $(call handoff_views,$<,$(HANDOFF_SIGNED),$(HANDOFF_WORK))
 
 # Each faster grade's functional constraints, read on the routed layout
-$(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF_DB) $(FUNC_1250_SDC) $(FLOW_SHARED) scripts/handoff.tcl | $(RLOGS)
+$(HANDOFF_SIGNED)/$(DESIGN)_func_%.sdc: $(HANDOFF_DB) $(FUNC_1250_SDC) $(FLOW_SHARED) scripts/handoff.tcl | $(RLOGS)
 	@scripts/run_step.sh handoff-sdc-$* $(RLOGS)/handoff_sdc_$*.log \
-		$(call handoff_grade,$<,$(HANDOFF),$(HANDOFF_WORK),$*,$(GRADE_SDC_$*))
+		$(call handoff_grade,$<,$(HANDOFF_SIGNED),$(HANDOFF_WORK),$*,$(GRADE_SDC_$*))
 
 # Each corner's view is written in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/$(DESIGN)_%.ports: $(HANDOFF_DB) $(FUNC_SDC) \
-		$(FLOW_SHARED) scripts/handoff_timing.tcl | $(RLOGS)
-	@scripts/run_step.sh handoff-$* $(RLOGS)/handoff_$*.log $(call handoff_timing,$<,$(HANDOFF),$(HANDOFF_WORK),$*)
+$(HANDOFF_SIGNED)/$(DESIGN)_%.lib $(HANDOFF_SIGNED)/$(DESIGN)_%.spef $(HANDOFF_WORK)/$(DESIGN)_%.ports: $(HANDOFF_DB) \
+		$(FUNC_SDC) $(FLOW_SHARED) scripts/handoff_timing.tcl | $(RLOGS)
+	@scripts/run_step.sh handoff-$* $(RLOGS)/handoff_$*.log $(call handoff_timing,$<,$(HANDOFF_SIGNED),$(HANDOFF_WORK),$*)
 
+ifeq ($(HANDOFF_NAME),$(DESIGN))
 $(HANDOFF)/$(DESIGN).gds: $(RELEASE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+else
+# Rename each view of a derivative
+# The GDS keeps the kit's cells and the empty memory cells under the kit's
+# names, which the chip's own copies share, and prefixes every other cell
+# with the block's name, the vias included.
+HANDOFF_RENAME = python3 scripts/handoff_rename.py --from $(DESIGN) --to $(HANDOFF_NAME)
+
+$(addprefix $(HANDOFF)/$(HANDOFF_NAME),$(HANDOFF_SUFFIXES)): $(HANDOFF)/$(HANDOFF_NAME)%: $(HANDOFF_SIGNED)/$(DESIGN)% \
+		scripts/handoff_rename.py
+	@$(HANDOFF_RENAME) --out $@ $<
+
+$(HANDOFF)/$(HANDOFF_NAME).gds: $(RELEASE)/final.gds scripts/handoff_rename.py
+	@$(HANDOFF_RENAME) $(addprefix --kit-gds ,$(HANDOFF_KIT_GDS)) $(addprefix --kit-lef ,$(HANDOFF_KIT_LEF)) --out $@ $<
+endif
 
 $(HANDOFF_STAGES) &: stage-slack
 	@mkdir -p $(HANDOFF)
-	$(foreach report,$(STAGE_REPORTS),cp $(report) $(HANDOFF)/$(subst stage_slack,$(DESIGN)_stage_slack,$(notdir $(report)));)
+	$(foreach report,$(STAGE_REPORTS),cp $(report) $(HANDOFF)/$(subst stage_slack,$(HANDOFF_NAME)_stage_slack,$(notdir $(report)));)
+
+# Views of a derivative under the RTL's top name, from before the renaming
+HANDOFF_STALE := $(strip $(if $(filter-out $(DESIGN),$(HANDOFF_NAME)),\
+	$(wildcard $(patsubst $(HANDOFF)/$(HANDOFF_NAME)%,$(HANDOFF)/$(DESIGN)%,$(HANDOFF_FILES)))))
 
 # Hand-off check: log, command
 # The check's own lines are shown, and the end of the log if it fails.
@@ -337,22 +371,38 @@ grep -h '^handoff check' $(1) || true; \
 if (( code != 0 )); then status=1; tail -n 5 $(1); echo "handoff check: $(1) ended with exit code $$code"; fi
 endef
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_FIGURES) $(HANDOFF_CHECKS)
+handoff: $(HANDOFF_FILES) $(HANDOFF_SIGNED_FILES) $(HANDOFF_FIGURES) $(HANDOFF_CHECKS)
 	@grep -h '^handoff ..: worst' $(addprefix $(RLOGS)/handoff_,$(addsuffix .log,$(HANDOFF_CORNERS)))
 	@status=0; \
-	python3 scripts/handoff_gds.py --gds $(HANDOFF)/$(DESIGN).gds --lef $(HANDOFF)/$(DESIGN).lef \
-		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) || status=1; \
-	python3 scripts/handoff_ports.py --top $(DESIGN) --lef $(HANDOFF)/$(DESIGN).lef --netlist $(HANDOFF)/$(DESIGN).v \
-		--physical $(HANDOFF)/$(DESIGN)_physical.v \
-		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/$(DESIGN)_$(corner).lib) || status=1; \
+	$(if $(HANDOFF_STALE),rm -f $(HANDOFF_STALE); \
+		echo "handoff: removed $(notdir $(HANDOFF_STALE)) from $(HANDOFF)";) \
+	$(if $(filter-out $(DESIGN),$(HANDOFF_NAME)),python3 scripts/handoff_renamed.py --from $(DESIGN) --to $(HANDOFF_NAME) \
+		--signed $(HANDOFF_SIGNED) --views $(HANDOFF) $(addprefix --suffix ,$(HANDOFF_SUFFIXES)) \
+		--signed-gds $(RELEASE)/final.gds $(addprefix --kit-gds ,$(HANDOFF_KIT_GDS)) \
+		$(addprefix --kit-lef ,$(HANDOFF_KIT_LEF)) --threads $(NUM_THREADS) || status=1;) \
+	python3 scripts/handoff_gds.py --gds $(HANDOFF)/$(HANDOFF_NAME).gds --lef $(HANDOFF)/$(HANDOFF_NAME).lef \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(HANDOFF_NAME) || status=1; \
+	python3 scripts/handoff_ports.py --top $(HANDOFF_NAME) --lef $(HANDOFF)/$(HANDOFF_NAME).lef \
+		--netlist $(HANDOFF)/$(HANDOFF_NAME).v --physical $(HANDOFF)/$(HANDOFF_NAME)_physical.v \
+		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/$(HANDOFF_NAME)_$(corner).lib) || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
-		$(call handoff_step,$(RLOGS)/handoff_model_$$corner.log,$(call handoff_model,$(HANDOFF),$(HANDOFF_WORK),$$corner,$(HANDOFF_TOLERANCE_PS))); \
+		$(call handoff_step,$(RLOGS)/handoff_model_$$corner.log,$(call handoff_model,$(HANDOFF),$(HANDOFF_WORK),$$corner,$(HANDOFF_TOLERANCE_PS),$(HANDOFF_NAME))); \
 	done; \
-	for netlist in $(DESIGN).v $(DESIGN)_physical.v; do \
-		$(call handoff_step,$(RLOGS)/handoff_check_$$netlist.log,$(call handoff_check,$(HANDOFF),$$netlist)); \
+	for netlist in $(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v; do \
+		$(call handoff_step,$(RLOGS)/handoff_check_$$netlist.log,$(call handoff_check,$(HANDOFF),$$netlist,$(HANDOFF_NAME))); \
 	done; \
 	if (( status != 0 )); then echo "handoff: FAILED, the views in $(HANDOFF) are not fit to hand over"; exit 1; fi; \
 	echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), every check passed"
+
+# GDS merge of every block
+# The blocks' hand-off GDS must merge into one layout in which no cell name
+# is defined twice with different content. Hand off every block first.
+HANDOFF_MERGE_GDS ?= $(foreach block,$(BLOCKS),build/$(block)/handoff/$(block).gds)
+
+handoff-merge:
+	python3 scripts/handoff_merge.py $(HANDOFF_MERGE_GDS)
+
+.PHONY: handoff-merge
 
 # Clock insertion delay at each corner
 $(RREPORTS)/clock_latency.rpt: $(HANDOFF_DB) $(FUNC_SDC) $(FLOW_SHARED) scripts/clock_latency.tcl | $(RREPORTS) $(RLOGS)
