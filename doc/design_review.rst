@@ -226,3 +226,44 @@ K4     low       ``make hold-buffers`` failed only above 1,885   The check now f
                                                                  hold-buffers`` says so. It also counts the
                                                                  port hold repair's buffers.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Findings on release 1.5's views and on figures of ``ltm_compact`` that its
+records left without a cause:
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Finding                                         Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+L1     medium    The views of ``ltm`` and ``ltm_compact`` both   ``make handoff`` renames a derivative's views   ``make handoff BLOCK=ltm_compact``: 12
+                 carried the name ``ltm`` (LEF macro, GDS top,   after sign-off from those written under         views equal to the signed-off ones apart
+                 Liberty cell, netlist module, SPEF, SDC and     ``ltm``, in their name lines only. The GDS top  from the name lines, 42 layers of
+                 file names), so a library or GDS merge kept     and the router's vias take the block's name,    12,783,790 shapes equal. ``make handoff``:
+                 one of them. Merged, the two signed-off GDS     the kit's cells and empty memories keep         13 of 15 files keep release 1.5's sha256,
+                 kept one top ``ltm``, and 20 of                 theirs. A names check compares each view with   and the stage tables differ only by the
+                 ``ltm_compact``'s 235 cells lost their shapes.  its signed-off view (GDS by shape count, XOR    skew line that the stage table has gained
+                                                                 and labels per layer). ``make handoff-merge``   since. ``make handoff-merge`` fails on the
+                                                                 fails on a cell name with two contents.         two ``final.gds`` and merges the hand-off
+                                                                                                                 GDS into 295 cells.
+L2     low       ``ltm_compact``'s static drop was VSS 1.40%     A fault of the grid, not fixed in this          run r31; ``scripts/grid_straps.tcl`` and
+                 against VDD 0.99% (run r30), the reverse of     release. ``m6_offset 1.62`` puts the last VSS   ``scripts/drop_map.py`` on sign-off's drop
+                 ``ltm``, with no recorded cause. ``ltm``'s M6   M6 strap 0.54 um under the edge, as in          check of each layout; the whole flow with
+                 offset leaves the last VSS M6 strap 10.26 um    ``ltm``, and gave VSS 0.87% and VDD 0.94%, but  the fix and ``make own-checks``
+                 under the derivative's north core edge (VDD's   it changes the layout from detailed placement
+                 4.86 um), so the north rows beside ``u_lbuf``   on. Through the whole flow three of the ten
+                 reach VSS over M5 alone and drop 9.8 mV.        worst endpoints then had up to 21.7 ps of
+                                                                 skew against them, so the grid stays release
+                                                                 1.5's and the drop stays open.
+L3     low       Run r29's density table had placement WNS       None to the setting. Each failure is one cone   run r31: ``scripts/placement_paths.tcl``
+                 -43.9, +1.1 and -45.6 ps at 0.65, 0.70 and      split by a macro, the luma adder astride        on the three placements, and routed
+                 0.75, so 0.70 looked drawn rather than chosen.  ``u_sums`` at 0.65 and ``u_vinterp.a_d3[2]``    layouts at 0.65 and 0.75 judged by
+                                                                 east of ``u_grid0`` at 0.75. The tree stage     ``--only slack``; the wide derivative's
+                                                                 repairs both, and sign-off gives +39.2, +45.0   grid pair judged the same way (run r32)
+                                                                 and +50.9 ps. 0.70 is chosen for its ``clk``
+                                                                 spread (43.2 ps against 50.9 and 56.6) and
+                                                                 hold, not its placement slack.
+L4     low       ``ltm_compact``'s clock buffers took 0.104 mW   None. The cause is recorded: the tree builder   run r31: ``scripts/clock_buffer_power.tcl``
+                 more than ``ltm``'s with the same 466           puts 149 buffers above every clock gate         on sign-off's power check of both blocks,
+                 (internal 0.732 against 0.641 mW), and the      against 118, most of them leaves of the 312     and its tree count on each stage's database
+                 records gave no cause.                          ungated registers (63 against 42, 3.03 uW
+                                                                 each). Sizes, Vt, slews, loads and wire are
+                                                                 the same or smaller but for level 2.
+=====  ========  ==============================================  ==============================================  ==========================================

@@ -251,6 +251,29 @@ and 6 (21 and 22 against 5 and 8). Switching power differs by only 13.6 uW,
 because the extra always-clocked wire and pins weigh against the shorter
 tree.
 
+Adopting the grid fix
+---------------------
+
+The fix was then taken through the whole flow of commit ``554ef34`` in
+``build/ltm_compact``, together with the clock balance over the twelve
+worst paths that ``ltm_wide`` uses, and judged by the project's own
+checks. The new detailed placement gave a tree whose registers of ``clk``
+arrived from 140.1 to 244.2 ps at global route, so the balance found no
+move that kept the spread, and the ECO's clock Vt steps brought the spread
+only to 59.4 ps::
+
+    balance: registers of clk from 140.1 to 244.2 ps, 427 clock buffers
+    Skew of the 10 worst endpoints: -21.7 to +0.7 ps, at most 6 ps against a path
+    FAIL: endpoint 1 (u_pixel.u_weights.w0[1]$_DFF_P_/QN -> u_pixel.s4_p0[25]$_DFF_P_/D): skew -21.7 ps, more than 6 ps against the path
+
+Three of the ten worst endpoints had more than 6 ps of skew against them
+(-21.7, -9.2 and -13.5 ps), with 1,139 hold buffers and 427 clock buffers.
+The layout with the fix therefore fails a budget that release 1.5 meets,
+and ``flow/blocks/ltm_compact.tcl`` keeps release 1.5's grid. The drop of
+VSS, 1.40% against the specification's 3%, stays open with its cause and
+the fix recorded here. Adopting it needs the tree of the new placement
+brought within the spread first.
+
 Repeating the figures
 ---------------------
 

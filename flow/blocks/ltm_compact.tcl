@@ -14,8 +14,9 @@ set regfile_pin_m5_keepout 0.1
 # Global placement
 # At the flow's 0.60 the placer spread the logic over almost every free row
 # (57% of them are filled), so the pipelines stretched across the channels.
-# Packed to 0.70, the placement had 6% less wire and met the clock, and the
-# router still found no overflow.
+# Routed at 0.65, 0.70 and 0.75, the layouts met setup with 39.2, 45.0 and
+# 50.9 ps and spread clk's registers over 50.9, 43.2 and 56.6 ps at SS
+# (run r31). 0.70 keeps the least spread and the most hold.
 set placement_density 0.70
 
 # Routing
