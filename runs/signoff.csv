@@ -50,3 +50,20 @@ ltm_compact,setup_slack_ns,0.044965
 ltm_compact,synth_cells,37084
 ltm_compact,timed_endpoints,48965
 ltm_compact,wire_length_um,201930
+ltm_wide,bench_latency_cycles,8
+ltm_wide,bench_pixels_per_cycle,1
+ltm_wide,bench_solver_cycles,22110
+ltm_wide,cell_area_um2,6764.01
+ltm_wide,core_area_um2,22314.3
+ltm_wide,die_area_um2,23650
+ltm_wide,excepted_endpoints,22413
+ltm_wide,exceptions,16
+ltm_wide,hold_slack_ns,0.007731
+ltm_wide,latency_spread,0
+ltm_wide,max_delays_ns,15.889
+ltm_wide,period_ns,0.889
+ltm_wide,power_mw,22.6603
+ltm_wide,setup_slack_ns,0.036094
+ltm_wide,synth_cells,37099
+ltm_wide,timed_endpoints,48942
+ltm_wide,wire_length_um,216853
