@@ -704,3 +704,66 @@ Run ``make check-floorplan BLOCK=ltm_compact``. The check holds the
 derivative to 65% within 2 points, the grid pair to the east core edge and
 each register file to its place beside the inner SRAM of its pair, with
 the same pin, keep-out, layer and chain checks as ``ltm``.
+
+Wide-memory derivative
+----------------------
+
+``ltm_wide`` is the same design with the block means and variances in one
+256x256 SRAM, ``u_mv`` (*Concarneau-LTM specification*, section
+Statistics). It keeps ``ltm``'s outline, pins and supply straps, so a chip
+places it where ``ltm`` was, and is synthesized and closed at 889 ps.
+``design_wide.json`` sets the define that selects the memory, and
+``flow/blocks/ltm_wide.tcl`` holds every setting in which the layout
+differs. Give ``BLOCK=ltm_wide`` to any make target to build or check it
+(``build/ltm_wide``, ``signoff/ltm_wide.toml``).
+
+The SRAM is 33.25 x 84 um with all 523 signal pins on one long side, on
+M4, 0.144 um apart, which is every third track and twice as dense as a
+256x128 SRAM. Synthesis gives 37,099 cells with 5,697.3 um2 of standard
+cells, and the five macros take 6,116.9 um2, so ``ltm``'s core holds them
+at 52.9%. The check holds the derivative to 53% within 2 points.
+
+==========  ===========  =====================  ================================
+Macro       Orientation  Place                  Lower left to upper right (um)
+==========  ===========  =====================  ================================
+u_mv        MY           south-west corner      (2.160, 2.160) (35.410, 86.160)
+u_sums      MY           on ``u_mv``, north     (27.050, 96.192) (35.410, 124.192)
+u_grid0     MY           grid pair, west        (86.400, 2.160) (103.120, 86.160)
+u_grid1     R0           grid pair, east        (121.480, 2.160) (138.200, 86.160)
+u_lbuf      R0           on ``u_grid1``, north  (121.480, 90.576) (129.840, 124.176)
+==========  ===========  =====================  ================================
+
+``u_mv`` is mirrored so that its pins face east, into the rows where the
+statistics unit writes it and the solver reads it. ``u_sums`` stands on it
+against the north edge, also mirrored, with its pins in line with the
+SRAM's. M5 is kept 0.1 um off that edge, as in ``ltm_compact``, because an
+M5 track falls on the register file's pins there. The rows west of
+``u_sums`` and over the SRAM hold the register logic beside the west pins.
+
+The grid pair and ``u_lbuf`` keep ``ltm``'s form, and the width that the
+memory frees went to the grid pair's place, which was chosen at placement
+(``macro_arrangement wide``, ``grid_pair_x 86.4``). Centred, as in
+``ltm``, the pixel weights missed the clock by 1.7 ps. East of 86.4 um the
+solver's multiply-accumulate was split by ``u_grid0`` or pushed west of it,
+and west of the centre the pixel pipeline's input stage failed. At 86.4 um
+the multiply-accumulate sits whole in the channel between the grid SRAMs,
+the solver's registers lie between ``u_mv`` and the grid pair, and the
+pixel pipeline keeps 64 um of rows east of the pair (run r32).
+
+Global routing ended without overflow, its tightest gcell beside
+``u_lbuf``. Along the wide SRAM's pin edge the route guides are as dense as
+along ``ltm``'s SRAM edges, and detailed routing left no violation there.
+The power grid is ``ltm``'s, the memory grid's M5 straps cover the wide
+SRAM as they cover the others, and the drop takes 6.0 mW for it.
+
+Port paths keep 16 ps of hold at the route stage, as in ``ltm_compact``,
+because the first layout kept only 2.8 ps at ``scan_in[0]`` after
+detailed routing. The clock balance covers the twelve worst endpoints
+(``balance_paths``), two more than the budget counts, because sign-off's
+extraction reorders endpoints within a picosecond of the tenth, and a path
+just outside the flow's ten came tenth with -16.3 ps of skew against it.
+
+Run ``make check-floorplan BLOCK=ltm_wide``. The check holds ``u_mv`` to
+the south-west corner facing east, ``u_sums`` to its place on it, the grid
+pair to ``grid_pair_x``, and the same pin, keep-out, layer and chain checks
+as ``ltm``.

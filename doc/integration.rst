@@ -66,6 +66,50 @@ figures of the derivative are from run r29, whose layout the release run
 rebuilt. Everything else in this guide holds for both blocks, with the
 derivative's figures where the table gives them.
 
+The wide-memory derivative
+--------------------------
+
+Release 1.6 adds ``ltm_wide``, the same macro with the block means and
+variances in one 256x256 SRAM, for a chip whose memory library offers it.
+It keeps ``ltm``'s abstract, so you place it where ``ltm`` was: sign-off
+holds its ports, pins, pin order and outline to release 1.3's, as for
+``ltm``. ``make handoff BLOCK=ltm_wide`` writes its views from
+``build/ltm_wide/final.odb`` into ``build/ltm_wide/handoff/`` under the name
+``ltm_wide`` (section Cell names). It has one grade, 1.125 GHz, so it has
+13 files, like ``ltm_compact``.
+
+Software sees no difference, and neither does the chip's floorplan. Its LEF
+(run r32) differs from ``ltm``'s (release 1.3's, sha256 ``1770a221``) in
+three lines only, the names of ``MACRO``, ``FOREIGN`` and ``END``. The
+obstructions are the same, because the abstract obstructs M1 to M9 and the
+implant layers over the whole outline in both blocks, and so are the 181
+signal pins and the 8 VDD and 9 VSS straps on M9. What differs lies inside
+the outline and in the views that follow from it:
+
+==========================  =========================  =========================
+Item                        ``ltm_wide``               ``ltm``
+==========================  =========================  =========================
+Statistics memory           ``u_mv``, 256x256          ``u_mean`` and ``u_var``,
+                                                       256x128 each
+Netlist module              ``ltm_wide``               ``ltm``
+Grades                      1.125 GHz                  1.125 and 1.25 GHz
+Setup slack at 889 ps, SS   +36.1 ps                   +119.0 ps
+Hold slack                  +7.7 ps                    +5.3 ps
+Power on the workload       22.660 mW                  22.933 mW
+Static drop, VDD and VSS    0.99% and 0.61%            0.86% and 0.75%
+Clock latency from a BUFx4  209.0 ps                   213.6 ps
+in front of ``clk``
+``clk`` registers at SS     mean 185.7 ps, spread      mean 187.6 ps, spread
+                            52.2 ps                    53.8 ps
+==========================  =========================  =========================
+
+The chip's grid may drop at most 2.01% on VDD and 2.39% on VSS from the
+bumps to the worst point on the derivative's M9 straps. Its memories are
+clocked 34 to 48 ps ahead of the registers' mean at SS. The sessions that
+write its timing views find a worst setup slack of 28.7 ps at SS and a
+worst hold slack of 7.4 ps at FF. The figures of the derivative are from
+run r32.
+
 Changes in release 1.4
 ----------------------
 
