@@ -37,7 +37,9 @@ ROUTE_THREADS ?= 8
 DESIGN_JSON_ltm := design.json
 DESIGN_JSON_ltm_compact := design.json
 DESIGN_JSON_ltm_wide := design_wide.json
-DESIGN_JSON ?= $(DESIGN_JSON_$(BLOCK))
+# Set from BLOCK alone, so that the copy exported to a block's sub-make by
+# make signoff does not carry another block's description
+DESIGN_JSON := $(DESIGN_JSON_$(BLOCK))
 export DESIGN_JSON
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
 DESIGN_RTL := $(call design_key,files)
