@@ -42,6 +42,11 @@ r28    release 1.4, --release, both         GDS         +30.0 *    0        +5.3
 r29    ``ltm_compact``, --record            GDS         +45.0      0        +8.1        0         0      165.2 x 110.2     40,378
 r30    release 1.5, ``ltm``, --release      GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
 r30    release 1.5, ``ltm_compact``         GDS         +45.0      0        +8.1        0         0      165.2 x 110.2     40,378
+r31    ``ltm_compact``, M6 offset 1.62      GDS         +41.1      0        +7.7        0         --     165.2 x 110.2     40,419
+r32    ``ltm_wide``, --record               GDS         +36.1      0        +7.7        0         0      182.8 x 122.0     40,426
+r33    release 1.6, ``ltm``, --release      GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
+r33    release 1.6, ``ltm_compact``         GDS         +45.0      0        +8.1        0         0      165.2 x 110.2     40,378
+r33    release 1.6, ``ltm_wide``            GDS         +36.1      0        +7.7        0         0      182.8 x 122.0     40,426
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -75,18 +80,23 @@ Records:
 * ``r28_release.rst``
 * ``r29_compact_derivative.rst``
 * ``r30_release.rst``
+* ``r31_compact_findings.rst``
+* ``r32_wide_derivative.rst``
+* ``r33_release.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
 889 ps. Runs r17 and r18 have +133.3 ps at 889 ps, r20 +135.1 ps, r21, r22
-and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps, r27, r28 and r30 +119.0 ps. For r14 the row gives trial C at
-global route. Run r19's figures are the flow's, from its ECO stage, since
+and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps, r27, r28,
+r30 and r33 +119.0 ps. For r14 the row gives trial C at global route. Run
+r31's row is its layout with the proposed grid, judged by ``layout``,
+``timing`` and ``lvs`` only, so its deck did not run. Run r19's figures are the flow's, from its ECO stage, since
 only the sign-off's power item ran; its DRC deck did not run, and the
 router left no marker.
 
 ``signoff.csv`` holds the main figures of r27 under both configurations of
-``ltm``, ``ltm`` and ``ltm_1250``, and of r29 under ``ltm_compact``, which
-later sign-off runs are held to. Runs r29 and later are of ``ltm_compact``
-where the row names it. The
+``ltm``, ``ltm`` and ``ltm_1250``, of r29 under ``ltm_compact`` and of r32
+under ``ltm_wide``, which later sign-off runs are held to. Runs r29 and
+later are of a derivative where the row names it. The
 overflow of runs r24 and r25 is that of the ECO's incremental global route,
 which reported no congestion.
 
@@ -94,14 +104,15 @@ which reported no congestion.
 ``scripts/small_picture.sh`` from ``runs/layout.png`` at 800 pixels wide.
 Write it again with ``make readme-picture`` whenever ``runs/layout.png``
 changes. ``runs/layout_compact.png`` is ``build/ltm_compact/final.png`` of
-run r29, ``ltm_compact``'s layout.
+run r29, ``ltm_compact``'s layout, and ``runs/layout_wide.png`` is
+``build/ltm_wide/final.png`` of run r32.
 
 Releases
 --------
 
-Each release is built from its own commit. Release 1.5's commit builds
-``ltm`` into ``build/ltm`` and ``ltm_compact`` into ``build/ltm_compact``,
-both by the whole flow from ``rtl/``. Release 1.4's commit builds its
+Each release is built from its own commit. Release 1.6's commit builds
+``ltm``, ``ltm_compact`` and ``ltm_wide`` into ``build/BLOCK``, each by the
+whole flow from ``rtl/``, and release 1.5's commit the first two. Release 1.4's commit builds its
 layout by the whole flow from ``rtl/`` into ``build/ltm``. Release 1.3's
 commit builds release 1.2.1's layout from its own ``rtl/`` and ``flow/``
 into ``build/base`` and makes the functional ECO on it into
@@ -120,10 +131,21 @@ committing it, and run the release run and the hand-off. For release 1.0:
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-Release 1.5's commit holds every locked file, so nothing is copied. The
-commits of releases 1.2 to 1.4 lack only ``signoff/ltm_compact.limits.toml``,
-which the lock gained with release 1.5 (``git checkout 779fd5b`` for
-release 1.3). Releases 1.0 and 1.1 predate the locked limits of the
+For release 1.6, hand off every block and merge them:
+
+.. code-block:: sh
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make handoff BLOCK=ltm_compact
+    make handoff BLOCK=ltm_wide
+    make handoff-merge
+
+Release 1.6's commit holds every locked file, so nothing is copied. Release
+1.5's commit lacks only ``signoff/ltm_wide.limits.toml``, which the lock
+gained with release 1.6, and the commits of releases 1.2 to 1.4 also
+``signoff/ltm_compact.limits.toml``, which it gained with release 1.5
+(``git checkout 779fd5b`` for release 1.3). Releases 1.0 and 1.1 predate the locked limits of the
 1.25 GHz grade as well. Signed off as committed beside the locked files that
 added that grade, each of them failed the lock item and that alone, and its
 figures matched its own ``runs/signoff.csv`` (runs r15 and r16). The copy

@@ -136,7 +136,9 @@ The derivative against ``ltm``
 Figure                                  ``ltm_wide`` (r32)      ``ltm`` at 1.125 GHz
                                                                 (release 1.4)
 ======================================  ======================  ======================
-Utilization, floorplan and sign-off     52.9%, 58.2%            53.3%, 58.8%
+Utilization at the floorplan            52.9%                   53.3%
+Cells and macros over core, routed      57.7%                   58.3%
+Cells over the rows beside the macros   41.8%                   42.5%
 Setup slack at 889 ps, SS               +36.1 ps                +119.0 ps
 Hold slack                              +7.7 ps                 +5.3 ps
 Arithmetic stages at 889 ps             28.7 to 175.5 ps        110.5 to 152.5 ps
