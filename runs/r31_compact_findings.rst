@@ -268,7 +268,15 @@ only to 59.4 ps::
 
 Three of the ten worst endpoints had more than 6 ps of skew against them
 (-21.7, -9.2 and -13.5 ps), with 1,139 hold buffers and 427 clock buffers.
-The layout with the fix therefore fails a budget that release 1.5 meets,
+The layout above with the fix alone (the flow's ten paths balanced), built
+again and judged by the stage table, fails the same way::
+
+    Skew of the 10 worst endpoints: -28.4 to +0.7 ps, at most 6 ps against a path
+    FAIL: endpoint 10 (u_pixel.s0_r[1]$_DFF_P_/QN -> u_stats.luma[10]$_DFF_P_/D): skew -28.4 ps, more than 6 ps against the path
+
+with four of the ten against their paths (-12.5, -16.8, -9.2 and -28.4
+ps). Both layouts with the fix therefore fail a budget that release 1.5
+meets,
 and ``flow/blocks/ltm_compact.tcl`` keeps release 1.5's grid. The drop of
 VSS, 1.40% against the specification's 3%, stays open with its cause and
 the fix recorded here. Adopting it needs the tree of the new placement
@@ -306,8 +314,8 @@ Not checked
   was tried against it.
 * The grid change was judged by ``layout``, ``timing`` and ``lvs`` only:
   the function, logic and deck groups (DRC among them), ``frozen``,
-  ``goals`` and ``record`` were not run on it, nor were the project's own
-  checks, the stage table or the skew of the ten worst paths. Its hold
+  ``goals`` and ``record`` were not run on it. Of the project's own checks
+  the stage table, hold buffers and clock latency ran. Its hold
   buffers were counted by ``make hold-buffers``, its spread by ``make
   clock-latency``.
 * Only the M6 offset was tried. An M8 offset that brings VDD's last M8
