@@ -275,7 +275,12 @@ again and judged by the stage table, fails the same way::
     FAIL: endpoint 10 (u_pixel.s0_r[1]$_DFF_P_/QN -> u_stats.luma[10]$_DFF_P_/D): skew -28.4 ps, more than 6 ps against the path
 
 with four of the ten against their paths (-12.5, -16.8, -9.2 and -28.4
-ps). Both layouts with the fix therefore fail a budget that release 1.5
+ps). The two layouts part in the last step of detailed placement.
+Legalization and mirroring give the same HPWL with either grid (176,962.5
+and 172,806.4 um), and the annealing that follows ends at 166,475.9 um with
+release 1.5's grid and at 166,312.0 um with the fix, because it also aims
+at room for routes, which the M6 straps take. Any change of the M6 straps
+therefore gives a new placement and a new tree. Both layouts with the fix therefore fail a budget that release 1.5
 meets,
 and ``flow/blocks/ltm_compact.tcl`` keeps release 1.5's grid. The drop of
 VSS, 1.40% against the specification's 3%, stays open with its cause and
