@@ -44,6 +44,26 @@ optimize_mirroring
 improve_placement
 check_placement -verbose
 
+# Lay the grid's added straps
+# Each M6 strap in added_m6_straps (net, then offset of its centre from the
+# core's south edge) joins the grid once the cells stand. The annealing above
+# aims at room for routes and reads the M6 straps, so a strap laid with the
+# grid would give another placement; laid here, it leaves the placement and
+# the tree as they were and takes its tracks from the routes alone.
+if {[llength $added_m6_straps]} {
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name added -voltage_domains CORE
+  foreach {net offset} $added_m6_straps {
+    add_pdn_stripe -grid added -layer M6 -width $m6_width -nets $net -offset $offset \
+      -pitch $m6_pitch -number_of_straps 1
+  }
+  add_pdn_connect -grid added -layers {M5 M6}
+  add_pdn_connect -grid added -layers {M6 M7} -cut_pitch $v6_cut_pitch
+  pdngen
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
 # Report area and timing at the slow corner
 estimate_parasitics -placement
 report_design_area

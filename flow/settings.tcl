@@ -126,6 +126,9 @@ set m8_offset 8.1
 set m9_width 1.6
 set m9_pitch 21.6
 set m9_offset 5.4
+# Added M6 straps, each a net and the offset of its centre from the core's
+# south edge, laid after detailed placement (flow/7_place_detail.tcl)
+set added_m6_straps {}
 set macro_grid_halo 0.27
 set macro_m5_pitch 2.16
 set macro_m5_offset 1.08
