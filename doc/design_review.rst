@@ -246,12 +246,16 @@ L1     medium    The views of ``ltm`` and ``ltm_compact`` both   ``make handoff`
 L2     low       ``ltm_compact``'s static drop was VSS 1.40%     A fault of the grid, not fixed in this          run r31; ``scripts/grid_straps.tcl`` and
                  against VDD 0.99% (run r30), the reverse of     release. ``m6_offset 1.62`` puts the last VSS   ``scripts/drop_map.py`` on sign-off's drop
                  ``ltm``, with no recorded cause. ``ltm``'s M6   M6 strap 0.54 um under the edge, as in          check of each layout; the whole flow with
-                 offset leaves the last VSS M6 strap 10.26 um    ``ltm``, and gave VSS 0.87% and VDD 0.94%, but  the fix and ``make own-checks``
-                 under the derivative's north core edge (VDD's   it changes the layout from detailed placement
-                 4.86 um), so the north rows beside ``u_lbuf``   on. In both layouts built with it, three or
-                 reach VSS over M5 alone and drop 9.8 mV.        four of the ten worst endpoints had up to
-                                                                 28.4 ps of skew against them, so the grid
-                                                                 stays release 1.5's and the drop stays open.
+                 offset leaves the last VSS M6 strap 10.26 um    ``ltm``, and gave VSS 0.87% and VDD 0.94%, but  the fix and ``make own-checks``; run r34:
+                 under the derivative's north core edge (VDD's   it changes the layout from detailed placement   the three blocks rebuilt byte for byte
+                 4.86 um), so the north rows beside ``u_lbuf``   on. In both layouts built with it, three or     with the list empty; the strap's layout by
+                 reach VSS over M5 alone and drop 9.8 mV.        four of the ten worst endpoints had up to 28.4  sign-off's layout, timing, LVS, power and
+                                                                 ps of skew against them, One VSS strap laid     drop checks and the own checks
+                                                                 after detailed placement (``added_m6_straps``)
+                                                                 keeps the placement and gave VSS 0.86% and VDD
+                                                                 1.03%, but one ten-worst path had -16.6 ps of
+                                                                 skew against it, so the grid stays release
+                                                                 1.5's and the drop stays open.
 L3     low       Run r29's density table had placement WNS       None to the setting. Each failure is one cone   run r31: ``scripts/placement_paths.tcl``
                  -43.9, +1.1 and -45.6 ps at 0.65, 0.70 and      split by a macro, the luma adder astride        on the three placements, and routed
                  0.75, so 0.70 looked drawn rather than chosen.  ``u_sums`` at 0.65 and ``u_vinterp.a_d3[2]``    layouts at 0.65 and 0.75 judged by

@@ -47,6 +47,7 @@ r32    ``ltm_wide``, --record               GDS         +36.1      0        +7.7
 r33    release 1.6, ``ltm``, --release      GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
 r33    release 1.6, ``ltm_compact``         GDS         +45.0      0        +8.1        0         0      165.2 x 110.2     40,378
 r33    release 1.6, ``ltm_wide``            GDS         +36.1      0        +7.7        0         0      182.8 x 122.0     40,426
+r34    ``ltm_compact``, VSS strap added     GDS         +42.2      0        +8.1        0         --     165.2 x 110.2     40,396
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -83,13 +84,15 @@ Records:
 * ``r31_compact_findings.rst``
 * ``r32_wide_derivative.rst``
 * ``r33_release.rst``
+* ``r34_compact_grid_after_placement.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
 889 ps. Runs r17 and r18 have +133.3 ps at 889 ps, r20 +135.1 ps, r21, r22
 and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps, r27, r28,
 r30 and r33 +119.0 ps. For r14 the row gives trial C at global route. Run
 r31's row is its layout with the proposed grid, judged by ``layout``,
-``timing`` and ``lvs`` only, so its deck did not run. Run r19's figures are the flow's, from its ECO stage, since
+``timing`` and ``lvs`` only, and r34's by those with ``power`` and ``ir``, so
+their decks did not run. Run r19's figures are the flow's, from its ECO stage, since
 only the sign-off's power item ran; its DRC deck did not run, and the
 router left no marker.
 
