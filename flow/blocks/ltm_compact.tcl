@@ -24,3 +24,18 @@ set placement_density 0.70
 # global routes, 6.1 ps on the extracted wires), which left 1.1 ps at
 # sign-off, so port paths keep twice the route stage's margin.
 set port_hold_margin 16
+
+# Power grid
+# ltm's M6 offset leaves the outline's last VSS strap 10.26 um under the
+# north core edge, where the grid's VSS drop peaked (1.40% against VDD's
+# 0.99%, runs r30 and r31). One VSS strap 0.54 um under that edge, as in
+# ltm, laid after detailed placement so that the placement and the tree
+# stay, brought VSS to 0.86% (run r34).
+set added_m6_straps {VSS 109.62}
+
+# Clock balance
+# The strap takes tracks from the routes, and the vinterp weights into the
+# b stage, release 1.5's eleventh endpoint at -19.0 ps of skew, came sixth
+# at -16.6 ps (run r34). As in ltm_wide, the route stage balances and the
+# ECO stage watches the twelve worst.
+set balance_paths 12
