@@ -36,20 +36,20 @@ ltm_1250,wire_length_um,233391
 ltm_compact,bench_latency_cycles,8
 ltm_compact,bench_pixels_per_cycle,1
 ltm_compact,bench_solver_cycles,22110
-ltm_compact,cell_area_um2,6768.66
+ltm_compact,cell_area_um2,6785.84
 ltm_compact,core_area_um2,18202.8
 ltm_compact,die_area_um2,19411.2
 ltm_compact,excepted_endpoints,22415
 ltm_compact,exceptions,16
-ltm_compact,hold_slack_ns,0.008139
+ltm_compact,hold_slack_ns,0.008184
 ltm_compact,latency_spread,0
 ltm_compact,max_delays_ns,15.889
 ltm_compact,period_ns,0.889
-ltm_compact,power_mw,22.8137
-ltm_compact,setup_slack_ns,0.044965
+ltm_compact,power_mw,22.8274
+ltm_compact,setup_slack_ns,0.025878
 ltm_compact,synth_cells,37084
 ltm_compact,timed_endpoints,48965
-ltm_compact,wire_length_um,201930
+ltm_compact,wire_length_um,201130
 ltm_wide,bench_latency_cycles,8
 ltm_wide,bench_pixels_per_cycle,1
 ltm_wide,bench_solver_cycles,22110
