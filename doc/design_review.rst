@@ -243,19 +243,19 @@ L1     medium    The views of ``ltm`` and ``ltm_compact`` both   ``make handoff`
                                                                  and labels per layer). ``make handoff-merge``   since. ``make handoff-merge`` fails on the
                                                                  fails on a cell name with two contents.         two ``final.gds`` and merges the hand-off
                                                                                                                  GDS into 295 cells.
-L2     low       ``ltm_compact``'s static drop was VSS 1.40%     A fault of the grid, not fixed in this          run r31; ``scripts/grid_straps.tcl`` and
-                 against VDD 0.99% (run r30), the reverse of     release. ``m6_offset 1.62`` puts the last VSS   ``scripts/drop_map.py`` on sign-off's drop
-                 ``ltm``, with no recorded cause. ``ltm``'s M6   M6 strap 0.54 um under the edge, as in          check of each layout; the whole flow with
-                 offset leaves the last VSS M6 strap 10.26 um    ``ltm``, and gave VSS 0.87% and VDD 0.94%, but  the fix and ``make own-checks``; run r34:
-                 under the derivative's north core edge (VDD's   it changes the layout from detailed placement   the three blocks rebuilt byte for byte
-                 4.86 um), so the north rows beside ``u_lbuf``   on. In both layouts built with it, three or     with the list empty; the strap's layout by
-                 reach VSS over M5 alone and drop 9.8 mV.        four of the ten worst endpoints had up to 28.4  sign-off's layout, timing, LVS, power and
-                                                                 ps of skew against them, One VSS strap laid     drop checks and the own checks
-                                                                 after detailed placement (``added_m6_straps``)
-                                                                 keeps the placement and gave VSS 0.86% and VDD
-                                                                 1.03%, but one ten-worst path had -16.6 ps of
-                                                                 skew against it, so the grid stays release
-                                                                 1.5's and the drop stays open.
+L2     low       ``ltm_compact``'s static drop was VSS 1.40%     A fault of the grid, fixed in release 1.7. One  run r31: ``scripts/grid_straps.tcl`` and
+                 against VDD 0.99% (run r30), the reverse of     VSS M6 strap 0.54 um under the north core       ``scripts/drop_map.py`` on sign-off's drop
+                 ``ltm``, with no recorded cause. ``ltm``'s M6   edge, as in ``ltm`` (``added_m6_straps``),      check; run r34: the three blocks rebuilt
+                 offset leaves the last VSS M6 strap 10.26 um    laid after detailed placement so that release   byte for byte with the list empty; run
+                 under the derivative's north core edge (VDD's   1.5's placement and tree stay; VSS 0.87% and    r35: sign-off with ``--record`` and ``make
+                 4.86 um), so the north rows beside ``u_lbuf``   VDD 0.98%. The strap moved the pair ``w0 ->     own-checks`` on the new layout; run r36,
+                 reach VSS over M5 alone and drop 9.8 mV.        b_p0`` from eleventh to sixth of the worst      the release run
+                                                                 endpoints with -16.6 ps of skew (run r34), so
+                                                                 the derivative balances twelve, as
+                                                                 ``ltm_wide`` does. Setup slack fell from +45.0
+                                                                 to +25.9 ps. ``m6_offset 1.62``, tried first,
+                                                                 gave a new placement and three or four
+                                                                 ten-worst paths against their skew (run r31).
 L3     low       Run r29's density table had placement WNS       None to the setting. Each failure is one cone   run r31: ``scripts/placement_paths.tcl``
                  -43.9, +1.1 and -45.6 ps at 0.65, 0.70 and      split by a macro, the luma adder astride        on the three placements, and routed
                  0.75, so 0.70 looked drawn rather than chosen.  ``u_sums`` at 0.65 and ``u_vinterp.a_d3[2]``    layouts at 0.65 and 0.75 judged by

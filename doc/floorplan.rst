@@ -681,10 +681,14 @@ scan_en, scan_in, scan_out      M4     0.96 um   y 46.332 to 63.612
 
 The power grid has ``ltm``'s straps at ``ltm``'s pitches, so the narrower
 die carries 7 VDD and 8 VSS straps on M9. The block draws nearly the same
-power in 82% of the area. Sign-off found a static drop of 0.99% on VDD and
-1.40% on VSS (run r29), the worst points in the north rows beside
-``u_lbuf``, against 0.86% and 0.75% for ``ltm``. That is under half of the limit, so
-the grid is kept.
+power in 82% of the area. With ``ltm``'s M6 offset the last VSS strap on M6
+stands 10.26 um under the north core edge (VDD's 4.86 um), so the north
+rows beside ``u_lbuf`` reached VSS over M5 alone, and sign-off found a
+static drop of 0.99% on VDD and 1.40% on VSS there (run r29), the reverse
+of ``ltm``'s 0.86% and 0.75%. One more VSS strap on M6, its centre 0.54 um
+under the north core edge as in ``ltm`` (``added_m6_straps``), is laid
+after detailed placement, so that the placement and the tree stay as they
+were; it brought the drop to 0.98% on VDD and 0.87% on VSS (run r35).
 
 Global placement packs to a density of 0.70. At the flow's 0.60 the cells
 spread over almost every free row, 57% of which they fill, and the routed
@@ -697,8 +701,12 @@ ended without overflow, its tightest gcell over ``u_lbuf``.
 Port paths keep 16 ps of hold at the route stage (``port_hold_margin``),
 twice the route stage's margin, because detailed routing took 12 ps from
 ``scan_in[0]``'s path and left 1.1 ps at sign-off. The clock tree, the
-memory taps, the early gates, the balance and the ECO stage's tuning use
-``ltm``'s settings.
+memory taps and the early gates use ``ltm``'s settings. The balance on the
+global routes and the ECO stage's clock tuning take the twelve worst
+endpoints, as in ``ltm_wide``: the strap takes tracks from the routes, and
+the pair ``u_vinterp.u_weights.w0 -> u_vinterp.b_p0``, eleventh with
+-19.0 ps of skew in release 1.5, came sixth with -16.6 ps when only ten
+were balanced (runs r34 and r35).
 
 Run ``make check-floorplan BLOCK=ltm_compact``. The check holds the
 derivative to 65% within 2 points, the grid pair to the east core edge and

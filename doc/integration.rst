@@ -47,23 +47,29 @@ VDD straps on M9            7, west edges at x 17.56   8, west edges at x 17.56
 VSS straps on M9            8, west edges at x 6.76    9, west edges at x 6.76
                             + 21.6k, y 2.151 to        + 21.6k, y 2.151 to
                             112.329                    124.209
-Setup slack at 889 ps, SS   +45.0 ps                   +119.0 ps
-Hold slack                  +8.1 ps                    +5.3 ps
-Power on the workload       22.814 mW                  22.933 mW
-Static drop, VDD and VSS    0.99% and 1.40%            0.86% and 0.75%
-``clk`` registers at SS     mean 177.1 ps, spread      mean 187.6 ps, spread
-                            43.2 ps                    53.8 ps
+Setup slack at 889 ps, SS   +25.9 ps                   +119.0 ps
+Hold slack                  +8.2 ps                    +5.3 ps
+Power on the workload       22.827 mW                  22.933 mW
+Static drop, VDD and VSS    0.98% and 0.87%            0.86% and 0.75%
+``clk`` registers at SS     mean 178.7 ps, spread      mean 187.6 ps, spread
+                            49.5 ps                    53.8 ps
 ==========================  =========================  =========================
 
 The input bus of the derivative spans x 51.516 to 84.348 um and the output
 bus x 85.212 to 118.044 um, in the order of *Concarneau-LTM interface*,
 section Pin placement. The straps are 1.6 um wide, as in ``ltm``. The
-chip's grid may drop at most 2.01% on VDD and 1.60% on VSS from the bumps
+chip's grid may drop at most 2.02% on VDD and 2.13% on VSS from the bumps
 to the worst point on the derivative's M9 straps. Its memories are clocked
 47 to 54 ps ahead of the registers' mean at SS, and sign-off gives a clock
-latency of 200.9 ps from a BUFx4 in front of ``clk`` (run r29). The
-figures of the derivative are from run r29, whose layout the release run
-rebuilt. Everything else in this guide holds for both blocks, with the
+latency of 203.3 ps from a BUFx4 in front of ``clk`` (run r35). The
+figures of the derivative are from run r35, whose layout the release run
+of release 1.7 rebuilt. Release 1.7 changed the derivative's layout inside
+the core only (one more VSS strap on M6 and the clock balance): its
+``ltm_compact.lef`` has the sha256 of the one that release 1.6's layout
+gives (``9f9c190d…``, run r36), and the other twelve views follow the new
+layout, the SDC's port delays with another reference register
+(``u_pixel.s2_rgb[27]`` for the pixel ports, ``u_regs.reg_ack`` for the
+register port). Everything else in this guide holds for both blocks, with the
 derivative's figures where the table gives them.
 
 The wide-memory derivative
