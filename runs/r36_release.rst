@@ -120,6 +120,13 @@ Power on the workload                  22.814 mW             22.827 mW
 
 ``ltm`` (1.4) and ``ltm_wide`` (1.6) are as in run r33's table.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``99a6808``, the commit with this record,
+with an empty home passed 29 of 29 checks, installs included, in 20 minutes
+(1,219 s summed over the checks).
+
 Not checked
 -----------
 
