@@ -99,14 +99,29 @@ Every budget holds, but the setup slack fell from +45.0 to +25.9 ps. The
 worst path is the statistics multiplier's partial products,
 ``operand_b[4] -> partial_low[30]``: its data took 843.2 ps in the stage
 table against 829.3 ps for the same stage's worst path in run r34 (28.8
-ps). The twelve-path balance advanced nine, four, two, six, four and
-three registers in its six rounds, against eight, three, two, four, four
-and four with ten, so the repair and the routes that followed differ; the
-flow entered the ECO stage at 16.8 ps against 28.1 ps, and its power
-recovery then swapped 5,502 cells to a higher Vt (4,670 in release 1.5).
-Why that cone's routes are slower was not traced further. The setup slack
-keeps 25.9 ps at SS, and every arithmetic stage stays in its window of 0
-to 222 ps.
+ps).
+
+Traced afterwards on the stage databases of this layout and of release
+1.6's layout of ``ltm_compact``, rebuilt from that release's settings (its
+five files had run r29's sha256). The two have the same cell placement (run
+r34), and after the tree stage the launch register ``operand_b[4]`` is an
+``SDFHx1`` in both; the tree stage ended at 20.8 and 22.6 ps of setup
+slack. The difference comes from the route stage's first setup repair on
+the global routes. In release 1.6 it started from 14.4 ps and resized
+16,222 cells (2,641 larger, 11,978 by Vt alone), which left 31.4 ps at the
+end of the stage; here it started from 18.8 ps, its sizing pass changed no
+cell, and it resized 4 cells in all. The register balance then took the
+worst slack to 13.0 ps, and the repair after it resized 8,906 cells, which
+left 20.0 ps. The launch register is an ``SDFHx4`` in release 1.6 after
+that repair and stays an ``SDFHx1`` here (52.7 against 58.5 ps from clock
+to output), and the cone behind it was rebuilt differently: 19 gates
+against 18, reported on each ``final.odb`` with the same extraction. The
+flow entered the ECO stage at 16.8 ps against 28.1 ps in run r34, and its
+power recovery then swapped 5,502 cells to a higher Vt (4,670 in release
+1.5). Why the first repair stops when it starts from more slack was not
+traced; it is the same stage script for every block. The setup slack keeps
+25.9 ps at SS, and every arithmetic stage stays in its window of 0 to 222
+ps.
 
 Not checked here
 ----------------
