@@ -59,6 +59,38 @@ module ltm_cfg_cdc (
     .rst_n  (cfg_rst_n_core)
   );
 
+  // Each copy above falls asynchronously with its pin, so exactly one
+  // flip-flop samples it: core_live in the configuration domain and
+  // cfg_rst_n_core_q in the core. All other logic takes these registered
+  // copies, and the edge detectors compare them with one more register, so
+  // that every flip-flop that acts on a reset sees the same value at an edge.
+  logic core_live;
+  logic core_live_q;
+  logic cfg_rst_n_core_q;
+  logic cfg_rst_n_core_q2;
+
+  // core_live starts low, so that a core reset still held when the
+  // configuration domain leaves its own reset, as at power-up, sets no event.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      core_live   <= 1'b0;
+      core_live_q <= 1'b0;
+    end else begin
+      core_live   <= core_rst_n_cfg;
+      core_live_q <= core_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_rst_n_core_q  <= 1'b0;
+      cfg_rst_n_core_q2 <= 1'b0;
+    end else begin
+      cfg_rst_n_core_q  <= cfg_rst_n_core;
+      cfg_rst_n_core_q2 <= cfg_rst_n_core_q;
+    end
+  end
+
   // Synchronize the handshake levels
   logic update_req;
   logic update_ack;
@@ -98,10 +130,11 @@ module ltm_cfg_cdc (
 
   logic update_complete;
 
-  // Block completion with the unregistered core reset copy, so that an
-  // update still pending when the core reset asserts is taken again after
-  // it. This term reaches plain flip-flops only, never a clock gate.
-  assign update_complete = update_req & update_ack_sync & core_rst_n_cfg;
+  // Block completion while the core is in reset, so that an update still
+  // pending when the core reset asserts is taken again after it. The term
+  // takes the registered core reset copy, so that UPDATE_DONE, the pending
+  // flag and the request all see the same value at an edge.
+  assign update_complete = update_req & update_ack_sync & core_live;
 
   // Track the pending update
   always_ff @(posedge cfg_clk) begin
@@ -118,7 +151,7 @@ module ltm_cfg_cdc (
   // The request also drops while the core is in reset, and rises
   // again for the same pending update afterwards.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n || !core_rst_n_cfg) begin
+    if (!cfg_rst_n || !core_live) begin
       update_req <= 1'b0;
     end else if (update_complete) begin
       update_req <= 1'b0;
@@ -139,7 +172,7 @@ module ltm_cfg_cdc (
   // Take a request only after it was seen low following either reset,
   // so that a request left over from before a reset is never taken.
   always_ff @(posedge clk) begin
-    if (!rst_n || !cfg_rst_n_core) begin
+    if (!rst_n || !cfg_rst_n_core_q) begin
       update_armed <= 1'b0;
     end else if (!update_req_sync) begin
       update_armed <= 1'b1;
@@ -150,7 +183,7 @@ module ltm_cfg_cdc (
 
   // Acknowledge the copy
   always_ff @(posedge clk) begin
-    if (!rst_n || !cfg_rst_n_core) begin
+    if (!rst_n || !cfg_rst_n_core_q) begin
       update_ack <= 1'b0;
     end else if (copy_load) begin
       update_ack <= 1'b1;
@@ -188,7 +221,6 @@ module ltm_cfg_cdc (
 
   logic [4:0]                event_pulses;
   logic [4:0]                events_unsent;
-  logic                      cfg_rst_n_core_q;
   logic                      cfg_reset_start;
   logic [2:0]                settle_count;
   logic                      status_settled;
@@ -198,17 +230,9 @@ module ltm_cfg_cdc (
 
   assign event_pulses = {ev_geometry, ev_line_length, ev_short_line, ev_overrun, ev_frame_done};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_rst_n_core_q <= 1'b0;
-    end else begin
-      cfg_rst_n_core_q <= cfg_rst_n_core;
-    end
-  end
-
   // Drop the events gathered before a configuration reset, which clears
   // EVENTS anyway. Events during the reset are kept and sent after it.
-  assign cfg_reset_start = cfg_rst_n_core_q & ~cfg_rst_n_core;
+  assign cfg_reset_start = cfg_rst_n_core_q2 & ~cfg_rst_n_core_q;
 
   // Hold the first snapshot after a core reset for seven cycles, longer
   // than a cfg_clk period. A reset pulse shorter than that can otherwise
@@ -228,7 +252,7 @@ module ltm_cfg_cdc (
 
   // Send a new snapshot once the last one is acknowledged
   always_ff @(posedge clk) begin
-    if (!rst_n || !cfg_rst_n_core) begin
+    if (!rst_n || !cfg_rst_n_core_q) begin
       status_req <= 1'b0;
     end else if (status_send) begin
       status_req <= 1'b1;
@@ -265,23 +289,11 @@ module ltm_cfg_cdc (
   // ------------------------------------------------------------------
   // Status snapshot, configuration side
 
-  logic                      core_live;
   logic                      status_take;
   logic                      status_clk;
   logic [SNAPSHOT_WIDTH-1:0] snapshot_cfg;
   logic                      events_fresh;
   logic [4:0]                events_cfg;
-
-  // Register the core reset copy for the gated status load. It starts
-  // low so that a core reset still held when the configuration domain
-  // leaves its own reset, as at power-up, sets no event.
-  always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      core_live <= 1'b0;
-    end else begin
-      core_live <= core_rst_n_cfg;
-    end
-  end
 
   assign status_take = status_req_sync & ~status_ack & core_live;
 
@@ -332,6 +344,6 @@ module ltm_cfg_cdc (
   assign core_events   = events_cfg & {5{events_fresh}};
 
   // Flag a new core reset
-  assign core_reset_seen = core_live & ~core_rst_n_cfg;
+  assign core_reset_seen = core_live_q & ~core_live;
 
 endmodule

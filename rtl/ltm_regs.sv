@@ -335,9 +335,7 @@ module ltm_regs #(
 
   assign event_clear = (take_write & hit_events) ? {reg_wdata[10:8], reg_wdata[4:0]} : 8'd0;
 
-  // Clear on a write of ones, letting a set in the same cycle win. EVENTS
-  // stays on the free-running clock because its set terms carry the
-  // unregistered core reset copy, which must not reach a clock gate enable.
+  // Clear on a write of ones, letting a set in the same cycle win
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       events <= '0;

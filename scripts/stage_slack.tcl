@@ -114,7 +114,7 @@ set stage_table {
     {^u_frame\.st_(valid|run_first|run_last|row_first|row_last|last_col|last_row)\$} {frame counters} control
 
     {^u_cdc\.(settings|snapshot_core|snapshot_cfg|settle_count|events_unsent)\[} {crossing}     storage
-    {^u_cdc\.(cfg_rst_n_core_q|copy_taken|core_live|events_fresh)\$}     {crossing}         control
+    {^u_cdc\.(cfg_rst_n_core_q2?|copy_taken|core_live(_q)?|events_fresh)\$} {crossing}       control
     {^u_cdc\.(status_req|status_ack|update_req|update_ack|update_armed|update_pending)\$} {crossing} control
     {^u_cdc\.u_[a-z_]+\.stage[12]\$}                                     {crossing}         control
     {^u_(core|cfg)_rst\.stage[12]\$}                                      {resets}           control
