@@ -83,6 +83,13 @@ SIM_THREADS ?= 4
 CELL_MODELS = gatesyn models $(addprefix --lib ,$(SLOW_LIBS)) -o
 FOUR_STATE_SIM = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify --top
 
+# Reset race check: synthesis of its wrapper, followed by the netlist and the
+# sources. The cells barred and the register rules are those of the design's
+# own synthesis, so that the logic in front of each flip-flop is built alike.
+RESET_RACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL DFF*_ASAP7_75t_R
+RESET_RACE_SYNTH = gatesyn --top reset_race_top $(addprefix --lib ,$(SLOW_LIBS)) --threads $(NUM_THREADS) \
+	--same-polarity --registers keep $(addprefix --dont-use ,$(RESET_RACE_DONT_USE)) -o
+
 # Hand-off views: database, folder, scratch folder, and the corner of a timing view
 handoff_env = env DESIGN_DB=$(1) HANDOFF_DIR=$(2) WORK_DIR=$(3) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS)
