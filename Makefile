@@ -87,7 +87,7 @@ ANALYSIS_GOALS := equivalence early check-floorplan check-floorplan-final check-
 	picture stage-slack hold-buffers power scan-shift reset-x netlist-latency own-checks clock-latency handoff
 ANALYSIS_ONLY := $(if $(MAKECMDGOALS),$(if $(filter-out $(ANALYSIS_GOALS),$(MAKECMDGOALS)),,yes))
 
-.PHONY: all synth floorplan place cts route gds cases test sim gate-checks freeze-mutants bench early \
+.PHONY: all synth floorplan place cts route gds cases test sim gate-checks freeze-mutants reset-race bench early \
 	equivalence \
 	check-floorplan check-floorplan-final check-vt stage-slack-early picture readme-picture ci signoff signoff-block clean FORCE
 
@@ -222,6 +222,14 @@ gate-checks:
 # Changes of the FREEZE logic, each of which the freeze run must catch
 freeze-mutants:
 	WORK=$(FREEZE_MUTANTS_WORK) tests/freeze_mutants.sh
+
+# Resets that fall just before a clock edge, on netlists with gate delays of
+# the configuration domain and crossing, with and without the registered
+# reset copies
+RESET_RACE_WORK ?= build/reset_race
+
+reset-race:
+	@RESET_RACE_SYNTH="$(RESET_RACE_SYNTH)" $(CHECK_TOOLS) python3 scripts/reset_race.py --work $(RESET_RACE_WORK)
 
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
