@@ -550,9 +550,13 @@ an overrun frame as well.
 
 Each line that applies the grid must start at least 128 cycles after the
 one before it, counted from first pixel to first pixel (114 ns at
-1.125 GHz, 102 ns at 1.25 GHz). Lines narrower than 128 pixels therefore need horizontal
-blanking. A line that starts earlier sets SHORT_LINE, and the rest of its
-frame is passed at unity gain.
+1.125 GHz, 102 ns at 1.25 GHz). This period serves every grid, so lines
+narrower than 128 pixels need horizontal blanking. The limit of a given grid
+is ``cols + 15`` cycles. A line that starts ``cols + 14`` cycles or less
+after the one before it sets SHORT_LINE, because its vertical pass is still
+running, and the rest of its frame is passed at unity gain. At 32 columns,
+for example, a line 47 cycles after the one before applies the grid, and one
+at 46 sets SHORT_LINE.
 
 Programming
 -----------

@@ -127,18 +127,23 @@ at the first rising ``cfg_clk`` edge after ``cfg_rst_n`` falls.
 CTRL.ENABLE, CTRL.FREEZE and the settings are cleared two cycles later, so
 that a copy in progress is taken whole or not at all. An event of the core
 that occurred before the configuration reset is lost with it, even if it had
-not yet reached EVENTS. STATUS and SEQ_CYCLES show the core's state again
-within the delay given in *Core state* after the reset ends. The core keeps
-the settings that it has applied, so a frozen core stays frozen and
-STATUS.FROZEN reads 1 again, while CTRL.FREEZE reads 0.
+not yet reached EVENTS. The configuration domain is out of reset from the
+third rising ``cfg_clk`` edge after ``cfg_rst_n`` rises, and STATUS and
+SEQ_CYCLES show the core's state again within the delay given in *Core
+state*, counted from that edge. The core keeps the settings that it has
+applied, so a frozen core stays frozen and STATUS.FROZEN reads 1 again, while
+CTRL.FREEZE reads 0.
 
 A core reset leaves every register as it is and sets CORE_RESET. While
 ``rst_n`` is low, STATUS and SEQ_CYCLES keep the last state that reached
-them, and a pending CTRL.UPDATE stays pending. Once the core has left reset,
-STATUS and SEQ_CYCLES follow it again, starting from its reset state, in
-which every field is zero. The core's applied FREEZE is cleared with the rest
-of its copy of the settings, so STATUS.FROZEN reads 0 until a copy applies
-FREEZE again, while CTRL.FREEZE keeps the value written.
+them. A pending CTRL.UPDATE stays pending, unless the core took its copy
+before the reset, in which case it can still clear, with UPDATE_DONE, at the
+first rising ``cfg_clk`` edge after ``rst_n`` falls. An event of the core
+that has not reached EVENTS when ``rst_n`` falls may be lost. Once the core
+has left reset, STATUS and SEQ_CYCLES follow it again, starting from its
+reset state, in which every field is zero. The core's applied FREEZE is
+cleared with the rest of its copy of the settings, so STATUS.FROZEN reads 0
+until a copy applies FREEZE again, while CTRL.FREEZE keeps the value written.
 
 Core state
 ~~~~~~~~~~
@@ -146,9 +151,12 @@ Core state
 STATUS, SEQ_CYCLES and EVENTS bits 4:0 are copied from the core as one
 snapshot. Each snapshot is captured at one ``clk`` edge, so the fields of one
 read always belong together, and the next snapshot is captured as soon as the
-last has crossed. While both domains are out of reset, a change in the core
-reaches these registers within 40 ``cfg_clk`` cycles. The same bound applies
-to CTRL.UPDATE, which clears after the core has taken a copy. No snapshot
+last has crossed. EVENTS bits 4:0 are set from a snapshot one ``cfg_clk``
+cycle after STATUS and SEQ_CYCLES take it. With FRAME_DONE enabled, ``irq``
+therefore rises one edge after the edge that samples the first read to show
+the new SEQ_CYCLES. While both domains are out of reset, a change in the core reaches
+these registers within 40 ``cfg_clk`` cycles. The same bound applies to
+CTRL.UPDATE, which clears after the core has taken a copy. No snapshot
 crosses while either domain is in reset.
 
 ID
@@ -207,8 +215,9 @@ Bits    Field       Meaning
 ======  ==========  ==============================================================
 
 Every copy updates COLS and ROWS during its derive step and ENABLED at the
-end of it, whether or not the copy enables the core. FROZEN changes no later
-than ENABLED. After a copy with an invalid geometry,
+end of it, whether or not the copy enables the core. GRID_VALID changes with
+ENABLED at the end of the derive step, and at the swap. FROZEN changes no
+later than ENABLED. After a copy with an invalid geometry,
 COLS and ROWS hold the low six bits of ceil(WIDTH / BLOCK_W) and
 ceil(HEIGHT / BLOCK_H), so 64 block columns read as 0. They are undefined
 when one of the four geometry settings is zero.
@@ -220,7 +229,8 @@ Each bit is set by its event and cleared by writing 1 to it. An event that
 arrives in the same cycle as the clearing write sets the bit again, so no
 event is lost. A read returns the bits as they were before that cycle's
 update. Bits 4:0 come from the core with the delay given in *Core state*.
-Bits 10:8 are set at the ``cfg_clk`` edge of their cause.
+Bits 9:8 are set at the ``cfg_clk`` edge of their cause, and CORE_RESET at
+the second rising ``cfg_clk`` edge after ``rst_n`` falls.
 
 =====  ===========  ======================================================================
 Bit    Name         Set when
@@ -301,10 +311,11 @@ CTRL write with FREEZE while UPDATE reads 1        discarded whole: ENABLE and F
 FREEZE set with UPDATE while a sequence runs       taken at the sequence's copy step if the sequence has not
                                                    passed it, and then that sequence does not solve.
                                                    Otherwise the sequence ends as it began, and the copy is
-                                                   taken once the core is idle. A request written during the
-                                                   drain, the first step of the sequence, can meet either
-                                                   side, because the time that it takes to reach the core is
-                                                   not specified.
+                                                   taken once the core is idle. An UPDATE that the register
+                                                   port performs before the frame's last pixel is sampled is
+                                                   taken at the copy step of that frame's sequence. A request
+                                                   written during the drain, the first step of the sequence,
+                                                   can meet either side.
 FREEZE written without UPDATE                      reads back at once, and the core keeps its applied FREEZE
 Geometry change copied while frozen                the grid becomes invalid, and frames pass at unity gain
                                                    until a solve runs after FREEZE returns to 0. That solve
@@ -324,7 +335,7 @@ Configuration reset while CTRL.UPDATE reads 1      the request is dropped at the
                                                    core has taken either the whole copy or none of it, and no
                                                    UPDATE_DONE follows.
 Core event during a configuration reset            kept, and set in EVENTS within the delay of *Core state*
-                                                   after the reset ends
+                                                   after the configuration domain is out of reset
 Register access during a configuration reset       not taken, and reg_ack stays low
 First cycle after the configuration reset          not taken until the fifth rising cfg_clk edge
 First pixel after the core reset                   ignored until a start of frame sampled at or after the

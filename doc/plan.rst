@@ -254,10 +254,11 @@ as ``{14'b0, hi, lo, V}`` (``V`` in bits 17:0, ``lo`` in 33:18, ``hi`` in
 the pixel pipeline can never produce a gain outside u4.12.
 
 The pass for line ``k + 1`` starts with the first pixel of line ``k`` of a
-frame that applies the grid, and the pass for line 0 runs at the end of every
-sequence that leaves the grid valid. A pass takes at most 128 cycles (see
-*Sequence timing*), so the minimum line period, from the first pixel of one
-line to the first pixel of the next, is 128 cycles.
+frame that applies the grid, for every line ``k`` of such a frame but its
+last, and the pass for line 0 runs at the end of every sequence that leaves
+the grid valid. A pass takes at most 128 cycles (see *Sequence timing*), so
+the minimum line period, from the first pixel of one line to the first pixel
+of the next, is 128 cycles.
 
 Pixel pipeline
 --------------
@@ -288,10 +289,11 @@ Frames
 ------
 
 The stream carries ``pix_in_sof`` on the first pixel of a frame and
-``pix_in_eol`` on the last pixel of each line. Line ``y`` of a frame counts
-from 0 at the start of frame; pixel ``x`` counts from 0 at the first pixel
-after a start of frame or an end of line. The end of a frame is the end of
-line ``HEIGHT - 1``. Lines that follow it, before the next start of frame,
+``pix_in_eol`` on the last pixel of each line. The start-of-frame pixel is
+pixel 0 of line 0 wherever it comes, also inside a line. After it, line ``y``
+counts up at each end of line, and pixel ``x`` counts from 0 at the first
+pixel after an end of line. The end of a frame is the end of line
+``HEIGHT - 1``. Lines that follow it, before the next start of frame,
 are outside any frame and are passed at unity gain.
 
 Each start of frame begins one of these kinds of frame:
@@ -306,18 +308,20 @@ statistics   otherwise                                       the grid if valid, 
                                                              otherwise unity
 ===========  ==============================================  ======================  ==========
 
-The kind is decided with the settings in force in the cycle of the start of
-frame, in the order of the table, so a disabled core gives a disabled frame
-even while a short sequence runs. An overrun sets the OVERRUN event. A statistics frame that is cut short by a
-start of frame is dropped: its statistics are not solved, and the short
-sequence runs (see below) so that line 0 of the line buffer is right for the
-next frame.
+The kind is decided in the cycle of the start of frame, in the order of the
+table, so a disabled core gives a disabled frame even while a short sequence
+runs. The applied ``ENABLE`` (STATUS.ENABLED) decides the kind and OVERRUN,
+and it changes at the end of the derive. An overrun sets the OVERRUN event.
+A statistics frame that is cut short by a start of frame is dropped: its
+statistics are not solved, and the short sequence runs (see below) so that
+line 0 of the line buffer is right for the next frame.
 
 A line of a statistics frame that ends (``pix_in_eol``) at ``x != WIDTH - 1``
 sets the LINE_LENGTH event, and the frame's statistics are not solved. A line
 of a frame that applies the grid whose first pixel arrives while its
-vertical pass is still running sets the SHORT_LINE event; that line and the
-rest of the frame are passed at unity gain. Statistics are unaffected.
+vertical pass is still running sets the SHORT_LINE event. That line and the
+rest of the frame are passed at unity gain and start no vertical pass.
+Statistics are unaffected.
 
 After a core reset, pixels are ignored, with no output, until the next start
 of frame.
@@ -341,7 +345,9 @@ The short sequence is steps 2, 3 and 6. It runs when a statistics frame is
 cut short, and whenever the core is idle with a settings copy pending. The
 core is idle when no sequence is running and no statistics frame is in
 progress, that is between frames, during an overrun or disabled frame, and
-while the core is disabled.
+while the core is disabled. The short sequence of a cut frame starts in the
+cycle after the cutting start of frame is in the input registers, and its
+line-0 step waits while a vertical pass runs.
 
 A geometry change, an invalid geometry, or a copy that disables the core
 makes the grid invalid. The next statistics frame is then passed at unity
@@ -411,9 +417,9 @@ A core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 * clears the core's copy of the settings, so the core is disabled, not
   frozen (STATUS.FROZEN reads 0 once the core has left reset), and the grid
   invalid, and aborts any sequence,
-* sets the CORE_RESET event in the configuration domain (after a reset of
-  both domains the bit may be set or not, depending on which reset is released
-  first),
+* sets the CORE_RESET event in the configuration domain when ``rst_n``
+  falls after the configuration domain is out of reset (*Concarneau-LTM
+  interface*, Resets),
 * leaves the registers, including a pending CTRL.UPDATE, as they are. A
   pending update is taken as soon as the core is out of reset and idle.
   Otherwise the core stays disabled until the next CTRL.UPDATE.
@@ -632,8 +638,9 @@ is in the input registers. Its steps take:
 =============  ==============================================================
 Step           Cycles
 =============  ==============================================================
-Drain          15, or 17 when there are two or more block columns and the
-               last one is one pixel wide
+Drain          15. With two or more block columns, 17 when the last one is
+               one pixel wide, and 16 when it is two pixels wide and the
+               frame's last three pixels come on consecutive cycles
 Copy           2
 Derive         352 after a copy (eight divisions of 44 cycles), else none
 Solve          ``D + 1`` (``D`` below, and one cycle to see it done)
@@ -642,13 +649,13 @@ Line 0         ``cols + 15``
 End            1
 =============  ==============================================================
 
-The drain also waits for a vertical pass that a short last line (see
-*Frames*) has left running, and then lasts until that pass has ended. The
-pass for line ``k + 1`` starts in the cycle after the first pixel of line
-``k`` is in the input registers, and the drain ends in the first cycle after
-the pass. When that first pixel comes ``n`` cycles before the frame's last
-pixel, the drain therefore takes ``cols + 15 - n`` cycles wherever that is
-more than the table gives.
+The drain also waits for the last line's own vertical pass, which the line
+before it started. If a last line that set SHORT_LINE (see *Frames*) ends
+before that pass, the drain lasts until the pass has ended. The pass starts
+in the cycle after the first pixel of the line before the last is in the
+input registers, and the drain ends in the first cycle after the pass. When that first pixel comes ``n`` cycles before the
+frame's last pixel, the drain therefore takes ``cols + 15 - n`` cycles
+wherever that is more than the table gives.
 SEQ_CYCLES reports the length of the last end-of-frame sequence, counted from
 its first cycle through its end. Without a solve the sequence skips the solve
 and swap rows, and without a valid grid the line-0 row. With
@@ -899,11 +906,7 @@ The ``errors`` run checks SEQ_CYCLES after two frames of two lines that end
 while the vertical pass of their short last line runs. After lines of 16
 pixels the drain waits 36 cycles for the pass, and SEQ_CYCLES reads 110.
 After lines of 30 pixels the pass has ended by drain cycle 10, and the drain
-lasts the 15 cycles of the table, so SEQ_CYCLES reads 89. Release 1.0 read
-84 there, because it ended the drain as soon as the statistics were drained
-and no pass ran, and a last line that stops inside a block is drained after 8
-cycles. The drain now lasts at least its table length, and all twelve runs
-pass.
+lasts the 15 cycles of the table, so SEQ_CYCLES reads 89.
 
 A second bench file, ``tb/ltm_gate_checks.sv``, holds every run to *Clock
 gates*. It binds a probe to each ICG cell and each memory macro by module
