@@ -491,6 +491,24 @@ swaps and undone swaps, whether the ten worst endpoints after the swaps are
 those before, and the count of each step. In run r21 the stage swapped
 7,543 of 14,316 candidate cells in 359 s and kept the ten.
 
+Last, the stage speeds up the worst paths that the tree still leans
+against. The clock moves above cannot always set a pipeline upright: where
+the stages before and after a path are as tight as the path itself, any
+move of its clocks takes the margin from a neighbour. Each round takes the
+worst endpoints at SS (``balance_paths``) and, for each whose capture clock
+comes more than 4 ps before its launch clock after the reconvergence credit
+(``skew_vt_limit``, 2 ps inside the budget of 6 ps), steps every logic cell
+on its paths within 10 ps of its slack (``skew_vt_window``) to the next
+faster Vt, LVT to SLVT or RVT to LVT. The endpoint then leaves the worst
+paths, and the next round takes those that come up in its place, until
+none of the worst leans on the tree or 60 rounds have run
+(``skew_vt_rounds``). A swap is undone where it takes a hold endpoint below
+the route stage's margin and its own slack, a setup endpoint below the
+round's worst slack and its own, or a pin over a slew or load limit. The
+swaps move no pin and no wire, and the fillers are placed again after them.
+``grep '^skew vt' build/ltm/logs/11_eco.log`` lists each path, its skew and
+the cells stepped in each round.
+
 The GDS stage streams ``final.def`` with ``scripts/gds_merge.py``. The script
 reads the DEF with the platform's KLayout technology and every LEF named in
 full, fills the cells by name from the kit's GDS of each Vt, and keeps them

@@ -281,6 +281,83 @@ proc least_skew {pairs} {
   return $least
 }
 
+# Worst setup endpoints at the slow corner, one path each, worst first
+proc worst_setup_ends {count} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count [expr {4 * $count}] -sort_by_slack]
+  set ends [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $ends]
+  return [lrange $ends 0 [expr {$count - 1}]]
+}
+
+# Skew of a setup path in ps, as the stage table counts it, or nothing for a
+# path from a port or without a capture clock
+proc path_end_skew {path_end} {
+  set start [$path_end startpoint]
+  if {[get_property $start is_port] || [$path_end target_clk] eq "NULL"} {
+    return {}
+  }
+  set clock_pin [lindex [get_pins -of_objects [$start instance] -filter "is_register_clock == 1"] 0]
+  return [expr {[$path_end target_clk_delay] * 1e12 - [get_property $clock_pin arrival_max_rise] \
+    + [$path_end check_crpr] * 1e12}]
+}
+
+# Logic cells on a path's data, without registers, clock cells and macros
+proc path_logic_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_property $pin instance]
+    if {[get_property $inst liberty_cell] eq "" || [get_property $inst is_sequential]
+        || [get_property $inst is_clock_gate] || [get_property $inst is_macro] || [get_property $inst is_memory]
+        || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {!$clocked && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Logic cells of the paths to a path's endpoint within a window of its slack
+proc endpoint_logic_cells {path_end window} {
+  set limit [expr {[$path_end slack] + $window * 1e-12}]
+  set cells {}
+  foreach other [find_timing_paths -path_delay max -scenes slow -to [[$path_end path] pin] \
+                   -group_path_count 50 -endpoint_path_count 50] {
+    if {[$other slack] > $limit} {
+      continue
+    }
+    foreach inst [path_logic_cells $other] {
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# Next faster flavor of a logic master, or nothing
+proc faster_flavor {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} {
+    return {}
+  }
+  set next $stem[dict get {R L L SL} $flavor]
+  if {[llength [get_lib_cells -quiet */$next]] == 0} {
+    return {}
+  }
+  return $next
+}
+
 # Time the routed layout on extracted wires
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_scenes eco_before
@@ -739,12 +816,114 @@ if {$violations_before > 0} {
   report_scenes power_after
   count_violations power_after
 
+  # Speed up the worst paths that lean on the tree
+  # A path among the balance_paths worst setup endpoints at SS whose capture
+  # clock comes more than skew_vt_limit before its launch clock, after the
+  # reconvergence credit, has its margin set by the tree's skew. Every logic
+  # cell of its paths within skew_vt_window of its slack takes the next
+  # faster flavor, so that it leaves the worst paths, and the next round
+  # takes the paths that come up in its place. A swap is undone where it takes a hold endpoint below the route
+  # stage's margin and its slack before, a setup endpoint below the worst
+  # slack and its slack before, or a pin over its slew or load limit.
+  set skew_start [clock seconds]
+  set skew_swapped 0
+  for {set round 1} {$round <= $skew_vt_rounds} {incr round} {
+    set setup_round [endpoint_slacks max]
+    set hold_round [endpoint_slacks min]
+    set setup_least [expr {[tcl::mathfunc::min {*}[dict values $setup_round]]}]
+    set batch {}
+    set leaning 0
+    foreach path_end [worst_setup_ends $balance_paths] {
+      set skew [path_end_skew $path_end]
+      if {$skew eq "" || $skew >= -$skew_vt_limit} {
+        continue
+      }
+      incr leaning
+      set faster 0
+      foreach inst [endpoint_logic_cells $path_end $skew_vt_window] {
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set next [faster_flavor $master]
+        if {[dict exists $batch $name] || $next eq ""} {
+          continue
+        }
+        swap_flavor $inst $next
+        dict set batch $name [list $inst $master]
+        incr faster
+      }
+      puts [format "skew vt: %s -> %s, slack %.1f ps, skew %+.1f ps: %d cells faster" \
+        [get_full_name [$path_end startpoint]] [get_full_name [[$path_end path] pin]] \
+        [expr {[$path_end slack] * 1e12}] $skew $faster]
+    }
+    if {$leaning == 0} {
+      puts "skew vt: round $round, no path among the $balance_paths worst has more than $skew_vt_limit ps against it"
+      break
+    }
+
+    # Undo the swaps that cost another path
+    set undone 0
+    while {[dict size $batch] > 0} {
+      set failing {}
+      set low_ends 0
+      foreach {min_max floor before} [list max $setup_least $setup_round min $route_hold_margin $hold_round] {
+        dict for {pin slack} [endpoint_slacks $min_max] {
+          if {$slack < min($floor, [dict get $before $pin])} {
+            incr low_ends
+            lappend failing {*}[path_swaps $pin $min_max $batch]
+          }
+        }
+      }
+      sta::with_output_to_variable limits {
+        report_check_types -max_slew -max_capacitance -violators
+      }
+      foreach {line pin} [regexp -all -inline -line {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $limits] {
+        incr low_ends
+        foreach load [get_pins -of_objects [get_nets -of_objects [sta::find_pin $pin]]] {
+          set name [get_full_name [get_property $load instance]]
+          if {[dict exists $batch $name]} {
+            lappend failing $name
+          }
+        }
+      }
+      if {$failing eq {} && $low_ends == 0} {
+        break
+      }
+      if {$failing eq {}} {
+        set failing [dict keys $batch]
+      }
+      foreach name [lsort -unique $failing] {
+        lassign [dict get $batch $name] inst master
+        swap_flavor $inst $master
+        dict unset batch $name
+        incr undone
+      }
+    }
+    incr skew_swapped [dict size $batch]
+    puts [format "skew vt: round %d, %d paths against their skew, %d cells faster, %d undone, worst setup %.1f ps" \
+      $round $leaning [dict size $batch] $undone [worst_setup_slack]]
+    if {[dict size $batch] == 0} {
+      puts "skew vt: no swap keeps the other paths, so the paths stay as they are"
+      break
+    }
+  }
+  set skews {}
+  foreach path_end [worst_setup_ends $balance_paths] {
+    set skew [path_end_skew $path_end]
+    if {$skew ne ""} {
+      lappend skews $skew
+    }
+  }
+  puts [format "skew vt: %d cells faster in %d s, skew of the %d worst from %+.1f to %+.1f ps" $skew_swapped \
+    [expr {[clock seconds] - $skew_start}] $balance_paths [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+  report_scenes skew_after
+  count_violations skew_after
+
   # Fill the rows again
   # A filler takes the implant of the cell on its left, so a swapped cell
   # would otherwise leave a filler of its old Vt beside it. An LVT or SLVT
   # filler alone between two other cells is narrower than the 108 nm that
   # the select width rule gives the Vt layers.
-  if {$swapped > 0} {
+  if {$swapped > 0 || $skew_swapped > 0} {
     remove_fillers
     filler_placement $filler_cells
     global_connect

@@ -215,6 +215,15 @@ set clock_vt_rounds 12
 # setup slack, since a stage that leans against its data would otherwise
 # keep its skew for a fraction of a picosecond.
 set clock_vt_setup_give 2
+# A worst path whose capture clock comes this much before its launch
+# clock has its logic cells stepped faster, 2 ps inside the budget of 6 ps
+# that a worst path may have against it, for what the refill and the
+# stage table's own timing move.
+set skew_vt_limit 4
+set skew_vt_rounds 60
+# The paths to such an endpoint within this much of its worst are stepped
+# together, so that a wide adder's endpoint leaves the worst in one round.
+set skew_vt_window 10
 
 # Power recovery
 # Logic cells take a higher threshold voltage in the ECO stage while every
