@@ -54,8 +54,12 @@ puts "cts: [llength $memory_gates] memory clock gates taken off the clock ports"
 # The tree nets get no non-default rule, since timing repair after the tree
 # can stop on one.
 set_wire_rc -clock -layer $clock_layer
+set tree_options {}
+if {$clock_leaf_slew ne ""} {
+  lappend tree_options -max_slew $clock_leaf_slew
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -apply_ndr none {*}$tree_options
 
 # Trace a net back through buffers to a port, stopping at anything else
 proc source_port {net} {

@@ -157,6 +157,10 @@ set clock_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+# Slew that the leaves aim at on the registers' clock pins, in ps. Empty
+# takes the libraries' aim, 37.5 ps, which the tree builder eases where the
+# rows beside a cluster lack room.
+set clock_leaf_slew {}
 set small_clock_buffer BUFx4_ASAP7_75t_L
 set memory_gate_cell ICGx4_ASAP7_75t_L
 # The memories are clocked this far ahead of the registers' mean at the slow

@@ -31,3 +31,13 @@ set port_hold_margin 16
 # sign-off with -16.3 ps of skew against it (run r32). The flow balances two
 # more, which delayed that capture by 16 ps at global route.
 set balance_paths 12
+
+# Tree leaves at a slew near the one that ltm's tree reaches
+# With room in every row, the tree builder holds the leaves to the
+# libraries' 37.5 ps and took 622 clock buffers for this placement (540
+# leaves, most with 9 to 16 registers), over the budget of 466. ltm's and
+# ltm_compact's leaves ease to 44.7 and 44.9 ps where rows lack room, with
+# 427 and 409. The count does not fall evenly with the aim: 42, 44, 45, 47
+# and 50 ps gave 478, 537, 483, 463 and 597 at the tree stage (run r37),
+# and 47 ps ends at 462.
+set clock_leaf_slew 47
