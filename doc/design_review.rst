@@ -271,3 +271,32 @@ L4     low       ``ltm_compact``'s clock buffers took 0.104 mW   None. The cause
                                                                  each). Sizes, Vt, slews, loads and wire are
                                                                  the same or smaller but for level 2.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Findings on release 1.7's RTL, and on the layouts that the whole flow built
+from the mended RTL:
+
+=====  ========  ==============================================  ==============================================  ==========================================
+ID     Severity  Finding                                         Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+C1     high      The crossing's reset copies, cleared            Exactly one flip-flop samples each copy         ``make reset-race``: gate netlists of the
+                 asynchronously by their pins, were sampled by   (``core_live``, ``cfg_rst_n_core_q``); every    configuration domain and crossing with 5
+                 several flip-flops through logic of different   other use takes these registered copies, and    ps a gate, resets falling 1 to 60 ps
+                 depth at one edge. A core reset falling a few   each edge detector compares them with one more  before the edge: every offset passes, and
+                 tens of ps before a ``cfg_clk`` edge could      register (``core_live_q``,                      a copy patched back to the raw copies
+                 clear ``core_live`` without setting             ``cfg_rst_n_core_q2``). CORE_RESET is set one   fails each of the three cases (30 to 34,
+                 CORE_RESET, a copy completing at that edge      edge later, at the second rising edge after     30 to 34 and 25 to 29 ps)
+                 could clear UPDATE without UPDATE_DONE or the   the fall.
+                 reverse, and events gathered before a
+                 configuration reset could survive it.
+                 Zero-delay simulation never showed it.
+C2     medium    The new placements gave new trees, and the      The ECO stage's last step speeds the logic of   stage tables of run r37: the ten worst
+                 flow's clock moves left ten-worst paths         each worst path that leans more than 4 ps on    have -0.9 to +6.1 ps (``ltm``), -3.9 to
+                 against their skew: ``ltm`` one at -16.8 ps,    the tree to the next faster Vt until none       -1.5 ps (``ltm_compact``) and -0.8 to
+                 ``ltm_compact`` all ten at -9.7 to -26.9 ps,    does (*Concarneau-LTM floorplan*, Clock tree    +5.9 ps (``ltm_wide``)
+                 where the stages around them are as tight as    and routing); 288 and 2,751 cells, none in
+                 they are, so no clock move could pay.           ``ltm_wide``.
+C3     low       ``ltm_wide``'s new placement gave the tree      ``clock_leaf_slew 47`` for ``ltm_wide``:        ``make hold-buffers BLOCK=ltm_wide`` on
+                 builder room in every row, so its leaves held   462 clock buffers. The count does not fall      run r37's layout
+                 the libraries' 37.5 ps and took 622 clock       evenly with the aim (42 to 50 ps gave 463 to
+                 buffers, over the budget of 466.                597 at the tree stage).
+=====  ========  ==============================================  ==============================================  ==========================================

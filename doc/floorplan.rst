@@ -506,6 +506,8 @@ none of the worst leans on the tree or 60 rounds have run
 the route stage's margin and its own slack, a setup endpoint below the
 round's worst slack and its own, or a pin over a slew or load limit. The
 swaps move no pin and no wire, and the fillers are placed again after them.
+Like the power recovery, the step runs only when the stage repaired
+nothing.
 ``grep '^skew vt' build/ltm/logs/11_eco.log`` lists each path, its skew and
 the cells stepped in each round.
 
@@ -706,7 +708,8 @@ static drop of 0.99% on VDD and 1.40% on VSS there (run r29), the reverse
 of ``ltm``'s 0.86% and 0.75%. One more VSS strap on M6, its centre 0.54 um
 under the north core edge as in ``ltm`` (``added_m6_straps``), is laid
 after detailed placement, so that the placement and the tree stay as they
-were; it brought the drop to 0.98% on VDD and 0.87% on VSS (run r35).
+were; it brought the drop to 0.98% on VDD and 0.87% on VSS (run r35), and
+release 1.8's layout drops 0.92% and 0.85% (run r37).
 
 Global placement packs to a density of 0.70. At the flow's 0.60 the cells
 spread over almost every free row, 57% of which they fill, and the routed
@@ -775,6 +778,15 @@ and west of the centre the pixel pipeline's input stage failed. At 86.4 um
 the multiply-accumulate sits whole in the channel between the grid SRAMs,
 the solver's registers lie between ``u_mv`` and the grid pair, and the
 pixel pipeline keeps 64 um of rows east of the pair (run r32).
+
+The tree's leaves aim at a slew of 47 ps at the registers
+(``clock_leaf_slew``). The derivative's rows have room beside every cluster,
+so the tree builder otherwise holds the leaves to the libraries' 37.5 ps,
+which took 622 clock buffers for release 1.8's placement, over the budget
+of 466, while ``ltm``'s and ``ltm_compact``'s leaves ease to about 45 ps
+for want of room. The count does not fall evenly with the aim: 42, 44, 45,
+47 and 50 ps gave 478, 537, 483, 463 and 597 buffers at the tree stage, and
+47 ps ends at 462 (run r37). A new placement must be judged again.
 
 Global routing ended without overflow, its tightest gcell beside
 ``u_lbuf``. Along the wide SRAM's pin edge the route guides are as dense as

@@ -6,10 +6,10 @@ application processor places two instances, one for each ISP pipe, and each
 instance needs its own clocks, resets and register window. ``make handoff``
 writes every view of the macro from the signed-off routed database
 (``build/ltm/final.odb``) into ``build/ltm/handoff/``, reads each view back
-and compares it with the others. The figures in this guide come from
-release 1.4's routed database, which runs r28 and r30 rebuilt from the
-commits of releases 1.4 and 1.5 byte for byte as run r27, where the guide
-names no other run (section Releases of the README).
+and compares it with the others. The figures in this guide come from the
+routed databases of run r37, which the release run r38 rebuilt byte for
+byte from the commit of release 1.8, where the guide names no other run
+(*Concarneau-LTM*, section Releases).
 
 The compact derivative
 ----------------------
@@ -47,30 +47,25 @@ VDD straps on M9            7, west edges at x 17.56   8, west edges at x 17.56
 VSS straps on M9            8, west edges at x 6.76    9, west edges at x 6.76
                             + 21.6k, y 2.151 to        + 21.6k, y 2.151 to
                             112.329                    124.209
-Setup slack at 889 ps, SS   +25.9 ps                   +119.0 ps
-Hold slack                  +8.2 ps                    +5.3 ps
-Power on the workload       22.827 mW                  22.933 mW
-Static drop, VDD and VSS    0.98% and 0.87%            0.86% and 0.75%
-``clk`` registers at SS     mean 178.7 ps, spread      mean 187.6 ps, spread
-                            49.5 ps                    53.8 ps
+Setup slack at 889 ps, SS   +52.8 ps                   +132.1 ps
+Hold slack                  +5.3 ps                    +5.0 ps
+Power on the workload       22.699 mW                  22.969 mW
+Static drop, VDD and VSS    0.92% and 0.85%            0.68% and 0.67%
+``clk`` registers at SS     mean 184.1 ps, spread      mean 196.0 ps, spread
+                            58.4 ps                    53.9 ps
 ==========================  =========================  =========================
 
 The input bus of the derivative spans x 51.516 to 84.348 um and the output
 bus x 85.212 to 118.044 um, in the order of *Concarneau-LTM interface*,
 section Pin placement. The straps are 1.6 um wide, as in ``ltm``. The
-chip's grid may drop at most 2.02% on VDD and 2.13% on VSS from the bumps
+chip's grid may drop at most 2.08% on VDD and 2.15% on VSS from the bumps
 to the worst point on the derivative's M9 straps. Its memories are clocked
-47 to 54 ps ahead of the registers' mean at SS, and sign-off gives a clock
-latency of 203.3 ps from a BUFx4 in front of ``clk`` (run r35). The
-figures of the derivative are from run r35, whose layout the release run
-of release 1.7 rebuilt. Release 1.7 changed the derivative's layout inside
-the core only (one more VSS strap on M6 and the clock balance): its
-``ltm_compact.lef`` has the sha256 of the one that release 1.6's layout
-gives (``9f9c190d…``, run r36), and the other twelve views follow the new
-layout, the SDC's port delays with another reference register
-(``u_pixel.s2_rgb[27]`` for the pixel ports, ``u_regs.reg_ack`` for the
-register port). Everything else in this guide holds for both blocks, with the
-derivative's figures where the table gives them.
+32 to 73 ps ahead of the registers' mean at SS, and sign-off gives a clock
+latency of 206.8 ps from a BUFx4 in front of ``clk``. The figures of the
+derivative are from run r37. Its ``ltm_compact.lef`` keeps the sha256 of
+release 1.6's (``9f9c190d…``), because the outline, the pins and the
+straps are unchanged. Everything else in this guide holds for both blocks,
+with the derivative's figures where the table gives them.
 
 The wide-memory derivative
 --------------------------
@@ -85,7 +80,7 @@ holds its ports, pins, pin order and outline to release 1.3's, as for
 13 files, like ``ltm_compact``.
 
 Software sees no difference, and neither does the chip's floorplan. Its LEF
-(run r32) differs from ``ltm``'s (release 1.3's, sha256 ``1770a221``) in
+(run r37) differs from ``ltm``'s (release 1.3's, sha256 ``1770a221…``) in
 three lines only, the names of ``MACRO``, ``FOREIGN`` and ``END``. The
 obstructions are the same, because the abstract obstructs M1 to M9 and the
 implant layers over the whole outline in both blocks, and so are the 181
@@ -99,22 +94,51 @@ Statistics memory           ``u_mv``, 256x256          ``u_mean`` and ``u_var``,
                                                        256x128 each
 Netlist module              ``ltm_wide``               ``ltm``
 Grades                      1.125 GHz                  1.125 and 1.25 GHz
-Setup slack at 889 ps, SS   +36.1 ps                   +119.0 ps
-Hold slack                  +7.7 ps                    +5.3 ps
-Power on the workload       22.660 mW                  22.933 mW
-Static drop, VDD and VSS    0.99% and 0.61%            0.86% and 0.75%
-Clock latency from a BUFx4  209.0 ps                   213.6 ps
+Setup slack at 889 ps, SS   +68.0 ps                   +132.1 ps
+Hold slack                  +6.7 ps                    +5.0 ps
+Power on the workload       22.898 mW                  22.969 mW
+Static drop, VDD and VSS    0.75% and 0.66%            0.68% and 0.67%
+Clock latency from a BUFx4  217.0 ps                   219.3 ps
 in front of ``clk``
-``clk`` registers at SS     mean 185.7 ps, spread      mean 187.6 ps, spread
-                            52.2 ps                    53.8 ps
+``clk`` registers at SS     mean 198.6 ps, spread      mean 196.0 ps, spread
+                            35.5 ps                    53.9 ps
 ==========================  =========================  =========================
 
-The chip's grid may drop at most 2.01% on VDD and 2.39% on VSS from the
+The chip's grid may drop at most 2.25% on VDD and 2.34% on VSS from the
 bumps to the worst point on the derivative's M9 straps. Its memories are
-clocked 34 to 48 ps ahead of the registers' mean at SS. The sessions that
-write its timing views find a worst setup slack of 28.7 ps at SS and a
-worst hold slack of 7.4 ps at FF. The figures of the derivative are from
-run r32.
+clocked 34 to 44 ps ahead of the registers' mean at SS. The sessions that
+write its timing views find a worst setup slack of 59.8 ps at SS and a
+worst hold slack of 6.2 ps at FF. The figures of the derivative are from
+run r37.
+
+Changes in release 1.8
+----------------------
+
+Release 1.8 mends the reset crossing between the two clock domains. Each
+copy of the other domain's reset, which its pin clears asynchronously, is
+now sampled by exactly one flip-flop, and every other register takes that
+sampled copy. A reset that falls just before a clock edge is therefore
+seen by all of them or by none. A core reset always sets CORE_RESET, a
+settings copy never completes with CTRL.UPDATE still pending, and a
+configuration reset always drops the events that the core raised before
+it, including those that had not yet reached EVENTS.
+
+Apart from these fixes, software sees one change. CORE_RESET is set at the
+second rising ``cfg_clk`` edge after ``rst_n`` falls, one edge later than in
+release 1.7, because the crossing registers the reset copy once more before
+its edge detector (*Concarneau-LTM interface*, sections Resets and EVENTS).
+The register map, ID (0x4C544D02), the sequences and their cycle counts,
+the latency and the throughput are unchanged.
+
+All three blocks were laid out again by the whole flow, with a new
+synthesis, placement and clock tree (run r37). The abstracts are unchanged.
+``ltm.lef`` has the sha256 of release 1.3's, ``ltm_compact.lef`` that of
+release 1.6's, and ``ltm_wide.lef`` still differs from ``ltm.lef`` in its
+name lines only, so the chip's top level needs no change. The GDS, both
+netlists, the Liberty views, the SPEF files and the SDC of every block are
+written anew and must replace release 1.7's, because the insertion delays,
+the port timing and the scan chains' order inside the macro changed
+(sections Clocks and resets, Timing views and Test).
 
 Changes in release 1.4
 ----------------------
@@ -166,16 +190,16 @@ so choose the grade by the constraints that you time the macro with:
 =========  ==========  =====================  ===========================  ================
 Grade      ``clk``     Constraints            Power on the workload        Setup slack, SS
 =========  ==========  =====================  ===========================  ================
-1.125 GHz  0.889 ns    ``ltm_func.sdc``       22.9 mW                      +119.0 ps
-1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  23.8 mW                      +30.0 ps
+1.125 GHz  0.889 ns    ``ltm_func.sdc``       23.0 mW                      +132.1 ps
+1.25 GHz   0.800 ns    ``ltm_func_1250.sdc``  23.9 mW                      +43.1 ps
 =========  ==========  =====================  ===========================  ================
 
 The layout was closed at 800 ps and signed off under the limits of each
-grade, from the same database (run r27). Everything else in this guide
+grade, from the same database (run r37). Everything else in this guide
 holds for both grades: pins, port budgets, resets, register map, latency,
 timing views and scan. The Liberty views hold arcs, not periods, so the
 same three views serve both. Hold slack does not depend on the period and
-is +5.3 ps in both. Cycle counts are the same at both clocks, and times in
+is +5.0 ps in both. Cycle counts are the same at both clocks, and times in
 this guide are given at 1.125 GHz unless the 1.25 GHz figure is named.
 
 Hand-off files
@@ -260,7 +284,7 @@ name and the vias that the router made take it as a prefix
 (``ltm_compact_VIA_VIA12``). The standard cells keep their names because
 their layouts are the kit's own. The memories stay empty cells named after
 the kit's masters, so that the memories' layouts fill them in the chip's
-GDS. ``ltm``'s views are not renamed and keep the sha256 of release 1.5.
+GDS. ``ltm``'s views are not renamed.
 
 ``make handoff`` then shows that the renamed views hold the signed-off
 layout:
@@ -285,8 +309,8 @@ more than one block defines under one name, and merges all the blocks into
 one layout as a chip's GDS merge would. It fails on a name that two
 blocks define with different content, on a cell that lost its shapes in the
 merge and on a missing GDS, so it fails until ``ltm_wide`` has its views.
-Set ``HANDOFF_MERGE_GDS`` to merge other files. The signed-off layouts,
-which both carry ``ltm``, show the fault:
+Set ``HANDOFF_MERGE_GDS`` to merge other files. Release 1.5's signed-off
+layouts, which both carry ``ltm``, showed the fault:
 
 .. code-block:: text
 
@@ -296,9 +320,10 @@ which both carry ``ltm``, show the fault:
     handoff merge: FAIL: cell ltm is defined in build/ltm/final.gds and in build/ltm_compact/final.gds with different content
     handoff merge: FAIL: 20 of the 235 cells under top ltm of build/ltm_compact/final.gds are missing or hold other shapes in the merged layout
 
-The hand-off views of ``ltm`` and ``ltm_compact`` merge into 295 cells under
-the tops ``ltm`` and ``ltm_compact``. Their 201 shared names, the kit's
-standard cells and the memories, have the same content in both.
+On run r37 the hand-off views of the three blocks merge into 340 cells
+under the tops ``ltm``, ``ltm_compact`` and ``ltm_wide``. The 250 names
+that more than one block defines, the kit's standard cells and the
+memories, have the same content in every block.
 
 Placement and pins
 ------------------
@@ -332,15 +357,14 @@ x = 17.56 + 21.6k um, and VSS has 9 at x = 6.76 + 21.6k um, from y 2.151 um
 to 124.46 um (124.209 um for VSS). Connect them from horizontal straps of
 the chip grid on the Pad layer, with V9 vias at every crossing.
 
-Sign-off of run r27 found a static drop of 0.93% on VDD (6.51 mV) and
-0.81% on VSS (5.67 mV) at 0.7 V, with the workload's 23.8 mW at 1.25 GHz
+Sign-off of run r37 found a static drop of 0.69% on VDD (4.85 mV) and
+0.73% on VSS (5.08 mV) at 0.7 V, with the workload's 23.9 mW at 1.25 GHz
 and every M9 strap held at the supply along its whole length. At 1.125 GHz
-the drop is 0.86% on VDD and 0.75% on VSS. Release 1.3 (run r25) dropped
-1.13% and 1.11% at 1.25 GHz. The drops of the chip grid and of the macro
-add up within the specification's limit of 3% per rail. The chip's grid
-may therefore drop at most 2.07% on VDD and 2.19% on VSS from the bumps to
-the worst point on the M9 straps of each instance at 1.25 GHz, and 2.14%
-on VDD and 2.25% on VSS at 1.125 GHz.
+the drop is 0.68% on VDD and 0.67% on VSS. The drops of the chip grid and
+of the macro add up within the specification's limit of 3% per rail. The
+chip's grid may therefore drop at most 2.31% on VDD and 2.27% on VSS from
+the bumps to the worst point on the M9 straps of each instance at
+1.25 GHz, and 2.32% on VDD and 2.33% on VSS at 1.125 GHz.
 
 Power consumption
 -----------------
@@ -353,42 +377,40 @@ port costs only its leakage. ``make power`` sums the sign-off command's
 power table of the routed database by group and gives each memory's duty
 cycle on the workload.
 
-======================  ======  ==========  ==========  ==========  ==========
-Group                    Cells   1.2.1       1.3         1.4         1.4
-                                 (r21)       (r25)       (r27)       (r27)
-                                 1.125 GHz   1.125 GHz   1.125 GHz   1.25 GHz
-======================  ======  ==========  ==========  ==========  ==========
-SRAMs (four)                 4    0.811 mW    0.811 mW    0.812 mW    0.844 mW
-Register files (two)         2    1.270 mW    1.270 mW    1.270 mW    1.381 mW
-Flip-flops               9,395    2.714 mW    2.714 mW    2.636 mW    2.922 mW
-Clock buffers              466    1.784 mW    1.784 mW    1.807 mW    2.000 mW
-Clock gates                192    0.290 mW    0.290 mW    0.307 mW    0.338 mW
-Hold buffers             1,150    0.084 mW    0.084 mW    0.086 mW    0.096 mW
-Logic                   30,280    2.120 mW    2.120 mW    2.016 mW    2.234 mW
-Assumed memory power         6   14.000 mW   14.000 mW   14.000 mW   14.000 mW
-Total                            23.072 mW   23.072 mW   22.933 mW   23.815 mW
-======================  ======  ==========  ==========  ==========  ==========
+At 1.125 GHz on run r37 the groups take:
 
-The cell counts are r27's; r25 had 1,364 hold buffers and 30,777 logic
-cells, r21 9,391 flip-flops and 30,758 logic cells, release 1.2 (run r17)
-took 23.184 mW and release 1.1 (run r10) 23.074 mW. Release 1.0 (run r09) took 45.876 mW, with its memories
-clocked in every cycle. The memories' power is almost all leakage (0.129 mW
-each) and the specification's assumed 14 mW, which sign-off adds whatever
-the memories do. Of the flip-flops, 96.4% stand behind a clock gate; the
-338 others are pipeline tags and valid bits, sequencer state, the handshake
-flip-flops of the crossing, the output registers, which must drop to zero
-when no pixel is valid, and the reset synchronizers. Closed at 800 ps, the
-logic is faster and larger than release 1.1's. Release 1.2.1 gives the
-slack that its stages have to spare back through higher-Vt cells: 7,543
-logic cells step up, and the logic takes 0.131 mW less than in release 1.2
-at 1.125 GHz, while the balance's four clock buffers and 131 more hold
-buffers take 0.031 mW. Release 1.3's four flip-flops and 19 gates leave
-every group as release 1.2.1 had it, to the microwatt shown. Release 1.4's
-new synthesis and layout take 0.139 mW less at 1.125 GHz: 0.104 mW less in
-the logic, which has 497 fewer cells, and 0.078 mW less in the flip-flops,
-against 0.040 mW more in the clock buffers and gates, 13 of which the clock
-tuning made faster. At 1.125 GHz the total is 22.933
-mW against the goal of 23.30 mW.
+======================  ======  ==========  ===============  ============
+Group                    Cells  ``ltm``     ``ltm_compact``  ``ltm_wide``
+======================  ======  ==========  ===============  ============
+SRAMs                        4    0.811 mW         0.811 mW      0.641 mW
+Register files               2    1.270 mW         1.269 mW      1.269 mW
+Flip-flops               9,397    2.612 mW         2.596 mW      2.749 mW
+Clock buffers              427    1.861 mW         1.831 mW      1.944 mW
+Clock gates                192    0.289 mW         0.300 mW      0.297 mW
+Hold buffers               662    0.064 mW         0.077 mW      0.068 mW
+Logic                   30,455    2.063 mW         1.815 mW      1.929 mW
+Assumed memory power         6   14.000 mW        14.000 mW     14.000 mW
+Total                            22.969 mW        22.699 mW     22.898 mW
+======================  ======  ==========  ===============  ============
+
+The cell counts are ``ltm``'s. ``ltm_compact`` has 409 clock buffers, 672
+hold buffers and 29,069 logic cells. ``ltm_wide`` has three SRAMs, one of
+them the 256x256 memory whose assumed 6 mW replaces that of two 256x128
+SRAMs, and 462 clock buffers, 191 clock gates, 794 hold buffers and 29,676
+logic cells. ``ltm`` takes 22.969 mW against the goal of 23.30 mW, and
+``ltm_wide`` comes within 0.032 mW of the derivatives' goal of 22.93 mW.
+At 1.25 GHz sign-off gives ``ltm`` 23.855 mW in all. No table by group was
+made at that grade for run r37.
+
+The memories' power is mostly the specification's assumed memory power,
+which sign-off adds whatever the memories do, and their leakage of
+0.129 mW each. Of the 9,397 flip-flops, 96.4% stand behind a clock gate. The
+341 others are pipeline tags and valid bits, sequencer state, the handshake
+and reset flip-flops of the crossing, the output registers, which must drop
+to zero when no pixel is valid, and the reset synchronizers. The layout is
+closed at 800 ps, and after routing the slack that its stages have to spare
+is given back through higher-Vt cells. On run r37 this stepped 5,649 logic
+cells of ``ltm`` to a higher threshold voltage.
 
 The workload's 8 x 8 blocks make the memories far busier than a large
 frame does, because most accesses come once per block column of a line or
@@ -412,16 +434,16 @@ The counts take one ``u_sums`` read and write per block column in every
 line but the first of a block row, one line buffer read and write per
 block column in every line, four rows of seven grid words per line, and
 the sequence's statistics and grid accesses once per frame (2,017 for each
-statistics SRAM, about 5,500 for the grids). The workload's duty cycles in
-r10 agree with the same counts at its 448-pixel lines.
+statistics SRAM, about 5,500 for the grids). The workload's duty cycles on
+run r37 agree with the same counts at its 448-pixel lines.
 
 The memories' internal power then falls to about 0.2 mW, and with their
 leakage of 0.77 mW they take about 1.0 mW. The cells' power follows the
 pixel rate, which rises from 77% of cycles in the workload to 94% at
-1.125 GHz, so scaling their 7.0 mW of run r21 gives about 8.5 mW. With the
-specification's assumed 14 mW for the six memories, a 4K stream at 120
-frames per second takes about 23.5 mW at 1.125 GHz. These are estimates
-from the counts above, not a run.
+1.125 GHz, so scaling the 6.9 mW that they take in ``ltm`` on run r37
+gives about 8.4 mW. With the specification's assumed 14 mW for the six
+memories, a 4K stream at 120 frames per second takes about 23.4 mW at
+1.125 GHz. These are estimates from the counts above, not a run.
 
 Clocks and resets
 -----------------
@@ -446,41 +468,41 @@ registers are clocked at that mean arrival. The timing views carry the
 insertion delay, so a tree built against them does so. ``make
 clock-latency`` measures the arrival at every register and memory clock
 pin from an ideal edge at the macro pin. Each arrival is the midpoint of
-its early and late value, which takes out the on-chip derate. On release
-1.4's routed database it gives:
+its early and late value, which takes out the on-chip derate. On run
+r37's routed database of ``ltm`` it gives:
 
 ======  =========  ==========  =====  ========  =========  ========  ===========
 Corner  Clock      Sinks       Count  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ======  =========  ==========  =====  ========  =========  ========  ===========
-SS      clk        registers   8,530     155.0      187.6     208.8         53.8
-SS      clk        memories        6     120.8      145.2     169.9         49.1
-SS      cfg_clk    registers     865     105.8      109.7     113.1          7.3
-TT      clk        registers   8,530     114.9      139.9     156.4         41.5
-TT      clk        memories        6      91.3      108.6     126.3         35.1
-TT      cfg_clk    registers     865      80.2       83.8      87.3          7.1
-FF      clk        registers   8,530      92.2      114.1     128.2         36.0
-FF      clk        memories        6      75.1       88.7     102.9         27.8
-FF      cfg_clk    registers     865      65.3       69.1      72.7          7.5
+SS      clk        registers   8,531     175.7      196.0     229.6         53.9
+SS      clk        memories        6     141.9      159.3     169.8         27.8
+SS      cfg_clk    registers     866     103.6      108.8     112.2          8.6
+TT      clk        registers   8,531     129.8      146.1     165.2         35.3
+TT      clk        memories        6     104.1      115.7     124.5         20.3
+TT      cfg_clk    registers     866      79.2       82.8      85.4          6.2
+FF      clk        registers   8,531     104.5      118.1     130.8         26.3
+FF      clk        memories        6      82.7       91.1      98.9         16.3
+FF      cfg_clk    registers     866      65.4       68.1      70.8          5.4
 ======  =========  ==========  =====  ========  =========  ========  ===========
-
-Release 1.3 (run r25) had a mean of 186.8 ps and a spread of 60.9 ps for
-``clk``'s registers at SS.
 
 Some register groups are clocked early or late on purpose, to lend time to
 the worst stages (*Concarneau-LTM specification*, Clock tree taps): the
 frame geometry and the statistics multiplier's operands one tree buffer
-earlier, and, from release 1.4, 21 clock gates and tree buffers stepped to
-a faster or slower threshold voltage after routing, which moves their
-registers by 5 to 15 ps. These keep the spread of ``clk``'s registers at SS
-within 53.8 ps.
+earlier, and clock gates and tree buffers stepped to a faster or slower
+threshold voltage after routing (37 in ``ltm`` on run r37, 17 faster and 20
+slower). Where one of the worst paths still has more than 4 ps of skew
+against it, the last ECO step speeds the logic of its paths instead, by
+one threshold voltage step, and leaves the clock arrivals as they were. On
+run r37 it stepped 288 logic cells in ``ltm``, 2,751 in ``ltm_compact`` and
+none in ``ltm_wide``.
 
 Each memory's clock gate taps the tree where the memory receives the edge
 nearest 50 ps ahead of the registers' mean at the slow corner, because the
-memories' inputs need 50 ps of hold and have setup to spare. The taps of
-the tree put them 21 to 81 ps ahead at SS. A driver in front of the pin
-adds its own delay. Sign-off of run r27, which drives each input through a
-BUFx4 as the constraints do, gave a clock latency of 213.6 ps (its
-``clock_latency_ns`` figure; run r25 gave 212.8 ps).
+memories' inputs need 50 ps of hold and have setup to spare. The table
+above puts their clock pins 26 to 54 ps ahead at SS. A driver in front of
+the pin adds its own delay. Sign-off of run r37, which drives each input
+through a BUFx4 as the constraints do, gave a clock latency of 219.3 ps
+(its ``clock_latency_ns`` figure).
 
 Timing views
 ------------
@@ -498,7 +520,8 @@ latest and earliest arrival of its data, all counted from the clock edge at
 the macro's clock pin. These figures do not depend on the port budgets. The
 view must match within 2 ps at each of the 306 figures. It is written from
 the same timing graph, so it differs only by table interpolation and
-rounding, 0.5 ps at most on run r27. The faults that matter are larger.
+rounding, at most 0.7 ps in ``ltm`` on run r37 (0.5 ps in ``ltm_compact``
+and 0.8 ps in ``ltm_wide``). The faults that matter are larger.
 Timed without the derate on run r04, the view was 17 ps off at
 ``reg_rdata[9]``, and a view that held the clock uncertainty would be off by
 8 ps at every hold figure.
@@ -603,10 +626,10 @@ estimates:
 
 * the slack of the paths into and out of the memories inside the macro, at
   SS and FF,
-* the power of 23.2 mW at 1.125 GHz and 24.1 mW at 1.25 GHz, of which the
-  memories take 16.1 and 16.2 mW (their typical Liberty power plus the
-  specification's assumed 3 mW for each SRAM and 1 mW for each register
-  file), and the power at 4K above,
+* the power of 23.0 mW at 1.125 GHz and 23.9 mW at 1.25 GHz (run r37), of
+  which the memories take 16.1 and 16.2 mW (their typical Liberty power
+  plus the specification's assumed 3 mW for each SRAM and 1 mW for each
+  register file), and the power at 4K above,
 * the static drop, which follows that power.
 
 The port arcs of the views and the clock arrivals above run through

@@ -575,59 +575,48 @@ bring the round stage inside its window at 889 ps. Synthesized for 800 ps,
 the stage has 106.3 ps at 800 ps without that tap (run r14), inside both
 grades' windows, so the tap was dropped.
 
-The route stage then balances the worst paths on the global routes, whose
-clock arrivals match the routed layout's within about 2 ps (run r19). A
+The route stage then balances the worst paths on the global routes. A
 launching gate taps the tree one buffer higher, or a capturing gate drives
 its registers through one more buffer, only while every path that pays for
-the move keeps the tenth worst endpoint's slack. From release 1.4 a move
-must also leave no hold path that it shortens below zero, keep the moved
-registers within 60 ps of both ends of ``clk``'s latency range at SS and
-keep the clock buffers within 466, and single registers of the worst paths
-can move as well (*Concarneau-LTM floorplan*, Clock tree and routing). On
-release 1.4's layout no gate move met these, and two registers moved
-(``u_stats.m1_held[10]`` and ``[11]``, 36 ps earlier). Release 1.2.1 made
-eight gate moves, which its own commit documents.
+the move keeps the tenth worst endpoint's slack, no hold path that it
+shortens goes below zero, the moved registers stay within 60 ps of both
+ends of ``clk``'s latency range at SS and the clock buffers stay within
+466. Single registers of the worst paths can move as well
+(*Concarneau-LTM floorplan*, Clock tree and routing). On release 1.8's
+layout of ``ltm`` (run r37, 800 ps) these moves were taken:
+
+============================================  ===================================  ==========================================
+Cell                                          Move                                 Path it was taken for, and its skew
+============================================  ===================================  ==========================================
+``u_pixel.u_s3_gate``                         taps one buffer higher, 24.5 ps      ``u_pixel.s3_d3[3]`` to ``s4_p3[25]``,
+                                                                                   -27.2 ps
+``u_vinterp.u_a_gate``                        taps one buffer higher, 25.5 ps      ``u_vinterp.a_d2[1]`` to ``b_p2[21]``,
+                                                                                   -47.3 ps
+``u_pixel.position[7]``, ``[8]``, ``[9]``,    each taps its leaf buffer's input,   ``u_pixel.position`` to
+``[10]``, ``[12]``                            29 to 31 ps earlier                  ``u_weights.t_square`` and ``u_square``,
+                                                                                   -30.2 to -33.0 ps
+``u_pixel.s5_rgb[18]``                        taps its leaf buffer's input, 31 ps  ``s5_rgb[18]`` to ``s6_pixel[15]``, -7.7 ps
+``u_vinterp.line_offset[26]``, ``[27]``       each behind a BUFx4, 16 ps later     ``u_vinterp.line[1]`` to ``line_offset``,
+                                                                                   -58.2 ps
+============================================  ===================================  ==========================================
 
 The ECO stage then tunes the tree on the extracted wires by threshold
 voltage, which moves a cell's registers by 5 to 15 ps and changes no wire.
-On release 1.4's layout the geometry gate took its RVT flavor
-(``ICGx8DC``, LVT to RVT), which moved its group from 46 to 33 ps before the
-mean and the spread of ``clk``'s registers at SS from 67.4 to 53.8 ps. Then
-20 steps set the pixel pipeline, the interpolator and the statistics
-stages upright, each for the worst path named; skew is the capture clock
-less the launch clock plus the reconvergence credit at the slow corner,
-before the step:
+On the same layout it took 37 steps in ten rounds, 17 cells faster on a
+launch's side and 20 slower on a capture's, which set the pixel pipeline,
+the interpolator and the statistics stages upright where the paths that
+pay could afford it. The register spread at SS stayed within its budget
+(53.8 ps before the steps, 53.9 ps after), so no early gate stepped. Last, the stage stepped 288
+logic cells of the worst paths that still leaned on the tree to a faster Vt
+in three rounds, until none of the ten worst had more than 4 ps against it.
+``grep '^clock vt'`` and ``grep '^skew vt'`` on
+``build/ltm/logs/11_eco.log`` list each step with its path and skew, which
+is the capture clock less the launch clock plus the reconvergence credit
+at the slow corner, before the step.
 
-============================================  ============================  ====================================================  =========
-Cell                                          Master and Vt step            Path it was taken for                                 Skew
-============================================  ============================  ====================================================  =========
-``clkbuf_leaf_43_clk``                        BUFx12f, L to SL (faster)     ``u_pixel.u_weights.w2[1]`` to ``s4_p2[22]``          -19.0 ps
-``u_pixel.u_s4_gate.u_icg``                   ICGx8DC, SL to L (slower)     ``u_pixel.u_weights.w3[1]`` to ``s4_p3[23]``          -13.3 ps
-``clkbuf_leaf_0__10100_``                     BUFx6f, L to SL (faster)      ``u_pixel.s5_rgb[26]`` to ``s6_pixel[28]``            -14.9 ps
-``u_vinterp.u_line_gate.u_icg``               ICGx3, L to SL (faster)       ``u_vinterp.line[3]`` to ``line_offset[20]``          -36.9 ps
-``clkbuf_leaf_3__10159_``                     BUFx4, L to SL (faster)       ``u_stats.m1_held[2]`` to ``middle_low[15]``          -14.7 ps
-``clkbuf_leaf_4__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p2[7]`` to ``s5_gain[15]``               -19.2 ps
-``clkbuf_leaf_7__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p0[0]`` to ``s5_gain[10]``               -23.7 ps
-``clkbuf_leaf_2__10100_``                     BUFx6f, L to R (slower)       ``u_pixel.s4_p2[7]`` to ``s5_gain[14]``               -13.2 ps
-``u_pixel.u_weights.u_square_gate.u_icg``     ICGx5p33DC, L to SL (faster)  ``u_pixel.u_weights.t_q[1]`` to ``w0[3]``             -26.5 ps
-``clkbuf_leaf_2__10107_``                     BUFx6f, L to SL (faster)      ``u_pixel.u_weights.t_q[1]`` to ``w0[2]``             -20.6 ps
-``clkbuf_leaf_0__10099_``                     BUFx6f, L to R (slower)       ``u_pixel.s5_rgb[31]`` to ``s6_pixel[30]``            -26.6 ps
-``u_pixel.u_s5_gate.u_icg``                   ICGx4DC, L to SL (faster)     ``u_pixel.s5_rgb[31]`` to ``s6_pixel[28]``            -26.3 ps
-``clkbuf_leaf_5__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p3[7]`` to ``s5_gain[15]``               -20.9 ps
-``clkbuf_leaf_3__10125_``                     BUFx8, L to SL (faster)       ``u_vinterp.ty[2]`` to ``t_square[19]``               -36.8 ps
-``clkbuf_leaf_6__10101_``                     BUFx12f, L to SL (faster)     ``u_pixel.s4_p2[2]`` to ``s5_gain[10]``               -21.5 ps
-``clkbuf_leaf_16_clk``                        BUFx12f, L to SL (faster)     ``u_pixel.u_weights.w2[1]`` to ``s4_p2[22]``          -11.4 ps
-``clkbuf_leaf_3__10111_``                     BUFx6f, L to R (slower)       ``u_vinterp.b_p2[7]`` to ``lbuf_wdata[16]``           -31.8 ps
-``u_vinterp.u_weights.u_weight_gate.u_icg``   ICGx8DC, SL to L (slower)     ``u_vinterp.u_weights.w2_slope[8]`` to ``w2[9]``      -20.0 ps
-``clkbuf_leaf_1__10116_``                     BUFx6f, L to R (slower)       ``u_vinterp.u_weights.w0[1]`` to ``b_p0[23]``         -17.6 ps
-``clkbuf_leaf_2__10116_``                     BUFx6f, L to R (slower)       ``u_vinterp.u_weights.w2[2]`` to ``b_p2[24]``         -16.0 ps
-============================================  ============================  ====================================================  =========
-
-In run r28 the ten worst paths at 800 and 889 ps have +13.6 to +20.5 ps of
-skew in their favour. The eleventh worst endpoint at 800 ps
-(``u_pixel.s4_p2[7]`` to ``s5_gain[15]``) keeps -13.8 ps, and paths beyond
-it keep the tree's skew. The stage tables also list the pairs that release
-1.2.1's balance moved (``runs/balance_paths.txt``).
+In run r37 the ten worst paths at 800 and 889 ps have -0.9 to +6.1 ps of
+skew, and paths beyond them keep the tree's skew. The stage tables also
+list the pairs that release 1.2.1's balance moved (``runs/balance_paths.txt``).
 
 Sequence timing
 ---------------
@@ -1038,6 +1027,17 @@ grade's clock, with every arithmetic stage at 0 to 222 ps at 889 ps and at 0
 to 200 ps at 800 ps (``make own-checks``). Since a stage's slack at 889 ps is
 its slack at 800 ps plus 89 ps, both windows together hold every arithmetic
 stage at 0 to 133 ps at 800 ps.
+
+Zero-delay simulation cannot show a reset that one flip-flop sees at an
+edge and another misses. ``make reset-race`` synthesizes the configuration
+domain and the crossing, gives every gate 5 ps and every flip-flop 20 ps,
+and lets a reset fall 1 to 60 ps before a clock edge in three cases: a core
+reset must set CORE_RESET and ``irq``, a core reset at the edge that
+completes a copy must leave exactly one of CTRL.UPDATE and UPDATE_DONE, and
+a configuration reset must drop a FRAME_DONE that the core has gathered but
+not sent. Each case must pass at every offset, and must fail on a copy of
+the crossing patched to use the raw reset copies
+(``tests/cases/reset_race_unregistered.patch``).
 
 A second block, ``ltm_compact``, is the same design in a smaller outline
 for a processor with less room for the ISP. It has the same RTL,

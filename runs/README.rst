@@ -53,6 +53,12 @@ r35    ``ltm_compact``, strap, twelve       GDS         +25.9      0        +8.2
 r36    release 1.7, ``ltm``, --release      GDS         +30.0 *    0        +5.3        0         0      182.8 x 122.0     41,684
 r36    release 1.7, ``ltm_compact``         GDS         +25.9      0        +8.2        0         0      165.2 x 110.2     40,421
 r36    release 1.7, ``ltm_wide``            GDS         +36.1      0        +7.7        0         0      182.8 x 122.0     40,426
+r37    reset copies, ``ltm``, --record      GDS         +43.1 *    0        +5.0        0         0      182.8 x 122.0     41,334
+r37    reset copies, ``ltm_compact``        GDS         +52.8      0        +5.3        0         0      165.2 x 110.2     39,940
+r37    reset copies, ``ltm_wide``           GDS         +68.0      0        +6.7        0         0      182.8 x 122.0     40,721
+r38    release 1.8, ``ltm``, --release      GDS         +43.1 *    0        +5.0        0         0      182.8 x 122.0     41,334
+r38    release 1.8, ``ltm_compact``         GDS         +52.8      0        +5.3        0         0      165.2 x 110.2     39,940
+r38    release 1.8, ``ltm_wide``            GDS         +68.0      0        +6.7        0         0      182.8 x 122.0     40,721
 =====  ===================================  ==========  =========  =======  ==========  ========  =====  ================  ============
 
 Records:
@@ -92,20 +98,22 @@ Records:
 * ``r34_compact_grid_after_placement.rst``
 * ``r35_compact_strap_twelve_paths.rst``
 * ``r36_release.rst``
+* ``r37_reset_copies.rst``
+* ``r38_release.rst``
 
 Slack marked * is at 800 ps, the 1.25 GHz grade's period; the others are at
 889 ps. Runs r17 and r18 have +133.3 ps at 889 ps, r20 +135.1 ps, r21, r22
 and r23 +134.1 ps, r24 +133.9 ps, r25 +134.3 ps, r26 +115.7 ps, r27, r28,
-r30, r33 and r36 +119.0 ps. For r14 the row gives trial C at global route. Run
+r30, r33 and r36 +119.0 ps, r37 and r38 +132.1 ps. For r14 the row gives trial C at global route. Run
 r31's row is its layout with the proposed grid, judged by ``layout``,
 ``timing`` and ``lvs`` only, and r34's by those with ``power`` and ``ir``, so
 their decks did not run. Run r19's figures are the flow's, from its ECO stage, since
 only the sign-off's power item ran; its DRC deck did not run, and the
 router left no marker.
 
-``signoff.csv`` holds the main figures of r27 under both configurations of
-``ltm``, ``ltm`` and ``ltm_1250``, of r35 under ``ltm_compact`` and of r32
-under ``ltm_wide``, which later sign-off runs are held to. Runs r29 and
+``signoff.csv`` holds the main figures of r37 under all four
+configurations, ``ltm``, ``ltm_1250``, ``ltm_compact`` and ``ltm_wide``,
+which later sign-off runs are held to. Runs r29 and
 later are of a derivative where the row names it. The
 overflow of runs r24 and r25 is that of the ECO's incremental global route,
 which reported no congestion.
@@ -113,15 +121,15 @@ which reported no congestion.
 ``runs/layout_small.png``, the README's picture, is written by
 ``scripts/small_picture.sh`` from ``runs/layout.png`` at 800 pixels wide.
 Write it again with ``make readme-picture`` whenever ``runs/layout.png``
-changes. ``runs/layout_compact.png`` is ``build/ltm_compact/final.png`` of
-run r35, ``ltm_compact``'s layout, and ``runs/layout_wide.png`` is
-``build/ltm_wide/final.png`` of run r32.
+changes. ``runs/layout.png``, ``runs/layout_compact.png`` and
+``runs/layout_wide.png`` are ``build/BLOCK/final.png`` of run r37 for
+``ltm``, ``ltm_compact`` and ``ltm_wide``.
 
 Releases
 --------
 
-Each release is built from its own commit. The commits of releases 1.7
-and 1.6 build ``ltm``, ``ltm_compact`` and ``ltm_wide`` into
+Each release is built from its own commit. The commits of releases 1.8,
+1.7 and 1.6 build ``ltm``, ``ltm_compact`` and ``ltm_wide`` into
 ``build/BLOCK``, each by the whole flow from ``rtl/``, and release 1.5's
 commit the first two. Release 1.4's commit builds its layout by the whole flow from ``rtl/`` into ``build/ltm``. Release 1.3's
 commit builds release 1.2.1's layout from its own ``rtl/`` and ``flow/``
@@ -141,7 +149,7 @@ committing it, and run the release run and the hand-off. For release 1.0:
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-For releases 1.6 and 1.7, hand off every block and merge them:
+For releases 1.6 to 1.8, hand off every block and merge them:
 
 .. code-block:: sh
 
@@ -151,7 +159,7 @@ For releases 1.6 and 1.7, hand off every block and merge them:
     make handoff BLOCK=ltm_wide
     make handoff-merge
 
-The commits of releases 1.7 and 1.6 hold every locked file, so nothing is copied. Release
+The commits of releases 1.6 to 1.8 hold every locked file, so nothing is copied. Release
 1.5's commit lacks only ``signoff/ltm_wide.limits.toml``, which the lock
 gained with release 1.6, and the commits of releases 1.2 to 1.4 also
 ``signoff/ltm_compact.limits.toml``, which it gained with release 1.5
