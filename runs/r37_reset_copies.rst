@@ -22,6 +22,18 @@ mended crossing passes every offset from 1 to 60 ps in all three cases::
     PASS  unregistered update: fails at one offset or more  (fails at 30-34 ps)
     PASS  unregistered frame_done: fails at one offset or more  (fails at 25-29 ps)
 
+The other asynchronously asserted signals were read for the same pattern.
+Each domain's own synchronized reset (``core_rst_n``, ``cfg_rst_sync_n``)
+is sampled by many flip-flops as a synchronous reset and reaches clock
+gate enables and ``copy_allowed``, but it stays low for at least two edges
+of its clock, so every flip-flop that it reaches is in its reset state
+after the second edge, whichever value it took at the first, and no
+detector compares two copies of it. The crossing's handshake flip-flops
+``update_armed``, ``update_ack`` and ``status_req`` took the raw
+``cfg_rst_n_core`` as their reset; they now take ``cfg_rst_n_core_q`` as
+well, so that all of the core's crossing logic sees the configuration
+reset at one edge.
+
 The change adds two flip-flops, so every block was laid out again by the
 whole flow from ``rtl/`` at the pinned thread counts (four, eight for
 detailed routing), rather than by an ECO on the signed-off databases.
