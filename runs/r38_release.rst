@@ -105,7 +105,8 @@ CI
 
 ``.ci/run`` on a clean clone of ``374e058`` with an empty home passed 30 of
 30 checks, installs included, in 27 minutes (1,613 s, beside this run's
-flows and sign-off).
+flows and sign-off). On a clean clone of ``c3add29``, the commit with this
+record, it passed 30 of 30 again in 24 minutes (1,463 s).
 
 Not checked
 -----------
