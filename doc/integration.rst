@@ -118,10 +118,11 @@ Release 1.8 mends the reset crossing between the two clock domains. Each
 copy of the other domain's reset, which its pin clears asynchronously, is
 now sampled by exactly one flip-flop, and every other register takes that
 sampled copy. A reset that falls just before a clock edge is therefore
-seen by all of them or by none. A core reset always sets CORE_RESET, a
-settings copy never completes with CTRL.UPDATE still pending, and a
-configuration reset always drops the events that the core raised before
-it, including those that had not yet reached EVENTS.
+seen by all of them or by none. A core reset that falls while the
+configuration domain is out of reset always sets CORE_RESET, a settings copy
+never completes with CTRL.UPDATE still pending, and a configuration reset
+always drops the events that the core raised before it, including those
+that had not yet reached EVENTS.
 
 Apart from these fixes, software sees one change. CORE_RESET is set at the
 second rising ``cfg_clk`` edge after ``rst_n`` falls, one edge later than in

@@ -152,12 +152,10 @@ STATUS, SEQ_CYCLES and EVENTS bits 4:0 are copied from the core as one
 snapshot. Each snapshot is captured at one ``clk`` edge, so the fields of one
 read always belong together, and the next snapshot is captured as soon as the
 last has crossed. EVENTS bits 4:0 are set from a snapshot one ``cfg_clk``
-cycle after STATUS and SEQ_CYCLES take it. With FRAME_DONE enabled, ``irq``
-therefore rises one edge after the edge that samples the first read to show
-the new SEQ_CYCLES. While both domains are out of reset, a change in the core reaches
-these registers within 40 ``cfg_clk`` cycles. The same bound applies to
-CTRL.UPDATE, which clears after the core has taken a copy. No snapshot
-crosses while either domain is in reset.
+cycle after STATUS and SEQ_CYCLES take it. While both domains are out of
+reset, a change in the core reaches these registers within 40 ``cfg_clk``
+cycles. The same bound applies to CTRL.UPDATE, which clears after the core
+has taken a copy. No snapshot crosses while either domain is in reset.
 
 ID
 ~~
